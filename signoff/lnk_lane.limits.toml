@@ -52,3 +52,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 49.90 x 99.90 um, from 58% utilization at a 2:1 aspect
+[[goal]]
+figure = "die_area_um2"
+max = 4990

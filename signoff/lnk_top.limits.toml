@@ -97,3 +97,9 @@ min = 999
 [[goal]]
 figure = "bench_fabric_in_flits_per_kcycle"
 min = 999
+
+# outline at RTL freeze: 688.6 x 229.5 um, a 3:1 rectangle whose height is the stack of the
+# PHY buffer strip, the lane row, the control band, the SRAM row and the north band
+[[goal]]
+figure = "die_area_um2"
+max = 158100
