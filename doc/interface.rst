@@ -204,6 +204,52 @@ notes.
      - Transmit word, changing on rising ``tx_clk``. It meets 350 ps setup and 60 ps hold at
        rising ``tx_fclk`` at the pins, with data and clock within 50 ps of each other.
 
+Transmit after a lane reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same sequence follows every lane reset, whether the core reset, a soft reset or a transmit
+overflow caused it. While the transmit side of lane k is in reset, ``lane<k>_tx_data`` carries
+the idle word scrambled under ``SEED``. After the release the scrambler moves on by one word per
+``tx_clk`` cycle, and the pins carry the idle word under the running key until the lane's first
+entry arrives. The core side drops every word presented while it is held, and its first entry
+is the word of the cycle in which it releases itself. Edges are counted in ``tx_clk`` from the
+edge that releases the transmit side, with ``tx_clk`` and ``core_clk`` at one frequency and any
+phase between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - phase
+     - The first flop of the core side's two-flop synchronizer takes the release. The phase
+       (0 to 1 cycle) is the time from the releasing edge to the next core edge.
+   * - 1
+     - The pins carry the idle word under ``SEED`` for the last time.
+   * - 1 + phase
+     - The second flop shows the release. The core cycle that starts at this edge is the
+       first one released, provided that the receive side has reported by then.
+   * - 2
+     - The pins carry the idle word under the next key, the first of the idle words counted
+       below.
+   * - 6 + phase
+     - That cycle's word is written as the first entry, five core edges after its cycle began.
+   * - 9
+     - The reader sees the second entry through its two-flop synchronizer, which meets
+       ``TX_START_LEVEL``.
+   * - 10
+     - The reader starts.
+   * - 11
+     - The first entry is loaded into the read register.
+   * - 12
+     - The first entry reaches the pins.
+
+A lane therefore sends exactly 10 idle words under the running key before its first entry. It
+sends more when its receive side reports later than its transmit side or a synchronizer resolves
+late, and never fewer. An entry of all zeros is indistinguishable from an idle word at the pins,
+so the count is exact only on a lane whose first entry is not all zeros.
+
 Lane partition ports
 --------------------
 
@@ -354,6 +400,12 @@ Lane core-side timing in cycles:
    * - Lane reset
      - ``rx_count`` and ``rx_locked`` read 0 from the edge after the reset starts until the
        lane has released its core side.
+   * - Release after a soft reset
+     - A ring write sets ``soft_reset`` to 0 at its access edge c (see Register ring). The
+       first entry that the lane writes is the one of cycle c+6, or of c+7 or c+8 where
+       ``rx_fclk`` or ``tx_clk`` edges fall close to core edges.
+   * - Counted take
+     - A take in cycle n that finds no word is counted in ``RX_UNDERFLOWS`` at edge n+3.
 
 Register ring
 -------------
@@ -365,6 +417,12 @@ read of an unused address gives 0. Both complete with status 1. Bits not listed 
 Counters are 16 bits and saturate at 16'hFFFF. A write of any value clears a counter. Events
 are counted in ``core_clk``, and events from the lane's other clock domains are brought across
 as counts, so none is lost outside a reset.
+
+A node makes each access at exactly one ``core_clk`` edge, the access edge. Counting the first
+core edge after the ``ring_clk`` edge at which the node takes W3 as the first, the access edge
+is the fourth, or the fifth when the request's synchronizer resolves late. A write takes effect
+at the access edge. A read returns the register as it stood before that edge, so an event
+counted at the access edge itself is not in the value read, and a clearing write drops it.
 
 Lane registers
 ~~~~~~~~~~~~~~

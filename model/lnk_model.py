@@ -276,6 +276,34 @@ class LaneReceiver:
         return data, first
 
 
+# Transmit restart after a lane reset, in tx_clk edges from the edge that releases the
+# transmit side; core edges lie at phase + n
+
+TX_CRC_DELAY = 4
+TX_START_LEVEL = 2
+SYNC_FLOPS = 2
+TX_RESTART_IDLE = 10
+
+
+def next_edge(time):
+    """First tx_clk edge strictly after a time."""
+    return int(time) + 1
+
+
+def tx_restart_idle_words(phase, receive_lag=0):
+    """Idle words under the running key that a lane sends before its first entry. The
+    receive side's report may come receive_lag core cycles after the transmit side's."""
+    release = phase + (SYNC_FLOPS - 1) + receive_lag
+    first_write = release + TX_CRC_DELAY + 1
+    entry_seen = [next_edge(first_write + i) + SYNC_FLOPS - 1 for i in range(TX_START_LEVEL)]
+    start = max(entry_seen) + 1
+
+    # Read register one edge after the start, pins one edge later; the first idle word under
+    # the running key leaves at edge 2
+    pins = start + 2
+    return pins - 2
+
+
 # Queue store
 
 def slot_location(queue, slot):
@@ -679,6 +707,14 @@ def self_test(inject_fault, seed):
         receiver.receive(word)
     check(receiver.marker_errors == 1 and receiver.locked, "one bad marker must count and keep lock")
     progress("markers: one corrupted marker counted, lock kept")
+
+    progress("transmit restart: idle words before the first entry, over the tx_clk phase")
+    phases = [(i + 0.5) / 64 for i in range(64)]
+    counts = {tx_restart_idle_words(phase) for phase in phases}
+    check(counts == {TX_RESTART_IDLE}, f"restart sends {sorted(counts)} idle words, not {TX_RESTART_IDLE}")
+    check(min(tx_restart_idle_words(phase, lag) for phase in phases for lag in (1, 2)) > TX_RESTART_IDLE,
+          "a late receive report must only add idle words")
+    progress(f"transmit restart: {TX_RESTART_IDLE} idle words at every phase, more with a late receive report")
 
     progress("queue slots: every slot in its own bank row")
     seen = set()

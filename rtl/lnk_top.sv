@@ -619,6 +619,12 @@ module lnk_top
     .mem_ctrl            (queue_mem_ctrl)
   );
 
+  // Check the receive latency. A queue write command is issued at E4 for the flit that filled
+  // the input registers at E1, and the queue memory writes it at E6, six cycles after it left
+  // the lanes.
+  rx_write_latency_check: assert property (@(posedge core_clk_root) disable iff (!queue_rst_n)
+    queue_mem_ctrl.write_valid |-> $past(rx_flit_valid, 3) && ($past(enq_flit) == $past(rx_flit, 3)));
+
   lnk_queue_mem u_queue_mem (
     .clk         (core_clk_root),
     .rst_n       (memory_rst_n),

@@ -22,3 +22,25 @@ SRAM                         16.72 x 84 um, 20 placed
 ===========================  ==============================
 
 The specification's section on the outline and floorplan derives these from the cell counts.
+
+The outline has since been fixed in the floorplan settings as the flow built it after the PHY
+buffer strip was added: the lane at 49.788 x 99.63 um (4,960 um2) and the top at
+688.608 x 229.5 um (158,036 um2), which the sign-off limits hold as goals of at most 4,990 um2
+and 158,100 um2. More cells now raise the utilization and leave the outline as it is.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Change
+     - Reason
+     - Effect
+   * - Assertion ``rx_write_latency_check`` in ``lnk_top``
+     - No run measured the six-cycle limit from the lanes' core-side ports to the SRAM write, and
+       the sign-off command's bench may not bind a monitor into the design (run record "Receive
+       latency to the SRAM write").
+     - No logic. Synthesis leaves assertions out, and the synthesized netlist of the top is
+       unchanged. Both benches pass every run.

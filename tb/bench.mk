@@ -93,12 +93,15 @@ TOP_BENCH_BIN = $(TOP_BENCH_DIR)/obj_dir/lnk_top_tb
 
 TOP_RTL = rtl/lnk_pkg.sv $(filter-out rtl/lnk_pkg.sv,$(wildcard rtl/*.sv))
 
+# The receive latency monitors are bound into the lanes and SRAMs, which the sign-off command's
+# bench may not reach, so only this bench builds them in; the RTL's own assertion stands in there.
 TOP_BENCH_SOURCES = tb/lnk_top_bench_pkg.sv \
   tb/fakeram_256x128.sv \
   tb/lnk_top_partner.sv \
   tb/lnk_top_fabric_in.sv \
   tb/lnk_top_fabric_out.sv \
   tb/lnk_top_ring_master.sv \
+  tb/lnk_top_rx_latency.sv \
   tb/lnk_top_tb.sv
 
 TOP_BENCH_RUNS = workload ppm_plus ppm_minus reset_core reset_ring reset_lane reset_partner \
@@ -110,7 +113,7 @@ bench-top-build: $(TOP_BENCH_BIN)
 
 $(TOP_BENCH_BIN): $(TOP_RTL) $(TOP_BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(TOP_BENCH_DIR)
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module lnk_top_tb \
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) +define+LNK_RX_LATENCY_MONITOR --top-module lnk_top_tb \
 	  -Mdir $(TOP_BENCH_DIR)/obj_dir -o lnk_top_tb \
 	  $(TOP_RTL) $(ASAP7_CELL_MODELS) $(TOP_BENCH_SOURCES) > $(TOP_BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(TOP_BENCH_DIR)/build.log; exit 1; }

@@ -38,6 +38,9 @@ module lnk_lane_ring_master (
   logic [31:0] reply_data;
   int          reply_latency;
 
+  // Time of the ring edge at which the node takes the last word of the frame
+  real         last_word_ns = -1.0;
+
   // Words leaving the ring, with their cycle
   bit          listening = 1'b0;
   logic [15:0] received[$];
@@ -86,6 +89,7 @@ module lnk_lane_ring_master (
           ring_in_data = frame_words[i];
         end
         @(posedge ring_clk);
+        last_word_ns = $realtime;
         #1.0;
         ring_in_valid = 1'b0;
         ring_in_data = 16'(random_next(random_state));

@@ -178,6 +178,26 @@ module lnk_lane_tb;
   always @(posedge tx_clk) tx_clk_edges++;
   always @(posedge tx_fclk) tx_fclk_edges++;
 
+  // Recent core edges by number, each with its time and the takes sampled up to it
+  localparam int EDGE_LOG = 1024;
+  longint edges_seen = 0;
+  real    edge_ns[longint];
+  longint edge_takes[longint];
+  longint takes_sampled = 0;
+
+  always @(posedge core_clk) begin
+    if (rx_take === 1'b1) begin
+      takes_sampled++;
+    end
+    edges_seen++;
+    edge_ns[edges_seen] = $realtime;
+    edge_takes[edges_seen] = takes_sampled;
+    if (edges_seen > EDGE_LOG) begin
+      edge_ns.delete(edges_seen - EDGE_LOG);
+      edge_takes.delete(edges_seen - EDGE_LOG);
+    end
+  end
+
   // Helpers
 
   function automatic real random_fraction();
@@ -265,6 +285,43 @@ module lnk_lane_tb;
       note($sformatf("reg: %s = %0d", name, value));
     end
   endtask
+
+  // Number of the k-th core edge after a time, or -1 when it is not in the log
+  function automatic longint edge_after(input real time_ns, input int k);
+    for (longint n = edges_seen - EDGE_LOG + 1; n <= edges_seen; n++) begin
+      if (n >= 1 && edge_ns[n] > time_ns + 0.0005) begin
+        return (n + k - 1 <= edges_seen) ? n + k - 1 : -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Number of the core edge at a time, or -1
+  function automatic longint edge_at(input real time_ns);
+    for (longint n = edges_seen - EDGE_LOG + 1; n <= edges_seen; n++) begin
+      if (n >= 1 && edge_ns[n] > time_ns - 0.0005 && edge_ns[n] < time_ns + 0.0005) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Possible access edges of the last frame: the fourth or fifth core edge after the ring
+  // edge at which the node took its last word. A core edge within 2 ps of that ring edge may
+  // already capture the request, so the third is then allowed too.
+  function automatic bit access_window(input string name, output longint low, output longint high);
+    low = edge_after(u_ring.last_word_ns, 4);
+    high = low + 1;
+    if (low < 0 || high > edges_seen || !edge_ns.exists(low - 4)) begin
+      fail($sformatf("ring: core edges of the %s not in the log", name));
+      return 1'b0;
+    end
+    if (edge_ns[low - 4] > u_ring.last_word_ns - 0.002) begin
+      note($sformatf("ring: %s ends on a core edge", name));
+      low--;
+    end
+    return 1'b1;
+  endfunction
 
   // Wait for the lane to lock and the reader to check words again
   task automatic wait_rx_checking(input real intervals);
@@ -373,9 +430,43 @@ module lnk_lane_tb;
     end
   endtask
 
+  // Possible cycles of the first entry after a soft reset, from the clearing write's frame:
+  // cycle c+6 to c+8 after its access edge c
+  function automatic bit release_window(input string name, output longint low, output longint high);
+    if (!access_window(name, low, high)) begin
+      return 1'b0;
+    end
+    low += 6;
+    high += 8;
+    return 1'b1;
+  endfunction
+
+  // Wait for the first entry on tx_data after a soft reset and check its write cycle
+  task automatic check_release(input string name, input bit window_ok, input longint low, input longint high);
+    real    deadline;
+    longint resumed;
+    deadline = $realtime + 256 * period_ns;
+    while (u_monitor.resume_sample_ns < 0.0 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    resumed = edge_at(u_monitor.resume_sample_ns);
+    if (u_monitor.resume_sample_ns < 0.0 || resumed < 0) begin
+      fail($sformatf("tx: no entry found on tx_data after the %s", name));
+    end else if (window_ok && (resumed < low || resumed > high)) begin
+      fail($sformatf("tx: first entry after the %s from core edge %0d, expected %0d to %0d",
+                     name, resumed, low, high));
+    end else if (window_ok) begin
+      note($sformatf("tx: first entry after the %s from core edge %0d, %0d after the earliest",
+                     name, resumed, resumed - low));
+    end
+  endtask
+
   // Soft reset through LANE_CONTROL in mid-traffic
   task automatic soft_reset_cycle();
     logic [31:0] value;
+    bit          window_ok;
+    longint      low;
+    longint      high;
     note("soft reset: set");
     rx_expect_locked = 1'b0;
     tx_resync_allowed = 1'b1;
@@ -388,14 +479,17 @@ module lnk_lane_tb;
     end
     core_wait(300);
     lane_held_in_reset = 1'b0;
+    u_monitor.resume_sample_ns = -1.0;
     reg_write(REG_CONTROL, 32'h1);
     note("soft reset: cleared");
+    window_ok = release_window("soft reset", low, high);
 
     // Access in the first ring cycle after the reset is cleared
     reg_access(OP_READ, REG_CONTROL, 32'h0, value, 1'b0);
     if (value !== 32'h1) begin
       fail($sformatf("reg: LANE_CONTROL after soft reset %h", value));
     end
+    check_release("soft reset", window_ok, low, high);
     for (int i = 0; i < 20; i++) begin
       reg_read(REG_STATUS, value);
       if (value[1] == 1'b0) begin
@@ -404,6 +498,33 @@ module lnk_lane_tb;
     end
     if (value[1] !== 1'b0) begin
       fail("reg: LANE_STATUS.in_reset stays set after the soft reset is cleared");
+    end
+    wait_rx_checking(3.5);
+    wait_tx_checking(1.5);
+    rx_expect_locked = 1'b1;
+    tx_resync_allowed = 1'b0;
+  endtask
+
+  // Soft resets cleared straight after they are set, at six hold times, so that the
+  // clearing write meets the reset sequence at different points
+  task automatic short_soft_resets();
+    string  name;
+    bit     window_ok;
+    longint low;
+    longint high;
+    note("soft reset: six short ones");
+    rx_expect_locked = 1'b0;
+    tx_resync_allowed = 1'b1;
+    for (int hold = 0; hold < 6; hold++) begin
+      reg_write(REG_CONTROL, 32'h3);
+      lane_held_in_reset = 1'b1;
+      ring_wait(hold);
+      lane_held_in_reset = 1'b0;
+      u_monitor.resume_sample_ns = -1.0;
+      reg_write(REG_CONTROL, 32'h1);
+      name = $sformatf("soft reset held %0d ring cycles", hold);
+      window_ok = release_window(name, low, high);
+      check_release(name, window_ok, low, high);
     end
     wait_rx_checking(3.5);
     wait_tx_checking(1.5);
@@ -615,6 +736,8 @@ module lnk_lane_tb;
     run_intervals(0.25);
     soft_reset_cycle();
     run_intervals(1.0);
+    short_soft_resets();
+    run_intervals(0.5);
     core_reset_cycle();
     run_intervals(1.0);
     stopped_clock_reset_cycle();
@@ -848,6 +971,67 @@ module lnk_lane_tb;
     final_checks();
   endtask
 
+  // Reads and a clearing write of RX_UNDERFLOWS among takes in every cycle, with the lane
+  // disabled and the counter at 0. A take sampled at edge s is counted at edge s+2. A read
+  // returns the count before its access edge, and a clear drops what is counted up to it.
+  task automatic counter_access_timing();
+    logic [31:0] value;
+    longint      base;
+    longint      low;
+    longint      high;
+    bit          checked;
+    bit          found;
+    longint      dropped[$];
+    note("ring: RX_UNDERFLOWS read and cleared among takes in every cycle");
+    base = takes_sampled;
+    #0.1;
+    u_reader.take_always = 1'b1;
+    core_wait(16);
+    for (int read = 0; read < 3; read++) begin
+      reg_read(REG_RX_UNDERFLOWS, value);
+      if (access_window("counter read", low, high)) begin
+        found = 1'b0;
+        for (longint number = low; number <= high; number++) begin
+          found |= (longint'(value) == edge_takes[number - 3] - base);
+        end
+        if (!found) begin
+          fail($sformatf("reg: RX_UNDERFLOWS read %0d among takes, expected %0d to %0d",
+                         value, edge_takes[low - 3] - base, edge_takes[high - 3] - base));
+        end else begin
+          note($sformatf("reg: RX_UNDERFLOWS read %0d among takes", value));
+        end
+      end
+      ring_wait(read + 1);
+    end
+
+    // Clear, keep taking, then stop and read the takes kept
+    reg_write(REG_RX_UNDERFLOWS, 32'h0);
+    checked = access_window("counter clear", low, high);
+    if (checked) begin
+      for (longint number = low; number <= high; number++) begin
+        dropped.push_back(edge_takes[number - 2]);
+      end
+    end
+    core_wait(24);
+    #0.1;
+    u_reader.take_always = 1'b0;
+    core_wait(4);
+    reg_read(REG_RX_UNDERFLOWS, value);
+    if (checked) begin
+      found = 1'b0;
+      foreach (dropped[i]) begin
+        found |= (longint'(value) == takes_sampled - dropped[i]);
+      end
+      if (!found) begin
+        fail($sformatf("reg: RX_UNDERFLOWS %0d after a clear among takes, expected %0d to %0d",
+                       value, takes_sampled - dropped[dropped.size() - 1], takes_sampled - dropped[0]));
+      end else begin
+        note($sformatf("reg: RX_UNDERFLOWS %0d after a clear among takes", value));
+      end
+    end
+    reg_write(REG_RX_UNDERFLOWS, 32'h0);
+  endtask
+
   task automatic test_enable();
     logic [31:0] value;
     bring_up();
@@ -889,6 +1073,7 @@ module lnk_lane_tb;
     core_wait(4);
     reg_expect(REG_RX_UNDERFLOWS, 32'h5, "RX_UNDERFLOWS after five takes while disabled");
     reg_write(REG_RX_UNDERFLOWS, 32'h0);
+    counter_access_timing();
     note("enable: set");
     reg_write(REG_CONTROL, 32'h1);
     wait_rx_checking(3.5);

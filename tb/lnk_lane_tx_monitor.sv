@@ -34,6 +34,9 @@ module lnk_lane_tx_monitor (
   bit          checking = 1'b0;
   bit          disabled = 1'b0;
 
+  // Write cycle of the first entry checked after a lane reset, cleared by the test
+  real         resume_sample_ns = -1.0;
+
   initial begin
     first_key = key_after_seed(0);
   end
@@ -135,6 +138,7 @@ module lnk_lane_tx_monitor (
     repeat (position) void'(tx_expect.pop_front());
     entry = tx_expect.pop_front();
     check_latency(entry, 1'b1);
+    resume_sample_ns = entry.sample_ns;
     state = LOCKED;
     note($sformatf("tx: checking from entry %0d", entry.index));
     if (is_marker) begin

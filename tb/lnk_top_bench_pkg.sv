@@ -9,6 +9,7 @@ package lnk_top_bench_pkg;
   localparam int MARKER_INTERVAL = 2048;
   localparam int MARKER_MISSES = 4;
   localparam logic [57:0] SCRAMBLER_SEED = {58{1'b1}};
+  localparam int TRANSMIT_RESTART_IDLE = 10;
 
   // CRC-32C, MSB-first register
   localparam logic [31:0] CRC_POLY = 32'h1EDC6F41;
@@ -305,6 +306,10 @@ package lnk_top_bench_pkg;
   // Set once the resets have acted: outputs are judged only from then on
   bit checks_armed = 1'b0;
 
+  // Receive latency from the lane take to the queue SRAM write, kept by the bound monitors
+  int rx_sram_cycles_max = 0;
+  int rx_sram_flits = 0;
+
   // Traffic control
   bit ingress_enable = '0;
   bit [QUEUES-1:0] ingress_queues = '0;
@@ -388,11 +393,14 @@ package lnk_top_bench_pkg;
   int partner_alignment_errors = 0;
   int partner_lock_losses = 0;
   int partner_marker_errors[8] = '{default: 0};
+  int partner_restarts[8] = '{default: 0};
+  int partner_restart_idle_min[8] = '{default: -1};
 
   // Requests to the ring master, served in order
   localparam int RING_READ = 0;
   localparam int RING_WRITE = 1;
   localparam int RING_CHECK = 2;
+  localparam int RING_NONZERO = 3;
 
   typedef struct {
     int kind;

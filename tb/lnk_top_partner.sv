@@ -156,8 +156,57 @@ module lnk_top_partner
 
     always @(posedge tx_fclk[k]) begin
       receive_lane(k, tx_data[k]);
+      watch_restart(k, tx_data[k]);
     end
   end
+
+  // Transmit restart: while a lane's transmit side is in reset its pins hold the idle word
+  // under SEED. Once they move, every slot must carry the idle word under the running key
+  // until the first entry arrives.
+  logic [63:0] seed_idle;
+  logic [57:0] restart_key [8];
+  int seed_slots [8] = '{default: 0};
+  bit restart_watch [8] = '{default: 1'b0};
+  int restart_idle [8] = '{default: 0};
+
+  initial begin
+    logic [57:0] next;
+    {next, seed_idle} = scramble(SCRAMBLER_SEED, 64'h0);
+  end
+
+  function automatic void watch_restart(input int k, input logic [63:0] raw);
+    logic [57:0] next;
+    logic [63:0] idle;
+    if (raw === seed_idle) begin
+      seed_slots[k]++;
+      if (seed_slots[k] >= 2) begin
+        restart_watch[k] = 1'b1;
+        restart_idle[k] = 0;
+        {restart_key[k], idle} = scramble(SCRAMBLER_SEED, 64'h0);
+      end
+      return;
+    end
+    seed_slots[k] = 0;
+    if (!restart_watch[k]) begin
+      return;
+    end
+    {next, idle} = scramble(restart_key[k], 64'h0);
+    if (raw === idle) begin
+      restart_key[k] = next;
+      restart_idle[k]++;
+      return;
+    end
+    restart_watch[k] = 1'b0;
+    partner_restarts[k]++;
+    if (partner_restart_idle_min[k] < 0 || restart_idle[k] < partner_restart_idle_min[k]) begin
+      partner_restart_idle_min[k] = restart_idle[k];
+    end
+    $display("partner: lane %0d transmit restarted after %0d idle words, cycle %0d", k, restart_idle[k], core_cycle);
+    if (restart_idle[k] < TRANSMIT_RESTART_IDLE) begin
+      fail($sformatf("lane %0d sent its first entry after a reset behind %0d idle words, fewer than %0d",
+                     k, restart_idle[k], TRANSMIT_RESTART_IDLE));
+    end
+  endfunction
 
   // Lane receive: lock at the first exact marker, flywheel, descrambler, first tag after each marker
   function automatic void receive_lane(input int k, input logic [63:0] raw);

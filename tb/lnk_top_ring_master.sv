@@ -129,6 +129,13 @@ module lnk_top_ring_master
         fail($sformatf("ring: %s of hop %0d register %03h not served (status %0d)",
                        request.kind == RING_WRITE ? "write" : "read", request.hop, request.address, status));
       end
+      if (request.kind == RING_NONZERO && status == RING_DONE) begin
+        if ((read_data & request.mask) == 0) begin
+          fail($sformatf("%s: hop %0d register %03h reads 0", request.name, request.hop, request.address));
+        end else begin
+          $display("bench: %s: %0d", request.name, read_data & request.mask);
+        end
+      end
       if (request.kind == RING_CHECK && status == RING_DONE) begin
         if ((read_data & request.mask) !== request.data) begin
           fail($sformatf("%s: hop %0d register %03h reads %08h, expected %08h", request.name, request.hop,

@@ -352,13 +352,23 @@ module lnk_top_tb;
     return post_window(4, 0, 58'h2A5_0000_4000_0000, 58'h2A5_0000_4000_FFFF);
   endfunction
 
+  // Both windows of every instance, each with its own values. Window 0 lies below 2^32 and
+  // window 1 at the top of the range, so that one word of each keeps its reset value and the
+  // bounds' neighbours fall outside both windows. The carries at base - 1 and limit + 1 run
+  // through different bit groups of the compare, and instance 7's window 0 ends at 2^32 - 1.
   function automatic int edge_windows();
-    void'(post_window(1, 0, 58'h000_0000_0010_0000, 58'h000_0000_0010_00FF));
-    void'(post_window(1, 1, 58'h013_5555_0000_0200, 58'h013_5555_0001_0000));
-    void'(post_window(3, 0, 58'h3FF_FFFF_0000_0000, 58'h3FF_FFFF_FFFF_FFFE));
-    void'(post_window(4, 1, 58'h000_0001_0000_0000, 58'h000_0001_0000_0000));
-    void'(post_window(5, 0, 58'h000_0000_0000_0001, 58'h000_0000_0000_0040));
-    return post_window(5, 1, 58'h000_0000_0000_0041, 58'h000_0000_0000_0080);
+    logic [57:0] low;
+    logic [57:0] high;
+    int id;
+    for (int i = 0; i < 8; i++) begin
+      low = 58'h1 << (4 * i + 1);
+      high = i == 7 ? 58'h000_0000_FFFF_FFFF : low + (58'h1 << (3 * i + 2)) - 58'h1;
+      void'(post_window(i, 0, low, high));
+      low = {26'h3FF_FFFF, 32'h1 << (4 * i + 3)};
+      high = i == 7 ? 58'h3FF_FFFF_FFFF_FFFE : i == 3 ? low : low + (58'h1 << (3 * i + 1)) - 58'h1;
+      id = post_window(i, 1, low, high);
+    end
+    return id;
   endfunction
 
   task automatic wait_link_up(input string what);
@@ -500,6 +510,14 @@ module lnk_top_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", core_cycle);
+`ifdef LNK_RX_LATENCY_MONITOR
+    if (rx_sram_flits == 0) begin
+      fail("no flit reached a queue SRAM, so the receive latency went unmeasured");
+    end else begin
+      $display("bench: %0d flits timed from the lane take to the queue SRAM write", rx_sram_flits);
+      $display("FIGURE rx_sram_cycles_max %0d", rx_sram_cycles_max);
+    end
+`endif
     $display("bench: partner sent %0d, accepted %0d, bad flits %0d, stale flits %0d, replays %0d; fabric in %0d, out %0d",
              partner_sent, partner_accepted, partner_bad_flits, partner_stale_flits, partner_replays, fabric_in_flits,
              fabric_out_flits);
@@ -599,6 +617,10 @@ module lnk_top_tb;
     mark_all_maybe(1'b1);
     partner_enable = 1'b0;
     $display("bench: core reset asserted, cycle %0d", core_cycle);
+
+    // Every lane's receive clock stops during the reset, so no lane can leave its reset
+    // when the core reset ends
+    partner_lane_clock_stop = '1;
     cycles(8);
     ring(RING_WRITE, 0, window_address(7, 0, 0), 32'h1234_5678, '1, "", 1'b1);
     if (ring_last_status != RING_REFUSED) begin
@@ -627,6 +649,15 @@ module lnk_top_tb;
     if (queue_lost == 0) begin
       fail("QUEUE_LOST is 0 after a core reset with flits queued");
     end
+    for (int k = 0; k < 8; k++) begin
+      void'(ring_post(RING_CHECK, k + 1, REG_LANE_STATUS, 32'h2, 32'h3,
+                      $sformatf("lane %0d status, receive clock stopped over the core reset", k), 1'b0));
+    end
+    while (ring_requests.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    partner_lane_clock_stop = '0;
+    $display("bench: receive clocks running again, cycle %0d", core_cycle);
     id = standard_windows();
     while (ring_done_id < id) begin
       @(posedge ring_clk);
@@ -665,7 +696,7 @@ module lnk_top_tb;
   task automatic run_reset_ring();
     cycles(WARM_UP);
     fork
-      measure(4096, "ring reset window");
+      measure(2048, "ring reset window");
       begin
         // A frame in flight is lost; the reset is held until the master has given it up
         fork
@@ -953,11 +984,42 @@ module lnk_top_tb;
     end
     $display("bench: instance %0d holds its 128 flits, cycle %0d", STALLED_INSTANCE, core_cycle);
     cycles(256);
-    measure(4096, "three instances beside a stalled one");
+    measure(2048, "three instances beside a stalled one");
     for (int q = 4 * STALLED_INSTANCE; q < 4 * STALLED_INSTANCE + 4; q++) begin
       if (partner_credits[q] != 0) begin
         fail($sformatf("port returned a credit of stalled queue %0d", q));
       end
+    end
+  endtask
+
+  // Grow the channels of a group of lanes by a FIFO's depth just before a marker reaches the
+  // port in lockstep, so that the other lanes overflow and the first tags of that marker's flit
+  // disagree. The other lanes' channels then grow by as much, and the port realigns two markers
+  // later.
+  localparam int GROW_EPISODES = 2;
+  bit growth_done = 1'b0;
+
+  task automatic grow_channels(input bit [7:0] lanes);
+    longint target;
+    target = partner_marker_cycle;
+    while (target < core_cycle + 200) begin
+      target += longint'(MARKER_INTERVAL);
+    end
+    while (core_cycle < target - 150) begin
+      @(posedge core_clk);
+    end
+    for (int k = 0; k < 8; k++) begin
+      partner_lane_pause[k] = lanes[k] ? LANE_PAUSE : 0;
+    end
+    $display("bench: channels of lanes %08b grown by %0d words, cycle %0d", lanes, LANE_PAUSE, core_cycle);
+    while (core_cycle < target + 64) begin
+      @(posedge core_clk);
+    end
+    for (int k = 0; k < 8; k++) begin
+      partner_lane_pause[k] = lanes[k] ? 0 : LANE_PAUSE;
+    end
+    while (core_cycle < target + longint'(2 * MARKER_INTERVAL + 100)) begin
+      @(posedge core_clk);
     end
   endtask
 
@@ -992,14 +1054,7 @@ module lnk_top_tb;
       end
     end
 
-    // Requests of every instance without windows, and to another instance's window
-    for (int i = 0; i < 8; i++) begin
-      if (!window_set[i][0] && !window_set[i][1]) begin
-        directed_queue.push_back(4 * i);
-        directed_granule.push_back(58'h000_0000_0010_0010);
-        directed[4 * i]++;
-      end
-    end
+    // A request to another instance's window
     directed_queue.push_back(3);
     directed_granule.push_back(window_low[3][0]);
     directed[3]++;
@@ -1008,6 +1063,15 @@ module lnk_top_tb;
       expected_drops += directed[q] - in_window_count[q];
     end
     $display("bench: %0d edge requests, %0d outside their windows", directed_queue.size(), expected_drops);
+
+    // Each lane's channel grew once while the windows were written, and every lane overflowed
+    // while another group was late
+    while (!growth_done) begin
+      @(posedge core_clk);
+    end
+    for (int k = 0; k < 8; k++) begin
+      void'(ring_post(RING_NONZERO, k + 1, REG_RX_OVERFLOWS, 0, 32'hFFFF, $sformatf("lane %0d receive overflows", k), 1'b0));
+    end
 
     // Responses outside every window pass beside them. A few go to every queue that the
     // requests leave alone, and all of them wait in the port for fabric credits.
@@ -1020,7 +1084,7 @@ module lnk_top_tb;
       @(posedge core_clk);
     end
     cycles(96);
-    partner_queues = 32'h1 << 14;
+    partner_queues = 32'h1 << 15;
     cycles(204);
     for (int q = 0; q < queue_count; q++) begin
       if (directed[q] > 0 && partner_credits[q] != QUEUE_SLOTS - in_window_count[q]) begin
@@ -1194,6 +1258,16 @@ module lnk_top_tb;
   task automatic run_bank_conflict();
     longint start;
 
+    // Requests of every instance without windows: the windows reset to empty
+    expected_drops = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (!window_set[i][0] && !window_set[i][1]) begin
+        directed_queue.push_back(4 * i);
+        directed_granule.push_back(window_low[1][0] + 58'h10);
+        expected_drops++;
+      end
+    end
+
     // All four queues full with heads at slot 0
     start = core_cycle;
     while ((partner_credits[7] | partner_credits[14] | partner_credits[17] | partner_credits[24]) != 0 &&
@@ -1207,7 +1281,7 @@ module lnk_top_tb;
     $display("bench: four queues full, fabric resumes, cycle %0d", core_cycle);
     egress_hold_grants = 1'b0;
     cycles(200);
-    measure(4096, "restart after a fabric pause");
+    measure(2048, "restart after a fabric pause");
   endtask
 
   // Keep the design's assertions off until the resets have acted. From a random start state
@@ -1255,6 +1329,19 @@ module lnk_top_tb;
       egress_hold_grants = 1'b1;
     end
 
+    // Grow each group of lanes first while the link runs. Lane 5 is grown alone in the
+    // partner reset run.
+    if (test_name == "window_edges") begin
+      fork
+        begin
+          wait (fab_link_up);
+          grow_channels(8'b0000_1111);
+          grow_channels(8'b1101_0000);
+          growth_done = 1'b1;
+        end
+      join_none
+    end
+
     // Transmit underflows for the lane counters, long before the port's first marker
     if (test_name == "reset_partner") begin
       fork
@@ -1299,11 +1386,26 @@ module lnk_top_tb;
       "reset_core": after_reset_core();
       "reset_lane": after_reset_lane();
       "reset_partner": after_discard("partner reset");
-      "window_edges": ring(RING_CHECK, 0, REG_ADDR_DROPS, expected_drops, 32'hFFFF, "ADDR_DROPS", 1'b0);
+      "window_edges": begin
+        ring(RING_CHECK, 0, REG_ADDR_DROPS, expected_drops, 32'hFFFF, "ADDR_DROPS", 1'b0);
+        ring(RING_CHECK, 0, REG_DESKEW_RETRIES, GROW_EPISODES, 32'hFFFF, "DESKEW_RETRIES after the grown channels", 1'b0);
+      end
+      "bank_conflict": ring(RING_CHECK, 0, REG_ADDR_DROPS, expected_drops, 32'hFFFF,
+                            "ADDR_DROPS of the instances without windows", 1'b0);
       "corrupt": after_corrupt();
       "init_loss": after_discard("partner link restart");
       default: ;
     endcase
+
+    // Every lane restarted its transmit side at least once, at the bring-up
+    for (int k = 0; k < 8; k++) begin
+      if (partner_restarts[k] == 0) begin
+        fail($sformatf("lane %0d: no transmit restart seen, so its idle words went unchecked", k));
+      end else begin
+        $display("bench: lane %0d transmit restarts %0d, fewest idle words %0d", k, partner_restarts[k],
+                 partner_restart_idle_min[k]);
+      end
+    end
 
     // Every posted ring access has run
     while (ring_requests.size() > 0) begin
