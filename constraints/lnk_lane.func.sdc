@@ -38,13 +38,17 @@ set_output_delay -clock tx_fclk -max 350.0 [get_ports {tx_data[*]}]
 set_output_delay -clock tx_fclk -min -60.0 [get_ports {tx_data[*]}]
 
 # Core side, budgets shared with the top's flops and wires
+# The receive words, their tags and the CRC slices leave the lane straight from flops beside
+# their pins, so the top keeps 550 ps for the wire to the lockstep read and its decision.
 set core_inputs [get_ports {core_rst_n rx_take tx_word[*] tx_valid tx_marker tx_crc[*] crc_lane scan_in[*]}]
-set core_outputs [get_ports {rx_word[*] rx_crc[*] rx_first rx_count[*] rx_locked tx_crc_slice[*] scan_out[*]}]
+set core_outputs [get_ports {rx_word[*] rx_crc[*] rx_first rx_count[*] rx_locked tx_crc_slice[*]}]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 300.0 $core_inputs
 set_input_delay {*}$core_outside -min 20.0 $core_inputs
-set_output_delay {*}$core_outside -max 350.0 $core_outputs
+set_output_delay {*}$core_outside -max 550.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
+set_output_delay {*}$core_outside -max 350.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Register ring
 set ring_outside [at_mean_arrival ring_clk]

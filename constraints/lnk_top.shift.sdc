@@ -49,12 +49,15 @@ set_input_delay {*}$shift_outside -min 0.0 $shift_inputs
 set_output_delay {*}$shift_outside -max 3000.0 $shift_outputs
 set_output_delay {*}$shift_outside -min 0.0 $shift_outputs
 
-# PHY data of the lanes, on their own clocks
-# The receive data keep the functional 80 ps minimum, for which the lanes' capture
-# flops are built.
+# PHY data of the lanes
+# In shift the PHY changes its receive data only on scan_clk, from registers whose clock
+# arrives with this port's, and the lanes' capture flops shift on scan_clk too. The data are
+# therefore timed against the mean scan_clk arrival, and held at least 50 ps past it by the
+# PHY's clock-to-output, because the lanes' capture flops sit late in the tree. The transmit
+# data stay on the lanes' own clocks.
 foreach k $lanes {
-    set_input_delay -clock lane${k}_rx_fclk -max 3000.0 [get_ports "lane${k}_rx_data[*]"]
-    set_input_delay -clock lane${k}_rx_fclk -min 80.0 [get_ports "lane${k}_rx_data[*]"]
+    set_input_delay {*}$shift_outside -max 3000.0 [get_ports "lane${k}_rx_data[*]"]
+    set_input_delay {*}$shift_outside -min 50.0 [get_ports "lane${k}_rx_data[*]"]
     set_output_delay -clock lane${k}_tx_fclk -max 3000.0 [get_ports "lane${k}_tx_data[*]"]
     set_output_delay -clock lane${k}_tx_fclk -min 0.0 [get_ports "lane${k}_tx_data[*]"]
 }

@@ -46,9 +46,10 @@ east: ``rx_data[0]`` to ``rx_data[31]``, ``rx_fclk``, ``rx_data[32]`` to ``rx_da
 ``tx_data[0]`` to ``tx_data[31]``, ``tx_clk``, ``tx_fclk``, ``tx_data[32]`` to ``tx_data[63]``.
 At the top the pins carry the prefix ``lane<k>_``. Lanes repeat at the lane pitch, which is the
 PHY lane pitch of this port. Exact pin positions and layers are in the LEF views. At the top,
-every PHY pin, data and clocks alike, drives or is driven by one buffer of the same cell in a
-strip of rows just above the pins, so the lanes' receive and transmit timing at the pins is
-as the lane was built, plus that buffer.
+every PHY pin drives or is driven by one buffer in a strip of rows just above the pins, so the
+lanes' receive and transmit timing at the pins is as the lane was built, plus that buffer. Data
+pins take a BUFx4 of the regular threshold, and ``rx_fclk`` and ``tx_clk`` a BUFx4 of the fastest
+threshold.
 
 * Receive data must be valid 80 ps to 380 ps after rising ``rx_fclk`` at the pins. The eight
   ``rx_fclk`` of one port must come from one reference at the partner, within 200 ppm of
@@ -136,6 +137,11 @@ bits 23 to 16. The chains are stitched by placement, with lockup latches where a
 clock tree. The scan flops of the kit have only an inverted output, so the data inverts along a
 chain. Read chain order and polarity from the delivered netlist. In the RTL ``scan_out`` is 0, and
 in the netlist every ``scan_out`` pin is held at 0 while ``scan_mode`` is 0.
+
+In shift the PHY must change ``rx_data`` only on ``scan_clk``, from registers clocked with this
+port's, or hold it. ``rx_fclk`` and ``tx_clk`` are not used in shift. The shift constraints time
+``rx_data`` against the mean arrival of ``scan_clk`` at the port's registers, at most 3000 ps
+and at least 50 ps after it.
 
 Only the ``func`` and ``shift`` modes are signed off. Capture at speed is not.
 

@@ -179,6 +179,16 @@ lane, the multiplexers of ``rx_fclk``, ``tx_clk`` and ``ring_clk`` take the lane
 ``core_clk`` input, which carries ``scan_clk`` in shift. Every lane flop therefore has one clock
 entry in shift, and crossings between the lane's domains stay short hold paths.
 
+In shift the PHY must change its receive data only on ``scan_clk``, from registers whose clock
+arrives with this port's, or hold them. ``rx_fclk`` is not used in shift, because the lanes'
+capture flops shift on ``scan_clk`` with the rest. The shift constraints therefore time
+``rx_data`` against the mean arrival of ``scan_clk`` at the registers, at most 3000 ps after
+it, as every other input. The top asks the PHY to hold the data at least 50 ps past that
+arrival, which its own clock-to-output gives, because the lanes' capture flops take
+``scan_clk`` late in the tree. With a minimum of 0 ps they missed hold by up to 14.9 ps at FF
+in flat timing run flat-4. The lane's own
+constraints use a minimum of 0 ps, against the lane's own mean arrival.
+
 Flit format
 -----------
 
@@ -1045,11 +1055,15 @@ that every sink of the whole tree is within 590 ps and within 100 ps of every ot
 pins are taken from the tree ahead of their input registers, so that their 50 ps hold needs few
 buffers. The hold left at FF is fixed with delay cells in the channels.
 
-The registers of the lockstep read that capture the lanes' core-side outputs sit some 250 um
-from the far lanes. In the layout, those whose own outputs have time to spare get a clock buffer
-and a delay cell ahead of their clock pins, so that their clock arrives up to about 80 ps later
-than the rest of the tree. This useful skew takes the whole tree's skew past 100 ps at SS, a
-known miss of the present layout.
+The lockstep read's decision registers sit some 250 um from the far lanes, and each cycle's
+decision reads every lane's ``rx_first`` and ``rx_count``. The lane therefore drives its
+core-side outputs straight from flops beside their pins. Of the 863.8 ps left of each period
+after the 25 ps uncertainty, the lane's constraints give 550 ps to the outside of every
+core-side output (the wire to the top and the decision logic) and keep 313.8 ps from the lane's
+mean clock arrival to the pin. Core-side inputs leave 300 ps to the top and 563.8 ps to the lane.
+The scan outputs keep a 350 ps budget, since only shift times them. Every register of the whole
+tree, the lockstep read's included, is balanced within the 100 ps skew, and none is given a
+later clock.
 
 Receive clocks
 ~~~~~~~~~~~~~~
@@ -1190,9 +1204,12 @@ above lanes 0 and 1, where the header and the address arrive. The north band abo
 row holds the fabric input and output registers and the staging FIFO.
 
 Every lane PHY pin of the top is buffered in a strip of eight rows (2.16 um) between the south
-margin and the lanes' 1.08 um keep-out. Data and clock pins take the same buffer cell, so the
-lanes' receive capture and transmit matching hold as the lanes were built, and a buffer stands
-directly above its pin.
+margin and the lanes' 1.08 um keep-out, and a buffer stands directly above its pin. Data pins
+take a BUFx4 of the regular threshold. The clock pins (``rx_fclk`` and ``tx_clk``) take the
+same size in the fastest threshold, which keeps ``rx_fclk``'s insertion from the top's pin
+under 250 ps with a few ps of margin. The forwarded receive clock then reaches the capture flops
+a little earlier against its data, which adds hold margin at FF, and the faster ``tx_clk``
+buffer moves the transmit data and ``tx_fclk`` alike, so the transmit matching holds.
 
 The die height is the stack of the margin, the buffer strip and the lane keep-out below the lane
 row (4.32 um), the lanes (99.90 um), the control band (20 um), the SRAM row (84 um), the north

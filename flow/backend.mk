@@ -35,7 +35,7 @@ $(foreach stage,4_cts 5_1_grt 5_2_route 5_3_fill 5_4_eco 6_final,$(BUILD_DIR)/$(
 $(foreach stage,4_cts 5_1_grt 5_2_route 5_3_fill 5_4_eco 6_final,$(BUILD_DIR)/$(1)/$(stage).odb) \
   $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef: \
   private export FLOW_SHIFT_SDC = $$(wildcard constraints/$(1).shift.sdc)
-$(BUILD_DIR)/$(1)/5_4_eco.stamp: $$(ECO_HOOK_$(1)) $$(wildcard $(FLOW_DIR)/eco/$(1)_*.tcl $(SETTINGS_DIR)/$(1)_eco.tcl)
+$(BUILD_DIR)/$(1)/5_4_eco.stamp: $$(ECO_HOOK_$(1))
 $(BUILD_DIR)/$(1)/5_4_eco.odb: private export FLOW_ECO_HOOK = $$(ECO_HOOK_$(1))
 
 # GDS from the final DEF and the cell layouts

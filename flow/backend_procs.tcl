@@ -174,3 +174,22 @@ proc report_stage {name} {
   }
   close $report
 }
+
+# Set the cut resistances of the kit's RC settings, which extraction otherwise takes as zero
+# The sign-off extraction uses them too, so the flow's final timing and the abstract views
+# written from it see the same vias.
+proc set_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  set settings [open $::rc_script]
+  set found 0
+  foreach line [split [read $settings] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+      incr found
+    }
+  }
+  close $settings
+  if {$found == 0} {
+    error "no cut resistance found in $::rc_script"
+  }
+}

@@ -210,8 +210,10 @@ clock_part match
 
 # Repair setup and hold on the propagated trees at both corners
 unset_dont_use $hold_cells
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Size no cell down: repair otherwise shrinks the scan enable tree's buffers, which no
+# mode times, past their slew limit.
+repair_timing -setup -skip_size_down -setup_margin $setup_margin
+repair_timing -hold -skip_size_down -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

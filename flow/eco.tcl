@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] backend_procs.tcl]
 set block [ord::get_db_block]
 
 # Time the extracted layout
+set_cut_resistances
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 constrain_on_tree
 report_stage 5_4_eco_found
@@ -32,20 +33,15 @@ foreach inst [$block getInsts] {
 # routing.
 remove_fillers
 
-# Delay the clocks of late registers where a level plans it
-set skew_script [file join $::env(FLOW_DIR) eco $::env(FLOW_LEVEL)_skew.tcl]
-if {[file exists $skew_script]} {
-  set dbu [$block getDbUnitsPerMicron]
-  source $skew_script
-}
-
 if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
   source $::env(FLOW_ECO_HOOK)
 } else {
   global_route -start_incremental
   unset_dont_use $hold_cells
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  # Size no cell down: repair otherwise shrinks the scan enable tree's buffers, which no
+  # mode times, past their slew limit.
+  repair_timing -setup -skip_size_down -setup_margin 0
+  repair_timing -hold -skip_size_down -hold_margin 0
   detailed_placement
 
   # Reroute every net on a new, moved or resized cell

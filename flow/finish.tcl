@@ -10,6 +10,7 @@ set physical_cells [concat $tap_cell $fill_cells]
 write_verilog -remove_cells $physical_cells $results/6_final.v
 
 # Time the extracted layout at both corners
+set_cut_resistances
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef

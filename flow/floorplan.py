@@ -43,12 +43,28 @@ def tap_area(core_width, core_height, lef, settings):
     return rows * per_row * width * height
 
 
+def fixed_outline(settings):
+    """The outline fixed at RTL freeze, if the settings give one."""
+    if "die_size" not in settings:
+        return None
+    width, height = (float(value) for value in data.words(settings["die_size"]))
+    return width, height
+
+
 def lane_outline(area, lef, settings):
     utilization = data.number(settings, "core_utilization")
     aspect = data.number(settings, "die_aspect")
     margin = data.number(settings, "core_margin")
+    fixed = fixed_outline(settings)
     die_width = data.snap_down(math.sqrt(area / utilization / aspect), SITE_X)
     while True:
+        # Keep the frozen outline, where more cells only raise the utilization
+        if fixed:
+            die_width, die_height = fixed
+            core_width = die_width - 2 * margin
+            core_height = die_height - 2 * margin
+            used = area + tap_area(core_width, core_height, lef, settings)
+            break
         die_height = data.snap(aspect * die_width, ROW_Y)
         core_width = die_width - 2 * margin
         core_height = die_height - 2 * margin
@@ -104,15 +120,23 @@ def top_outline(area, lef, settings, lane_master, sram_master):
     aspect = data.number(settings, "die_aspect")
     strip = data.number(settings, "phy_strip_height")
     row_y = data.snap_up(margin + strip + halo, MACRO_GRID_Y)
+    fixed = fixed_outline(settings)
     while True:
         die_height = data.snap_up(row_y + lane_height + 2 * band + sram_height + margin, GRID_Y)
         die_width = data.snap_up(max(die_height / aspect, row_width + 2 * margin), GRID_X)
+
+        # Keep the frozen outline, where more cells only raise the utilization
+        if fixed:
+            if die_width > fixed[0] or die_height > fixed[1]:
+                raise SystemExit(f"floorplan: the stack needs {die_width:.3f} x {die_height:.3f} um, "
+                                 f"over the fixed outline {fixed[0]} x {fixed[1]} um")
+            die_width, die_height = fixed
         core = (die_width - 2 * margin) * (die_height - 2 * margin)
         lane_block = (row_width + 2 * halo) * (lane_height + halo)
         sram_block = lanes // 2 * len(column) * (sram_width + 2 * halo) * (sram_height + 2 * halo)
         free = core - lane_block - sram_block
         used = area + tap_area(die_width - 2 * margin, die_height - 2 * margin, lef, settings)
-        if used <= utilization * free:
+        if fixed or used <= utilization * free:
             break
         band += 1.0
 

@@ -30,8 +30,10 @@ constrain_on_tree
 report_stage 5_1_grt_routed
 unset_dont_use $hold_cells
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Size no cell down: repair otherwise shrinks the scan enable tree's buffers, which no
+# mode times, past their slew limit.
+repair_timing -setup -skip_size_down -setup_margin $setup_margin
+repair_timing -hold -skip_size_down -hold_margin $hold_margin
 detailed_placement
 with_output_to_variable route_log {
   global_route -allow_congestion -verbose -congestion_iterations $route_congestion_rounds \

@@ -132,8 +132,10 @@ foreach latch $latches {
 puts "cts: $moved_latches lockup latches moved beside the flops that they feed"
 
 # Buffer every lane PHY pin in the strip under its lane
-# Data and clock pins take one buffer cell each, so the lanes' receive capture and transmit
-# matching hold as the lanes were built. The buffers and their nets are held against repair.
+# Data and clock pins take one buffer each, so the transmit matching holds as the lanes were
+# built. The clock pins take the faster threshold, which keeps the forwarded clock's insertion
+# inside its limit and only moves the receive capture toward more hold margin. The buffers and
+# their nets are held against repair.
 set lane_bottom [[[$block findInst u_lane0] getBBox] yMin]
 set strip_y [expr {([$core_box yMin] + $lane_bottom) / 2.0 / $dbu - $macro_halo / 2.0}]
 set phy_nets {}
@@ -145,7 +147,8 @@ foreach bterm [$block getBTerms] {
 foreach entry $phy_nets {
   lassign $entry port kind net_name
   lassign [pin_xy $port] x y
-  set buffer [insert_buffer -buffer_cell $phy_buffer_cell -net $net_name -location [list $x $strip_y] \
+  set cell [expr {$kind in {rx_fclk tx_clk} ? $phy_clock_buffer_cell : $phy_buffer_cell}]
+  set buffer [insert_buffer -buffer_cell $cell -net $net_name -location [list $x $strip_y] \
     -buffer_name phy_buffer -net_name phy_net]
   set inst [$block findInst [get_full_name $buffer]]
   $inst setDoNotTouch 1

@@ -9,6 +9,8 @@ set clock_ports {core_clk rx_fclk tx_clk ring_clk}
 # Floorplan
 set core_utilization 0.58
 set die_aspect 2.0
+# Outline fixed at RTL freeze, width and height in um
+set die_size {49.788 99.63}
 set core_margin 1.08
 set min_routing_layer M2
 set max_routing_layer M5

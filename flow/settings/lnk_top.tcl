@@ -15,6 +15,8 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # The logic bands grow until the top's own cells fill at most this share of the free rows.
 set core_utilization 0.58
 set die_aspect [expr {1.0 / 3}]
+# Outline fixed at RTL freeze, width and height in um
+set die_size {688.608 229.5}
 set core_margin 1.08
 set min_routing_layer M2
 set max_routing_layer M7

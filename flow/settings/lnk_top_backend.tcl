@@ -18,6 +18,7 @@ set ring_scan_stages 4
 set ring_scan_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set ring_scan_delay_max 40
 set phy_buffer_cell BUFx4_ASAP7_75t_R
+set phy_clock_buffer_cell BUFx4_ASAP7_75t_$clock_vt
 set clock_max_skew 40
 set clock_max_slew 70
 set clock_trunk_spacing 2
