@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/backend.mk
 include tb/bench.mk
 include checks/checks.mk
+include flow/handoff.mk
 -include checks/scan.mk
 -include tools/sim.mk
 -include formal/model.mk
@@ -20,24 +21,33 @@ sim: bench-lane bench-top
 
 # Sign-off of each level, the lane first; each run empties its own folder
 SIGNOFF_OUT ?= build/signoff
+# --record for the run whose figures go into runs/signoff.csv, --release for the release bars
+SIGNOFF_FLAGS ?=
 
 signoff-lnk_lane: backend-lnk_lane
-	signoff run signoff/lnk_lane.toml --out $(SIGNOFF_OUT)/lnk_lane
+	signoff run signoff/lnk_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lnk_lane
 
-signoff-lnk_top: backend-lnk_top signoff-lnk_lane
-	signoff run signoff/lnk_top.toml --out $(SIGNOFF_OUT)/lnk_top
+signoff-lnk_top: backend-lnk_top
+	signoff run signoff/lnk_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lnk_top
 
-# Every level from the sources to GDS, the sign-off runs and the project's own checks.
+# Every level from the sources to GDS, the sign-off runs and the project's own checks: flat
+# timing with the per-lane sheet and the cell mix, the scan shift simulation, the four-state
+# simulation, the PHY-side pin order and the repeater count. The lane's sign-off runs beside the
+# top's layout, which needs only the lane's views.
 # The own checks run even when a sign-off run fails, and the target fails if any failed.
 signoff:
 	@status=0; \
-	$(MAKE) signoff-lnk_lane || status=1; \
+	$(MAKE) backend-lnk_lane || status=1; \
+	$(MAKE) -j2 signoff-lnk_lane backend-lnk_top || status=1; \
 	$(MAKE) signoff-lnk_top || status=1; \
-	$(MAKE) checks || status=1; \
+	for target in checks scan-shift xprop pin-order buffer-count; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status
 
-# Continuous integration: the sources' checks and benches, the lane through global placement
-# with its equivalence and floorplan targets, and early sign-off of both levels
+# Continuous integration: the sources' checks and benches (the top's also with its receive
+# latency monitors), the lane through global placement with its equivalence and floorplan
+# targets, early sign-off of both levels, and the project's checks on their own bad inputs
 CI_OUT ?= build/ci
 
 ci-bench:
@@ -55,7 +65,7 @@ ci-early-checks: $(BUILD_DIR)/lnk_lane/3_5_place_detail.odb $(BUILD_DIR)/lnk_top
 	signoff run signoff/lnk_lane.toml --early $(BUILD_DIR)/lnk_lane/3_5_place_detail.def --out $(CI_OUT)/lnk_lane.early
 	signoff run signoff/lnk_top.toml --early $(BUILD_DIR)/lnk_top/1_synth.v --out $(CI_OUT)/lnk_top.early
 
-ci: ci-bench ci-flow ci-early checks-selftest scan-shift-selftest xprop xprop-selftest
+ci: ci-bench bench-top ci-flow ci-early checks-selftest scan-shift-selftest xprop xprop-selftest pin-order-selftest buffer-count-selftest
 
 # Pictures for the README, made from the routed layouts
 .PHONY: images

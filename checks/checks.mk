@@ -73,3 +73,48 @@ checks:
 checks-selftest:
 	@python3 checks/selftest.py --cases tests/cases --work $(CHECKS_DIR)/selftest \
 	  --libs '$(strip $(call checks_libs,SS))' $(addprefix --lef ,$(filter-out %/lnk_lane.lef,$(CELL_MIX_LEFS)))
+
+# Repeaters of the routed top by net class and origin
+# A repeater takes the label of the first of these layouts that holds it, and "routed" when none does.
+BUFFER_COUNT_NETLIST ?= $(CHECKS_BUILD)/lnk_top/6_final.v
+BUFFER_COUNT_OUT ?= $(CHECKS_DIR)/buffer_count
+BUFFER_COUNT_STAGES ?= before_repair=$(CHECKS_BUILD)/lnk_top/3_3_scan_stitch.def \
+  placement=$(CHECKS_BUILD)/lnk_top/3_5_place_detail.def clock_tree=$(CHECKS_BUILD)/lnk_top/4_cts.def \
+  global_route=$(CHECKS_BUILD)/lnk_top/5_1_grt.def
+
+.PHONY: buffer-count buffer-count-selftest
+
+buffer-count:
+	@python3 checks/buffer_count.py --netlist $(BUFFER_COUNT_NETLIST) $(addprefix --lef ,$(CELL_MIX_LEFS)) \
+	  $(addprefix --stage ,$(BUFFER_COUNT_STAGES)) --last-stage routed --out $(BUFFER_COUNT_OUT)
+
+# Each case names its outcome and the lines that the count must print
+buffer-count-selftest:
+	@mkdir -p $(CHECKS_DIR)/buffer_count_selftest
+	@status=0; cases=0; \
+	for netlist in tests/cases/buffer_count/*.v; do \
+	  [ -f $$netlist ] || continue; \
+	  cases=$$((cases + 1)); \
+	  name=$$(basename $$netlist .v); \
+	  log=$(CHECKS_DIR)/buffer_count_selftest/$$name.log; \
+	  python3 checks/buffer_count.py --netlist $$netlist \
+	    $(addprefix --lef ,$(filter-out %/lnk_lane.lef,$(CELL_MIX_LEFS))) \
+	    --out $(CHECKS_DIR)/buffer_count_selftest/$$name > $$log 2>&1 && outcome=accepted || outcome=refused; \
+	  expected=$$(sed -n 's|^// expect \([a-z]*\): .*|\1|p' $$netlist | sort -u); \
+	  if [ "$$expected" != accepted ] && [ "$$expected" != refused ]; then \
+	    echo "buffer count selftest: FAIL $$name names no single outcome"; status=1; continue; \
+	  fi; \
+	  if [ $$outcome != $$expected ]; then \
+	    echo "buffer count selftest: FAIL $$name $$outcome, expected $$expected (see $$log)"; status=1; continue; \
+	  fi; \
+	  if sed -n 's|^// expect [a-z]*: ||p' $$netlist | while IFS= read -r pattern; do \
+	       grep -qE -- "$$pattern" $$log || { echo "buffer count selftest: FAIL $$name printed no /$$pattern/"; exit 1; }; \
+	     done; then \
+	    echo "buffer count selftest: $$name $$outcome as expected"; \
+	  else \
+	    status=1; \
+	  fi; \
+	done; \
+	if [ $$cases -eq 0 ]; then echo "buffer count selftest: FAIL no case found"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "buffer count selftest: PASS, $$cases cases"; fi; \
+	exit $$status

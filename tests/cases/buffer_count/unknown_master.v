@@ -1,0 +1,40 @@
+// expect refused: cell master HB1xp67_ASAP7_75t_Q has no LEF size
+module unknown_master (core_clk,
+    scan_en,
+    scan_in,
+    fab_rx_valid,
+    fab_tx_valid);
+ input core_clk;
+ input scan_en;
+ input scan_in;
+ input fab_rx_valid;
+ output fab_tx_valid;
+
+ wire clock_leaf;
+ wire port_in;
+ wire held_in;
+ wire enable;
+ wire state_n;
+ wire inverted;
+ wire restored;
+
+ BUFx2_ASAP7_75t_R clkbuf_0_core_clk (.A(core_clk),
+    .Y(clock_leaf));
+ BUFx2_ASAP7_75t_R input1 (.A(fab_rx_valid),
+    .Y(port_in));
+ HB1xp67_ASAP7_75t_Q hold2 (.A(port_in),
+    .Y(held_in));
+ BUFx2_ASAP7_75t_R scan_en_buffer_0_0 (.A(scan_en),
+    .Y(enable));
+ SDFHx1_ASAP7_75t_R \state_reg$_DFF_P_  (.CLK(clock_leaf),
+    .QN(state_n),
+    .D(held_in),
+    .SE(enable),
+    .SI(scan_in));
+ INVx1_ASAP7_75t_R _000001_ (.A(state_n),
+    .Y(inverted));
+ INVx1_ASAP7_75t_R _000002_ (.A(inverted),
+    .Y(restored));
+ BUFx2_ASAP7_75t_R output3 (.A(restored),
+    .Y(fab_tx_valid));
+endmodule
