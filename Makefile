@@ -21,8 +21,9 @@ sim: bench-lane bench-top
 
 # Sign-off of each level, the lane first; each run empties its own folder
 SIGNOFF_OUT ?= build/signoff
-# --record for the run whose figures go into runs/signoff.csv, --release for the release bars
+# --record for the run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_RELEASE_OUT ?= build/signoff_release
 
 signoff-lnk_lane: backend-lnk_lane
 	signoff run signoff/lnk_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lnk_lane
@@ -42,6 +43,16 @@ signoff:
 	$(MAKE) signoff-lnk_top || status=1; \
 	for target in checks scan-shift xprop pin-order buffer-count; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# The release bars at both levels, on the layouts that make signoff built, against the figures
+# that its recorded run wrote into runs/signoff.csv
+.PHONY: signoff-release
+signoff-release:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --release --out $(SIGNOFF_RELEASE_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
 
