@@ -1132,7 +1132,7 @@ replace the estimates. Every other number in this section follows from them.
      - 12,086
    * - Lane cell area with scan flops
      - 
-     - 2,670 um2
+     - 2,670 um2 (2,649 um2 in the flow's synthesis)
      - 2,736 um2
    * - Top cells, lanes and SRAMs excluded
      - 17,000
@@ -1140,7 +1140,7 @@ replace the estimates. Every other number in this section follows from them.
      - 63,982
    * - Top cell area with scan flops
      - 
-     - 8,485 um2
+     - 8,485 um2 (8,911 um2 in the flow's synthesis)
      - 10,407 um2
    * - Whole port, standard cells
      - 177,000
@@ -1152,7 +1152,7 @@ replace the estimates. Every other number in this section follows from them.
      - 59.2%
    * - Channel between lanes
      - at most 12 um
-     - 8.42 um
+     - 8.1 um
      - 
    * - SRAM ``fakeram_256x128``
      - 16.72 x 84 um
@@ -1170,17 +1170,20 @@ to E5, in the four egress entries and in the fabric output register (about 5,100
 staging entries (3,528), the transmit word and the returned CRC slices (768), and the 32 window
 bounds (1,856). The kit's scan flops have only an inverted output, so synthesis places an inverter
 beside nearly every flop to keep its polarity, which adds about one cell per flop. Placement then
-adds about 19,000 cells, mostly repair buffers on the long wires of a die 682 um wide. The whole
+adds about 19,000 cells, mostly repair buffers on the long wires of a die 689 um wide. The whole
 port is therefore about 8 x 12,100 + 64,000, or 160,800 placed standard cells and 20 SRAMs,
 against the 177,000 estimated. No logic is added to reach a size.
 
 Lane
 ~~~~
 
-The lane's 2,670 um2 of cells and 41 um2 of tap cells need 4,670 um2 of rows at 58%. The lane is
-twice as tall as wide and keeps 1.08 um between its edges and its rows, so it is 49.90 um wide
-and 99.90 um tall. The lane pitch is the lane width plus the smallest channel of 8 um, rounded up
-to the placement grid, which gives 58.32 um with a channel of 8.42 um. It is also the PHY lane
+The lane's 2,649 um2 of cells (scan flops included, from the flow's synthesis) and 41 um2 of
+tap cells need 4,639 um2 of rows at 58%. The lane is twice as tall as wide and keeps 1.08 um
+between its edges and its rows, so its rows are 47.628 by 97.47 um and the lane is 49.788 um wide
+and 99.63 um tall (4,960 um2). The floorplan settings hold this outline since RTL freeze, so more
+cells would raise the utilization and leave the outline as it is. The lane pitch is the lane
+width plus the smallest channel of 8 um, rounded up to the placement grid, which gives 57.888 um
+with a channel of 8.1 um. It is also the PHY lane
 pitch of this port. The lane's PHY pins are on its south edge, its core-side ports,
 ``scan_mode``, ``scan_en`` and its scan chains on its north edge, ``ring_in_*`` on its west edge
 and ``ring_out_*`` on its east edge. It routes on M2 to M5.
@@ -1188,9 +1191,9 @@ and ``ring_out_*`` on its east edge. It routes on M2 to M5.
 Top
 ~~~
 
-The eight lanes stand in a row on the south edge at the lane pitch, 458.1 um from the west edge
+The eight lanes stand in a row on the south edge at the lane pitch, 455.0 um from the west edge
 of lane 0 to the east edge of lane 7. Above lane pair j (lanes 2j and 2j+1) stands column j,
-two pitches (116.6 um) wide. It holds that pair's part of the receive pipeline, the five SRAMs of
+two pitches (115.8 um) wide. It holds that pair's part of the receive pipeline, the five SRAMs of
 slice j (four queue banks and the replay slice), its share of the staging and egress FIFOs, and
 the fabric pins of flit bits 128j to 128j+127 on the north edge, so flit bits run straight
 north and south. The five SRAMs of a column take 83.6 um of its width, and 101.8 um with two
@@ -1212,11 +1215,11 @@ a little earlier against its data, which adds hold margin at FF, and the faster 
 buffer moves the transmit data and ``tx_fclk`` alike, so the transmit matching holds.
 
 The die height is the stack of the margin, the buffer strip and the lane keep-out below the lane
-row (4.32 um), the lanes (99.90 um), the control band (20 um), the SRAM row (84 um), the north
+row (4.32 um), the lanes (99.63 um), the control band (20 um), the SRAM row (84 um), the north
 band (20 um) and the top margin (1.08 um), rounded up to the row grid, 229.5 um. The outline is a 3:1 rectangle wider than tall,
-so the die is 688.6 um wide. The height, not the cell area, sets the die. The top's 8,485 um2 of
+so the die is 688.6 um wide. The height, not the cell area, sets the die. The top's 8,911 um2 of
 cells and their taps fill only about 12% of the rows that the lanes and SRAMs leave free, so
-both bands stay at their smallest height of 20 um. The lane row is centered, with about 116 um at
+both bands stay at their smallest height of 20 um. The lane row is centered, with about 117 um at
 each end, and the west end holds the ring, scan and reset entry and the top's ring node.
 ``core_clk`` enters at the middle of the north edge. The top routes on M2 to M7, so its wires
 pass over the lanes on M6 and M7.

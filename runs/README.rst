@@ -294,3 +294,63 @@ clock tree and routing stages as they stood before that commit landed them.
      - 0
      -
      - Top routing: PHY buffers, scan gates and the ring's scan feed
+   * - lane-route-6
+     - before a961d41
+     - lane routed
+     - +6.3 (flow)
+     - 0
+     - +6.8 (flow)
+     - 0
+     -
+     -
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - top-route-8
+     - before a961d41
+     - top routed
+     - 0.0 (flow, lockup latches)
+     - 0
+     - +9.6 (flow)
+     - 0
+     -
+     -
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - lane-route-7
+     - a961d41
+     - lane routed
+     - +9.9 (flow)
+     - 0
+     - +6.1 (flow)
+     - 0
+     -
+     -
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - top-route-9
+     - a961d41
+     - top routed
+     - 0.0 (flow, lockup latches)
+     - 0
+     - +6.3 (flow)
+     - 0
+     -
+     -
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - lane-part-7
+     - a961d41
+     - lane partial sign-off, timing checks pass
+     - +15.2
+     - 0
+     - +5.1
+     -
+     -
+     -
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - top-part-9
+     - a961d41
+     - top partial sign-off, slack fails only on the stale pending row
+     - +11.8 (latches 0.0)
+     - 0
+     - +7.3
+     -
+     -
+     -
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
