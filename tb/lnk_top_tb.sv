@@ -1334,7 +1334,8 @@ module lnk_top_tb;
     if (test_name == "window_edges") begin
       fork
         begin
-          wait (fab_link_up);
+          // A netlist starts from random state, so wait for the link only once reset has acted
+          wait (checks_armed && fab_link_up);
           grow_channels(8'b0000_1111);
           grow_channels(8'b1101_0000);
           growth_done = 1'b1;
