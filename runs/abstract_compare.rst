@@ -1,0 +1,112 @@
+Top abstract against flat timing
+================================
+
+``make abstract-compare`` on the layouts of the top's third sign-off run (``signoff-top-3``,
+commit 8775e16, routed top of run ``top-route-7``) and of the lane's run ``signoff-lane-4``, the
+same layouts as the flat timing run ``flat-3``. The flat side reads the sign-off command's netlists
+and extraction of both levels, and the abstract side reads the top's Liberty views
+``lnk_top_ss.lib`` and ``lnk_top_ff.lib`` of that layout. Each flat session took 170 s with two
+threads, and each abstract session one second.
+
+Twenty ports of six classes are timed at SS and FF in both models, with the functional mode's clocks
+and case analysis, a 20 ps slew at every input, 2 fF on every output and no uncertainty. The flat
+netlist carries the 5% OCV derates. The abstract is wrapped in a module with the same ports and
+timed without derates, because its check arcs already hold them. An input gets a zero input delay,
+and its figure is the setup or hold constraint that its slack implies. An output gets a zero output
+delay, and its figure is its latest or earliest arrival after the launching clock edge. Both are
+relative to the clock at the top's pin, as the abstract's arcs are. The full table is written to
+``abstract.rst`` in the comparison folder.
+
+Results
+-------
+
+Worst difference of each class at each corner, abstract minus flat, in ps. The worst figure can
+be another port or check at FF or with the derate. The last two columns apply a 5% derate to the
+abstract's delay arcs (``COMPARE_PARENT_DERATE=1``), as a parent design would:
+
+==========  =====================================  ========  ========  ========  ========
+Class       Worst figure at SS as built            As built  As built  Derated   Derated
+                                                   SS        FF        SS        FF
+==========  =====================================  ========  ========  ========  ========
+fabric_in   ``fab_tx_credit_valid`` hold           -10.6     -8.0      -10.6     -8.0
+fabric_out  ``fab_rx_credit`` max delay            -45.0     -29.0     -12.0     -9.8
+phy_rx      ``lane3_rx_data[40]`` hold             -3.0      -2.1      -3.0      -2.1
+phy_tx      ``lane0_tx_fclk`` min delay            12.3      -6.5      1.3       0.3
+ring_in     ``ring_in_valid`` setup                11.7      6.5       11.7      6.5
+ring_out    ``ring_out_data[15]`` min delay        125.8     61.9      43.8      14.2
+==========  =====================================  ========  ========  ========  ========
+
+The comparison fails at a tolerance of 5 ps, with 60 of 84 figures over it as built and 33 with the
+derate. Some of its lines::
+
+  abstract compare: miss SS fab_rx_credit max_delay: abstract 661.2 ps, flat 706.2 ps, difference -45.0 ps
+  abstract compare: miss SS fab_rx_credit min_delay: abstract 619.8 ps, flat 600.6 ps, difference +19.2 ps
+  abstract compare: miss SS ring_out_data[15] min_delay: abstract 1923.7 ps, flat 1797.9 ps, difference +125.8 ps
+  abstract compare: FAIL 60 differences over 5.0 ps
+
+Output arcs without OCV
+-----------------------
+
+Every output's abstract arc is too short for setup and too long for hold, by about 5% of the arc.
+The router writes the clock-to-output and combinational arcs of the timing model without the
+derates, while the check arcs of the inputs hold them. A flat SS run with the derates left out (a
+copy of the script) shows this. The transmit outputs then agree with the abstract within 1.2 ps
+(``lane0_tx_data[0]`` max delay: abstract 244.0 ps, flat 255.5 ps, flat without derates 243.3 ps),
+while the input figures move 18 ps to 70 ps away from the abstract. A parent that reads the
+abstract under its own OCV therefore sees the top's outputs up to 45 ps (setup) and 22 ps (hold)
+too early or too late on the fabric side, and 12 ps each way on the transmit side.
+
+A cell-delay derate of 0.95 (early) and 1.05 (late) on the abstract's instance restores them
+and leaves the check arcs alone, as the second pair of columns shows. Either the integration notes
+ask for that derate, or the views stage writes the derates into the delay arcs. Until one of them
+is done, the top's output timing from the abstract is optimistic by these figures.
+
+Extraction
+----------
+
+The remaining differences come from the extraction. The views stage reads the flow's own
+extraction of the routed top, while flat timing reads the sign-off command's extraction, which
+sets its own via resistances. A flat SS run on the flow's netlists and extraction (with
+``FLAT_TOP_NETLIST``, ``FLAT_LANE_NETLIST``, ``FLAT_TOP_SPEF_SS`` and ``FLAT_LANE_SPEF_SS`` set to
+the stage outputs) agrees with the derated abstract within 2.4 ps on every figure, the ring outputs
+included. Against the sign-off extraction, the fabric inputs differ by up to 10.6 ps, the fabric
+outputs by 12 ps and the ring outputs, whose wires cross the die to the west edge, by 44 ps at SS.
+Which of the extraction's settings moves them was not analysed. Writing the views from the sign-off
+command's extraction would remove this part.
+
+After the cut resistances
+-------------------------
+
+The final stages of the flow now set the kit's cut resistances before they extract, as the sign-off
+extraction does (run record "Top closure: lane output budget, balanced clocks and the PHY in shift").
+The comparison was run again, with the derate on the abstract's delay arcs, which is now the
+default of ``make abstract-compare``, on the layouts of the sign-off runs ``signoff-lane-5`` and
+``signoff-top-4`` (commit 3ff211f, the layouts of the release). Worst difference of each class,
+abstract minus flat, in ps:
+
+==========  =====================================  ========  ========
+Class       Worst figure                           SS        FF
+==========  =====================================  ========  ========
+fabric_in   ``fab_tx_credit_valid`` hold           -8.6      -6.9
+fabric_out  ``fab_link_up`` max delay              -5.1      -6.8
+phy_rx      ``lane3_rx_data[40]`` hold             -2.5      -1.5
+phy_tx      ``lane0_tx_fclk`` min delay            1.0       0.5
+ring_in     ``ring_in_data[0]`` setup              10.4      7.0
+ring_out    ``ring_out_data[15]`` min delay        39.0      11.4
+==========  =====================================  ========  ========
+
+The largest difference fell from 125.8 ps to 39.0 ps, and 26 of 84 figures remain over 5 ps
+(``abstract compare: FAIL 26 differences over 5.0 ps``). The PHY ports agree within 2.5 ps. The
+ring outputs still differ by about 2% of their 1.6 to 1.8 ns arcs, and the fabric and ring inputs
+by up to 10 ps. Their cause was not found in this work: the flow's extraction and the sign-off
+command's now use the same rules file and cut resistances, and the two were not compared net by
+net. The difference stays listed as a weakness of the abstract, and the integration notes tell
+the integrator to add the derate.
+
+Not checked
+-----------
+
+The flat run on the flow's extraction and the run without derates were made at SS only, on the
+earlier layout. Only twenty ports are compared, with one slew and one load. The sign-off command
+writes the same parasitics for SS and FF (the two files are identical), so the FF rows differ from
+SS by the cells alone. The shift mode and the typical view were not compared.
