@@ -37,7 +37,8 @@ Results
 -------
 
 All twelve runs of ``make bench-top`` pass on the RTL of this change, at the specification's
-6 cycles (run ``bench-top-a``):
+6 cycles (run ``bench-top-a`` on the sources of commit a3dc3a3, and again in the CI run
+of commit 3ff211f):
 
 ==============  =====================
 Run             rx_sram_cycles_max
