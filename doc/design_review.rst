@@ -74,8 +74,8 @@ specification.
      - ``tx_fclk`` passes a delay cell sized like the output flops' clock-to-output before its
        inverter. The design aims at 20 ps of matching.
      - Flat timing with the per-lane sheet, transmit window at SS and FF
-     - Not yet run on a routed top. On the placed top without its clock tree, the worst lane's
-       window is 25.7 ps at SS and 15.0 ps at FF.
+     - Passes. In flat timing of the release layouts (run flat-7) the worst lane's window is
+       31.4 ps at SS and 15.5 ps at FF.
    * - DR-6
      - Registered status and registered takes let three takes be in flight while the status
        still showed two words. At -200 ppm a clock slip beside a marker made the third take
@@ -117,8 +117,9 @@ specification.
      - The lane's clock multiplexers take the scan clock from the lane's ``core_clk`` input, and
        chains get lockup latches where they change tree.
      - Flat timing in shift mode at FF, scan shift simulation
-     - The scan shift simulation passes on the routed lane and the placed top, through every
-       lockup latch. Flat shift timing is not yet run on a routed top.
+     - Passes. Flat shift timing of the release layouts (run flat-7) leaves 32.0 ps of hold at SS
+       and 5.7 ps at FF between a lane's trees, and the scan shift simulation flushes every chain
+       of the final netlists, through every lockup latch.
    * - DR-11
      - With the core reset held, a ring write was accepted, never acknowledged, and then
        performed in the first cycle after the reset ended.
@@ -134,8 +135,8 @@ specification.
      - The top has M1 and M2 rails and M5 straps over its logic and across the SRAM row, off the
        lane footprints, joined by M6 and M7.
      - Power grid and IR drop checks of the top
-     - Not yet run. The top's grid is built and connected at placement, and its IR drop is not
-       yet analysed.
+     - Passes. The grid check of the top's sign-off passes, and its static drop is 1.29% (9.0 mV) of
+       the supply against 2% (run signoff-top-5), with M6 straps at half the M7 pitch.
    * - DR-13
      - The plan put the eight transmit CRC slices in the top, which then had about 21,000
        cells of fixed items against its 17,000, and the lane about 7,000 against its 20,000.
@@ -143,9 +144,9 @@ specification.
      - Each lane computes the slice of its transmit word, the top combines them, and lane 7
        merges the CRC at the end of a delay line of equal length on every lane.
      - Trial synthesis, ``lane_basic``, ``lane_crc_lane``, ``workload``
-     - The CRC runs pass. Trial synthesis ran: the lane is 11,806 cells and the top about
-       48,300, nearly three times its estimate for the reasons in the specification's sizes,
-       so the top's size stays open.
+     - The CRC runs pass. The lane is 11,289 cells after synthesis and the top 49,871, nearly
+       three times its estimate for the reasons in the specification's sizes. The top's size
+       stays a listed weakness: 85,994 standard cells in the final netlist of the release layout.
    * - DR-14
      - At depth 24 the pointer wrapped over three Gray bits at once, and at depth 8 the FIFO
        absorbed no skew beyond its standing level.

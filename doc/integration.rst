@@ -2,95 +2,182 @@ Kuldiga-LNK integration notes
 =============================
 
 Kuldiga-LNK is one instance-isolating link port. The accelerator places twelve of them, each
-between one eight-lane PHY on its south edge and the fabric on its north edge. Port tables, the
-register map and the timing in cycles are in the interface document, and the rules and
-constants are in the specification.
+between one eight-lane PHY on its south edge and the fabric on its north edge. You receive it as
+two hardened levels, the lane ``lnk_lane``, which the top places eight times, and the top
+``lnk_top``, with the views listed at the end of these notes. Figures come from release 1.0:
+the layouts of commit 29e4464, built and signed off by one ``make signoff`` run from a clean
+checkout (sign-off runs signoff-lane-7 and signoff-top-5, flat timing run flat-7). Figures that rest
+on the kit's typical-only SRAM model are marked as estimates.
 
-Fabric
-------
-
-The fabric sees two credit-based 512-bit flit links and the level ``fab_link_up``.
-
-* While ``fab_link_up`` is 0 the fabric must hold no credit for the port and must not send.
-  When it falls, drop every staging and queue credit held for the port, and treat every
-  egress credit that you granted to the port as returned. A flit already presented in the
-  first cycle in which you see it low is still accepted, unless the port is in its core reset.
-* When ``fab_link_up`` rises, the port grants staging credits on ``fab_rx_credit`` and relays
-  the partner's free queue slots on ``fab_rx_qcredit_*``. Grant your egress credits on
-  ``fab_tx_credit_*`` from then on, at most 32 per queue beyond the flits that you have taken.
-  The port can use a credit from the second cycle after you grant it.
-* Send a flit on ``fab_rx_*`` only while you hold a staging credit and a queue credit for its
-  queue (instance x 4 + vc). Each flit uses one of each. Set the type to request or response,
-  and the instance, vc, fabric header bits, address and payload. The port fills in every link
-  field and the CRC.
-* A queue credit may arrive with a count of up to 7 in one pulse. Add the count.
-* Flits on ``fab_tx_*`` arrive one per cycle at most, only for queues for which you granted a
-  credit, and in order within each queue. The order between queues is fair but not fixed.
-  Ignore the link fields and CRC bits in them.
-* Your loop from a ``fab_rx_credit`` pulse to the flit it pays for must close within 8 cycles for
-  full rate, and the queue credit loop of the specification assumes 6 cycles from a
-  ``fab_rx_qcredit`` pulse to the next flit for that queue.
-* Requests are checked against the address windows of their instance. The windows reset to
-  empty at every core reset, so write them over the register ring before the partner sends
-  requests. A request that arrives earlier is dropped, counted in ``ADDR_DROPS``, and its
-  credit is returned.
-
-The port is at full rate at 999 flits per thousand core cycles or more in each direction, with
-four instances active. The ceiling is 999.5 per thousand, less the partner's clock offset.
-
-PHY
----
-
-Each lane's PHY pins sit on the south edge below that lane, in the PHY's order from west to
-east: ``rx_data[0]`` to ``rx_data[31]``, ``rx_fclk``, ``rx_data[32]`` to ``rx_data[63]``,
-``tx_data[0]`` to ``tx_data[31]``, ``tx_clk``, ``tx_fclk``, ``tx_data[32]`` to ``tx_data[63]``.
-At the top the pins carry the prefix ``lane<k>_``. Lanes repeat at the lane pitch, which is the
-PHY lane pitch of this port. Exact pin positions and layers are in the LEF views. At the top,
-every PHY pin drives or is driven by one buffer in a strip of rows just above the pins, so the
-lanes' receive and transmit timing at the pins is as the lane was built, plus that buffer. Data
-pins take a BUFx4 of the regular threshold, and ``rx_fclk`` and ``tx_clk`` a BUFx4 of the fastest
-threshold.
-
-* Receive data must be valid 80 ps to 380 ps after rising ``rx_fclk`` at the pins. The eight
-  ``rx_fclk`` of one port must come from one reference at the partner, within 200 ppm of
-  1.125 GHz.
-* The design assumes at most 4 words (3.6 ns) of lane-to-lane skew at the receive pins and
-  16 core cycles of latency each way through the PHYs and the channel. The FIFO depth of 24
-  tolerates 13 words (11.6 ns) of skew, and the credit loop tolerates 26 cycles of latency each
-  way.
-* ``tx_clk`` must share ``core_clk``'s reference. Its phase is free.
-* Transmit data changes on rising ``tx_clk`` and meets 350 ps setup and 60 ps hold at rising
-  ``tx_fclk`` at the pins, with each lane's data and ``tx_fclk`` within 50 ps of each other at
-  SS and FF. The per-lane sheet from flat timing of all eight placements gives the figures.
-* The port sends one marker word per 2048 words on every lane, unscrambled, and scrambles every
-  other word with x^58 + x^39 + 1. The partner must use the same coding, which the
-  specification defines bit by bit.
-
-Clocks
-------
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Clock
-     - What you must provide
-   * - ``core_clk``
-     - 1.125 GHz from the chip PLL at the middle of the north edge. The port's tree reaches every
-       flop and SRAM within 590 ps at SS, which matches the fabric's neighbors, with 100 ps of
-       skew.
-   * - ``lane<k>_rx_fclk``
-     - From the PHY, forwarded with the receive data.
-   * - ``lane<k>_tx_clk``
-     - From the PHY transmit PLL, on the same reference as ``core_clk``.
-   * - ``ring_clk``
-     - 200 MHz, asynchronous to the others, on the west edge.
-   * - ``scan_clk``
-     - 100 MHz for shift, on the west edge.
+   * - Item
+     - Value
+   * - Top die
+     - 688.608 x 229.5 um, routed on M1 to M7; the supply pins are the M7 straps
+   * - Lane die
+     - 49.788 x 99.63 um, routed on M1 to M5; the supply pins are the M5 straps
+   * - Lanes in the top
+     - a row on the south edge above a 2.16 um strip of PHY buffers, lane k at
+       x = 116.64 + 57.888 k um, y = 4.32 um, all in orientation R0
+   * - South edge
+     - the PHY pins of all eight lanes on M5 (``lane<k>_rx_data``, ``lane<k>_rx_fclk``,
+       ``lane<k>_tx_data``, ``lane<k>_tx_clk``, ``lane<k>_tx_fclk``)
+   * - North edge
+     - the fabric link (``fab_*``) on M5, flit bits 128j to 128j+127 above lane pair j, and
+       ``core_clk`` at the middle
+   * - West edge
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``core_rst_n``,
+       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` on M4
+
+The lanes' own pins lie under the top's and are reached by the top's routing only. Exact pin
+shapes are in the LEF views.
+
+Clocks
+------
 
 Every clock must run while its reset is asserted and released, because the flops use
 synchronous resets. A lane whose ``rx_fclk`` is stopped holds itself in reset and reports no
-lock until the clock runs.
+lock until the clock runs. Insertion is the latest arrival at a clock pin from the top's clock
+port, and skew is the spread of the arrivals, each pin taken midway between its early and late
+arrival, over every register and SRAM that the clock reaches (run flat-7, OCV included).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 12 12 12 14
+
+   * - Clock
+     - Source
+     - Period
+     - Insertion SS
+     - Insertion FF
+     - Skew SS
+     - Skew FF
+   * - ``core_clk``
+     - chip PLL, north edge
+     - 888.8 ps
+     - 385.8 ps
+     - 253.1 ps
+     - 54.2 ps
+     - 39.5 ps
+   * - ``lane<k>_rx_fclk``
+     - PHY, forwarded with the receive data
+     - 888.7 ps
+     - 236.5 ps
+     - 143.6 ps
+     - 22.8 ps
+     - 17.2 ps
+   * - ``lane<k>_tx_clk``
+     - PHY transmit PLL, same reference as ``core_clk``
+     - 888.8 ps
+     - 153.6 ps
+     - 91.2 ps
+     - 40.8 ps
+     - 27.1 ps
+   * - ``ring_clk``
+     - west edge, asynchronous
+     - 5 ns
+     - 359.6 ps
+     - 232.9 ps
+     - 16.8 ps
+     - 16.5 ps
+   * - ``scan_clk``
+     - west edge, shift only
+     - 10 ns
+     - 1118.1 ps
+     - 634.4 ps
+     - 151.0 ps
+     - 101.4 ps
+
+The ``core_clk`` figures include the top's tree, the lanes' own trees and the SRAM clock pins,
+which are estimates. The 590 ps insertion of the specification matches the fabric's neighbors.
+The forwarded clock figures are per lane, the worst of the eight. At the capture flops of each
+lane ``rx_fclk`` spreads by at most 3.0 ps. ``scan_clk`` reaches every flop
+through the ``core_clk`` tree and, for the ring domain, through a matched feed from its pin.
+
+The timing abstracts give each clock pin's tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables and fold the tree into the arcs: a setup or hold arc of an input
+and the clock-to-output arc of an output are counted from the clock at the level's pin. Do not
+add the tree tables as latency, or the tree counts twice. The lane's tree from its pins is
+about 115 to 160 ps for ``core_clk``, 155 to 220 ps for ``rx_fclk``, 75 to 135 ps for
+``tx_clk`` and 90 to 120 ps for ``ring_clk`` at SS, earliest to latest over both edges (lane
+abstract of the release, at a 20 ps slew at the pin). The delay arcs carry no OCV, while the check arcs hold the 5% derates of the level:
+apply your own cell-delay derate to the instance, as the top does to its lanes.
+
+Port budgets
+------------
+
+Budgets are external delays, the time that the logic outside the port takes. Fabric and ring
+budgets count from the mean arrival of the clock at the port's registers, so a neighbor whose
+own insertion matches the 590 ps target needs no correction. PHY budgets count from the clock at
+the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Ports
+     - Budget
+     - What it assumes outside
+   * - ``fab_rx_*``, ``fab_tx_credit_*`` (in)
+     - at most 400 ps, at least 0 ps
+     - the fabric's register, wire and repeaters; the top's first register sits near the north
+       pins
+   * - ``fab_tx_*``, ``fab_rx_credit``, ``fab_rx_qcredit_*``, ``fab_link_up`` (out)
+     - at most 400 ps, at least 0 ps
+     - the fabric's wire and its capture register
+   * - ``lane<k>_rx_data`` (in)
+     - 80 ps to 380 ps after rising ``rx_fclk`` at the pin
+     - the PHY's data eye, with the lanes' capture flops at their pins
+   * - ``lane<k>_tx_data``, ``lane<k>_tx_fclk`` (out)
+     - 350 ps setup and 60 ps hold at rising ``tx_fclk``; data and ``tx_fclk`` within 50 ps
+     - the PHY's capture; the window measured is 31.4 ps at SS and 15.5 ps
+       at FF
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
+     - at most 2.5 ns, at least 0 ps, on ``ring_clk``
+     - the ring master's register and wire
+   * - every input and output in shift
+     - at most 3000 ps, at least 0 ps (``lane<k>_rx_data`` at least 50 ps) from the mean
+       ``scan_clk`` arrival
+     - a tester or chip scan controller on ``scan_clk``
+
+The fabric's flow control, the credit rules and the cycle timing at the fabric ports are in the
+interface document. In short: while ``fab_link_up`` is 0, hold no credit for the port and send
+nothing; when it rises, the port grants staging credits on ``fab_rx_credit`` and relays the
+partner's free queue slots on ``fab_rx_qcredit_*``; send a flit only while you hold a staging
+credit and a queue credit for its queue; and grant your egress credits on ``fab_tx_credit_*``,
+at most 32 per queue beyond the flits that you have taken. The port is at full rate at 999 flits
+per thousand core cycles or more in each direction, with four instances active.
+
+PHY
+---
+
+Each lane's PHY pins sit on the south edge below that lane, in the order of the table below. At
+the top every PHY pin drives or is driven by one buffer in the strip of rows just above the pins:
+data pins take a BUFx4 of the regular threshold, and ``rx_fclk`` and ``tx_clk`` a BUFx4 of the
+fastest threshold.
+
+* The eight ``rx_fclk`` of one port must come from one reference at the partner, within 200 ppm
+  of 1.125 GHz.
+* The design assumes at most 4 words (3.6 ns) of lane-to-lane skew at the receive pins and
+  16 core cycles of latency each way through the PHYs and the channel. The FIFO depth of 24
+  tolerates 13 words (11.6 ns) of skew, and the credit loop tolerates 26 cycles of latency each
+  way.
+* ``tx_clk`` must share ``core_clk``'s reference. Its phase is free. Transmit data changes on
+  rising ``tx_clk``, and ``tx_fclk`` is the inverted clock.
+* The port sends one marker word per 2048 words on every lane, unscrambled, and scrambles every
+  other word with x^58 + x^39 + 1. The partner must use the same coding, which the
+  specification defines bit by bit. After each lane reset the lane sends exactly 10 idle words
+  under the running key before its first entry.
+* In shift the PHY must change ``rx_data`` only on ``scan_clk``, from registers clocked with this
+  port's, or hold it. ``rx_fclk`` and ``tx_clk`` are not used in shift.
+
+.. include:: pin_order.rst
 
 Resets
 ------
@@ -101,20 +188,28 @@ inside. Hold each low for at least 8 cycles of its clock, with the clock running
 At power-up, release the ring reset first, then the core reset. The link then comes up by
 itself. The lanes lock to the partner's markers, deskew, exchange init flits and raise
 ``fab_link_up`` within about two marker periods (about 4 us) after both ports have left their
-core reset. Write the address windows as soon as the core reset has ended.
+core reset. Write the address windows over the ring as soon as the core reset has ended.
 
-A core reset alone clears the queues, the staging FIFO, the replay buffer, the counters and the
-windows, counts the queued flits in ``QUEUE_LOST``, and looks to the partner like a partner
-reset. Rewrite the windows after it.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-A ring reset alone restarts the ring and loses the frame in flight. The link, the registers and
-the counters keep running, except ``QUEUE_LOST``, which it clears. Start the first frame only
-after the ring reset has been released, because a frame cut short by the reset is lost and costs
-the master its time-out.
-
-A lane's soft reset, written over the ring, resets that lane alone, and the link recovers by
-replay without leaving RUN. Flits from the partner reach the fabric again within two marker
-periods and one replay (5,120 cycles) after the soft reset ends.
+   * - Reset
+     - What the ports do while it is asserted, and after
+   * - Core reset
+     - ``fab_link_up`` and every other fabric output are 0, and every fabric input is ignored.
+       The lanes send the idle word under their reset seed. Ring accesses to any node are
+       answered with status 2. The reset clears the queues, the staging FIFO, the replay buffer,
+       the counters and the windows, counts the queued flits in ``QUEUE_LOST``, and looks to the
+       partner like a partner reset. Rewrite the windows after it.
+   * - Ring reset
+     - ``ring_out_valid`` is 0 and the frame in flight is lost. The link, the registers and the
+       counters keep running, except ``QUEUE_LOST``, which it clears. Start the first frame only
+       after the reset has been released.
+   * - Lane soft reset (a ring write)
+     - Resets that lane alone, both sides. The link recovers by replay without leaving RUN, and
+       flits from the partner reach the fabric again within two marker periods and one replay
+       (5,120 cycles) after the soft reset ends.
 
 Register ring
 -------------
@@ -124,7 +219,7 @@ sends one frame of four words at a time and waits for that frame to come back, o
 of 128 ring cycles, before it sends the next. A frame names its target by hop count: 0 for the
 top and k+1 for lane k. A returned status of 2 means that the target was in its core reset or
 still busy, and you should repeat the access. A returned status of 0 means that no node took the
-frame.
+frame. The register map is in the interface document.
 
 Scan
 ----
@@ -132,31 +227,92 @@ Scan
 The design has full scan with clock gating. In shift mode set ``scan_mode`` and ``scan_en`` to 1
 and clock ``scan_clk`` at up to 100 MHz. Every flop is then on ``scan_clk``, including those of
 the lanes' receive, transmit and ring domains, and the reset synchronizers are held inactive.
-``scan_in`` and ``scan_out`` carry 24 chains: lane k uses bits 2k+1 and 2k, and the top uses
-bits 23 to 16. The chains are stitched by placement, with lockup latches where a chain changes
-clock tree. The scan flops of the kit have only an inverted output, so the data inverts along a
-chain. Read chain order and polarity from the delivered netlist. In the RTL ``scan_out`` is 0, and
-in the netlist every ``scan_out`` pin is held at 0 while ``scan_mode`` is 0.
-
-In shift the PHY must change ``rx_data`` only on ``scan_clk``, from registers clocked with this
-port's, or hold it. ``rx_fclk`` and ``tx_clk`` are not used in shift. The shift constraints time
-``rx_data`` against the mean arrival of ``scan_clk`` at the port's registers, at most 3000 ps
-and at least 50 ps after it.
+``scan_in`` and ``scan_out`` carry 24 chains. Lane k uses bits 2k+1 and 2k, two chains of
+2,679 flops with 4 lockup latches each, and the top uses bits 23 to 16, eight
+chains of 1,875 or 1,876 flops with 2 lockup latches each. A load therefore takes
+2,679 shift cycles. The chains are stitched by placement, with a lockup latch where a
+chain changes clock tree. The scan flops of the kit have only an inverted output, so the data
+inverts along a chain: read chain order and polarity from the delivered netlist. In the RTL
+``scan_out`` is 0, and in the netlist every ``scan_out`` pin is held at 0 while ``scan_mode`` is
+0. The scan shift simulation of run flat-7 flushes every chain of the final netlists.
 
 Only the ``func`` and ``shift`` modes are signed off. Capture at speed is not.
 
 Power
 -----
 
-The port has one supply and one ground. Each lane's supply pins are its M5 straps, and the top
-connects them with its M6 and M7 grid. Static IR drop is limited to 1% of 0.63 V inside a lane
-and 2% in the top, 3% per rail in all, with 3 mW assumed for each of the 20 SRAMs. The chip grid
-must deliver the supply to the top's M7 straps with its own drop on top of these.
+The port has one supply and one ground, ``VDD`` and ``VSS``. Each lane's supply pins are its M5
+straps (0.12 um wide, 5.4 um pitch), over M1 and M2 rails. The top connects them with M6 straps
+at a 5.4 um pitch and M7 straps at a 10.8 um pitch (0.288 um wide), and its own logic and the
+SRAMs' M4 supply strips with M5 straps. The M7 straps are the top's supply pins, which the chip
+grid must feed. Static IR drop is shared out as 1% of 0.63 V inside a lane and 2% in the top,
+3% per rail in all, with 3 mW assumed for each of the 20 SRAMs. The sign-off runs measured
+0.35% (2.4 mV) in the lane and 1.29% (9.0 mV) in the top, on their workloads' power (estimates, since the
+SRAM power is assumed). The chip grid adds its own drop to these.
 
-Hand-off
---------
+Per-lane sheet
+--------------
 
-Each level, the lane and the top, is delivered as:
+Flat timing of the top with all eight lane placements (run flat-7, the sign-off command's
+netlists and extraction) gives each lane against the specification's targets at SS and FF. The
+worst lane of each figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Figure, worst lane
+     - Limit
+     - SS
+     - FF
+   * - Setup slack
+     - >= 0 ps
+     - 15.2 ps
+     - 56.1 ps
+   * - Hold slack
+     - >= 0 ps
+     - 32.3 ps
+     - 8.4 ps
+   * - ``core_clk`` insertion to the lane's flops
+     - <= 590 ps
+     - 382.1 ps
+     - 250.8 ps
+   * - ``rx_fclk`` insertion
+     - <= 250 ps
+     - 236.5 ps
+     - 143.6 ps
+   * - ``rx_fclk`` spread over the capture flops
+     - <= 50 ps
+     - 2.8 ps
+     - 3.0 ps
+   * - ``tx_data`` and ``tx_fclk`` at the pins
+     - within 50 ps
+     - 31.4 ps
+     - 15.5 ps
+   * - Gray pointer delay from launch
+     - <= 400 ps
+     - 359.7 ps
+     - 166.9 ps
+   * - Gray pointer bit skew
+     - <= 80 ps
+     - 42.6 ps
+     - 17.9 ps
+   * - Hold in shift
+     - >= 0 ps
+     - 32.0 ps
+     - 5.7 ps
+   * - Hold in shift between a lane's trees
+     - >= 0 ps
+     - 32.0 ps
+     - 5.7 ps
+
+The whole sheet, lane by lane, is delivered as ``lane_sheet.csv`` with the views.
+
+Views
+-----
+
+``make signoff handoff`` builds every view from the sources and copies them, with a manifest of
+sizes and checksums, the run and the commit, into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -169,17 +325,13 @@ Each level, the lane and the top, is delivered as:
    * - LEF
      - Outline, pins and blockages for placement and routing above the level.
    * - Liberty
-     - Timing abstracts at SS and FF, one corner per file, written without the clock port's
-       driving cell.
+     - Timing abstracts at SS, TT and FF, one corner per file, each written in a session of its
+       own and without the clock port's driving cell.
    * - Netlist
      - The routed gate-level netlist with the scan chains stitched.
    * - SPEF
-     - Extracted parasitics per corner.
+     - Extracted parasitics of the sign-off command's SS and FF corners.
    * - SDC
      - The constraints of each mode, ``func`` and ``shift``.
-
-Also delivered are the PHY-side pin order above, and the per-lane sheet from flat timing of all
-eight placements at SS and FF, which shows each lane against the receive and transmit budgets,
-the ``rx_fclk`` insertion and spread, the transmit matching and the ``core_clk`` insertion
-across both levels. Timing through the SRAMs rests on the kit's typical-only SRAM model with a
-10% derate, so those figures are estimates.
+   * - Pin order, lane sheet
+     - The PHY-side pin order above and the per-lane sheet, as CSV.

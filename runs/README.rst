@@ -7,7 +7,7 @@ functional mode, hold is the worst hold over both corners and modes, all with 5%
 carry the flow's extraction; sign-off rows carry the command's own extraction. The record of each
 run that decided something is named in the last column by its title. The folder excerpts holds
 the verdict lines of the whole sign-off runs, copied from their logs, and ``signoff.csv`` is
-written by the sign-off command's ``--record`` option in run signoff-lane-4. Runs before commit 874cb71 used the
+written by the sign-off command's ``--record`` option in runs signoff-lane-5 and signoff-top-4. Runs before commit 874cb71 used the
 clock tree and routing stages as they stood before that commit landed them.
 
 .. list-table::
@@ -354,3 +354,53 @@ clock tree and routing stages as they stood before that commit landed them.
      -
      -
      - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - signoff-lane-5
+     - 3ff211f
+     - lane sign-off, SIGNOFF PASS (recorded)
+     - +15.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,936
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - signoff-lane-6
+     - 3ff211f
+     - lane sign-off with the release bars, SIGNOFF PASS
+     - +15.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,936
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - signoff-top-4
+     - 3ff211f
+     - top sign-off, SIGNOFF FAIL (gatesim of one bench run; recorded)
+     - 0.0 (lockup latches; +11.8 at flops)
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,754
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - flat-6
+     - 3ff211f
+     - flat timing of signoff-lane-5 and signoff-top-4, per-lane sheet PASS
+     - +15.2 (lanes)
+     - 0
+     - +5.7
+     -
+     -
+     -
+     - Top closure: lane output budget, balanced clocks and the PHY in shift
+   * - compare-2
+     - 3ff211f
+     - top abstract against flat timing, 26 of 84 figures over 5 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top abstract against flat timing
