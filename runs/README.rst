@@ -404,3 +404,33 @@ clock tree and routing stages as they stood before that commit landed them.
      -
      -
      - Top abstract against flat timing
+   * - signoff-lane-7
+     - 29e4464
+     - lane sign-off with the release bars, SIGNOFF PASS (release 1.0)
+     - +15.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,936
+     - Release run
+   * - signoff-top-5
+     - 29e4464
+     - top sign-off with the release bars, SIGNOFF PASS (release 1.0)
+     - 0.0 (lockup latches; +11.8 at flops)
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,754
+     - Release run
+   * - flat-7
+     - 29e4464
+     - flat timing of the release, per-lane sheet PASS
+     - +15.2 (lanes)
+     - 0
+     - +5.7
+     -
+     -
+     -
+     - Release run

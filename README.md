@@ -9,122 +9,124 @@ lanes. The port is built in ASAP7 for a 1.125 GHz core clock (888.8 ps at SS, 0.
 two levels: the lane partition `lnk_lane`, hardened once and placed eight times, and the top
 level `lnk_top` with the flit logic and 20 `fakeram_256x128` SRAMs.
 
-![Top level, routed](doc/images/lnk_top.png)
+**Release 1.0** is commit 29e4464, tagged `v1.0`. One `make signoff` from a clean checkout of that
+commit built both levels from the sources to GDS, gave SIGNOFF PASS at both levels under the
+sign-off command's release bars (runs signoff-lane-7 and signoff-top-5), and passed the project's
+own checks: flat timing of all eight placements with the per-lane sheet at SS and FF (run flat-7),
+the cell mix, the scan shift simulation of every chain and the four-state simulation.
+`make handoff` copied the views of that run. `doc/release.rst` lists what the release contains.
+
+![Top level, routed, release 1.0](doc/images/lnk_top.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/README.rst` lists them with their
-commits). Sign-off figures are the `signoff` command's own; the others come from the project's
-flat timing of the top with all eight lane placements (`make checks`, run `flat-3`, with the
-sign-off command's netlists and extraction of the layouts of runs signoff-lane-4 and
-signoff-top-3, commit 8775e16).
+Every figure comes from the release run, one `make signoff` from a clean checkout of commit
+29e4464: the sign-off runs signoff-lane-7 and signoff-top-5 and the project's flat timing of the
+top with all eight lane placements, run flat-7 (sign-off netlists and extraction). The layouts
+are the same as those of runs signoff-lane-5 and signoff-top-4 (commit 3ff211f), whose figures
+`runs/signoff.csv` records. `runs/README.rst` lists every run with its commit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps | >= 0 | +16.6 ps | signoff-lane-4 |
-| Hold at SS and FF, lane, both modes | >= 0 | +8.3 ps | signoff-lane-4 |
-| Setup at SS, top, functional mode | >= 0 | **-24.9 ps** (10 ends, lane 7's `rx_first` into the lockstep read) | signoff-top-3 |
-| Setup at TT and FF, top; setup in shift | >= 0 | met | signoff-top-3 |
-| Hold, top, both modes, all corners | >= 0 | +11.4 ps (FF) | signoff-top-3 |
-| `core_clk` insertion to every flop and SRAM | <= 590 ps | 451.9 ps SS, 281.4 ps FF | flat-3 |
-| `core_clk` skew over both levels | <= 100 ps | **113.8 ps** SS, 65.7 ps FF | flat-3 |
-| `rx_fclk` insertion | <= 250 ps | **251.3 ps** SS, 151.3 ps FF | flat-3 |
-| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.7 ps SS, 2.9 ps FF | flat-3 |
-| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 30.2 ps SS, 17.6 ps FF | flat-3 |
-| Gray pointer delay from launch | <= 400 ps | 343.7 ps SS, 157.0 ps FF | flat-3 |
-| Gray pointer bit skew | <= 80 ps | 54.1 ps SS, 19.0 ps FF | flat-3 |
-| Hold between a lane's clock trees in shift | >= 0 | 43.9 ps SS, 14.8 ps FF | flat-3 |
-| SLVT share of cells | <= 32% | 1.4% over the port | flat-3 (cell mix) |
-| Lane utilization at the floorplan | 58% | 57.6% (62.6% as built) | flat-3 (cell mix) |
-| Channels between lanes | <= 12 um | 8.1 um | flat-3 (cell mix) |
-| Static IR drop, lane | <= 1% | 0.30% | signoff-lane-4 |
-| Static IR drop, top | <= 2% | 1.28% (VDD), 1.27% (VSS) | signoff-top-3 |
+| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps uncertainty | >= 0 | +15.2 ps | signoff-lane-7 |
+| Hold at SS and FF, lane, both modes, 8 ps uncertainty | >= 0 | +5.1 ps | signoff-lane-7 |
+| Setup at SS, top, both modes | >= 0 | +11.8 ps (lockup latches borrow, at 0.0 ps) | signoff-top-5 |
+| Hold, top, both modes, all corners | >= 0 | +7.3 ps (FF) | signoff-top-5 |
+| Setup and hold over all eight lane placements, both modes | >= 0 | met; setup +15.2 ps in the lanes and 0.0 ps at the lockup latches (borrowing), hold +5.7 ps at FF | flat-7 |
+| `core_clk` insertion to every flop and SRAM | <= 590 ps | 385.8 ps SS, 253.1 ps FF | flat-7 |
+| `core_clk` skew over both levels | <= 100 ps | 54.2 ps SS, 39.5 ps FF | flat-7 |
+| `rx_fclk` insertion | <= 250 ps | 236.5 ps SS, 143.6 ps FF | flat-7 |
+| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.8 ps SS, 3.0 ps FF | flat-7 |
+| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 31.4 ps SS, 15.5 ps FF | flat-7 |
+| Gray pointer delay from launch | <= 400 ps | 359.7 ps SS, 166.9 ps FF | flat-7 |
+| Gray pointer bit skew | <= 80 ps | 42.6 ps SS, 17.9 ps FF | flat-7 |
+| SLVT share of cells | <= 32% | 1.5% over the port | flat-7 (cell mix) |
+| Lane utilization at the floorplan | 58% | 57.6% (63.8% as built) | flat-7 (cell mix) |
+| Channels between lanes | <= 12 um | 8.1 um | flat-7 (cell mix) |
+| Static IR drop, lane | <= 1% | 0.35% (2.4 mV) | signoff-lane-7 |
+| Static IR drop, top | <= 2% | 1.29% (9.0 mV) | signoff-top-5 |
+| Lane outline (frozen) | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | signoff-lane-7 |
+| Top outline (frozen) | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | signoff-top-5 |
 | Fabric out, four instances active | >= 999 flits per 1000 cycles | 999.5 (999.3 at -200 ppm) | bench workload, ppm_minus |
 | Fabric in, four instances active | >= 999 flits per 1000 cycles | 1000 | bench workload |
-| Receive path to the SRAM write | <= 6 cycles | 6 in the pipeline's stage table; no run measures it | specification |
+| Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all twelve top runs | `make bench-top`, run record "Receive latency to the SRAM write" |
 | Recovery after a lane soft reset | <= 5,120 cycles | 4,060 at the worst phase | bench reset_lane |
-| Mutants caught, lane / top | 85% of 30 and 70% of 20 | 28 of 30, 20 of 20 / 29 of 30, 20 of 20 | signoff-lane-4 / signoff-top-3 |
-| Cells | about 177,000 placed and 20 SRAMs | 194,522 instances in the final netlists, all eight lanes, taps and repair buffers included | flat-3 (cell mix) |
+| Mutants caught, lane / top | 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 / 30 of 30, 20 of 20 | signoff-lane-7 / signoff-top-5 |
+| Cells | about 177,000 placed and 20 SRAMs | 199,514 standard cells in the final netlists (8 x 14,190 + 85,994), taps and fill excluded | release run |
 
 ## Status
 
-The port is not signed off. The lane is: its whole sign-off run signoff-lane-4 (commit acd608b,
-the lane layout of commit 874cb71, which later commits leave unchanged) ends in SIGNOFF PASS with
-26 checks passed, and its figures are recorded in `runs/signoff.csv`. The top's whole run
-signoff-top-3 (commit 8775e16, the layout of run top-route-7) ends in SIGNOFF OPEN. Its 28
-passing checks include DRC, LVS, equivalence, the RTL match, crossings, IR drop, clocks,
-constraints and exceptions. The two open ones, setup at SS and the top's record row, stand in
-`signoff/pending` with their figures and causes, and the run records under `runs/` give the
-paths.
+The port is signed off. The release run of commit 29e4464 gives SIGNOFF PASS at the lane (28
+checks) and at the top (30 checks), both with the release bars, whose record comparison
+reads the figures of the recorded runs signoff-lane-5 and signoff-top-4 on the same layouts.
+`signoff/pending` is empty, and the project's checks pass. The run record "Release run" gives the
+verdict lines, the project's checks and the hand-off manifest, and `runs/excerpts/` holds the
+verdict lines of every whole sign-off run.
 
 Closed:
 
 - Specification, interface, design review record and integration notes; the protocol models and
   the reference model.
-- RTL of both levels, frozen at commit 67b9e1b (`runs/` has the freeze record with the outline).
-- Both benches pass every run (lane 11 runs, top 12); the top's sustained workload gives 999.5
-  flits per thousand cycles out and 1000 in. Mutants: lane 28 of 30 and 20 of 20, top 29 of 30
-  and 20 of 20.
-- Both levels routed with no router violation. At the top, the PHY pins are buffered in a strip
-  of rows under the lanes, the ring's scan clock is matched to the `core_clk` tree in shift, the
-  scan outputs are gated by `scan_mode`, and the M6 grid is twice as dense; the top's IR drop,
-  port buffers, slew, shift hold and scan output timing now pass (run record "Top routing: PHY
-  buffers, scan gates and the ring's scan feed").
-- The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF) are built
-  by `make backend-lnk_lane backend-lnk_top`; the constraints are in `constraints/`, the PHY-side
-  pin order in the integration notes, and the per-lane sheet in `runs/`.
-- CI (`.ci/run`, `make ci`) ran end to end from a fresh clone with an empty HOME in 18 minutes
-  on commit 459290f, in 23 minutes on commit 8775e16 and in 16 minutes on commit c055df0.
+- RTL of both levels, frozen at commit 67b9e1b; one assertion added since, as the freeze record
+  in `runs/` lists.
+- Both benches pass every run (lane 11 runs, top 12). The three mutants that survived the last
+  runs now fail tests written from the interface, which fixes the behaviour that they changed.
+  The top bench covers every lane for a stopped receive clock and a grown channel, and both
+  bounds of both windows of every instance.
+- Timing at both levels and over all eight placements, at SS and FF, in both modes. The lane's
+  core-side outputs leave from flops beside their pins (550 ps of each period left to the top),
+  the lockstep read's registers are no longer clocked late, the PHY clock pins take a faster
+  buffer, and the PHY's receive data are constrained in shift as the specification now states
+  (run record "Top closure: lane output budget, balanced clocks and the PHY in shift").
+- The hand-off views of both levels, built by `make signoff handoff` from the release run, with
+  the PHY-side pin order and the per-lane sheet (`doc/pin_order.rst`, `runs/lane_sheet.rst`).
+- CI (`.ci/run`, `make ci`) passed end to end from a fresh clone with an empty HOME on the
+  release commit 29e4464, in 33 minutes at the lowest priority beside the release run's sign-off
+  (and on commit 3ff211f in 48 minutes beside another). Unloaded runs before this work's new CI
+  targets (the top bench with its latency monitors and two self-tests) took 16 to 23 minutes; CI
+  was not timed unloaded since.
 
-Open (each in `signoff/pending`):
-
-- Top setup at SS: -24.9 ps on 10 ends. Lane 7's `rx_first` leaves the lane 460 ps after its
-  `core_clk` pin, crosses 250 um into the lockstep read, and the take registers there send their
-  own outputs back across the die to the lanes' `rx_take`, so neither a later clock nor repair
-  closes `lane_rx_take[6]` and `lane_rx_take[0]`. A tighter output budget on the lane's
-  core-side ports (about 300 ps of its 460 ps lie after the lane's own tree) is the lever left,
-  at the price of a new lane layout and its sign-off.
-- The per-lane sheet's misses in flat-3: the same setup path (-14.4 ps with the sign-off
-  extraction), `core_clk` skew 113.8 ps at SS (the lockstep read's registers are clocked later on
-  purpose, for the path above), `rx_fclk` insertion 251.3 ps at SS (the PHY buffer on the clock
-  pin adds 33 ps; a faster clock buffer there is the fix), and shift hold at the lanes' receive
-  capture inputs, which comes from the top's shift constraints on the PHY inputs.
-- The top has no row in `runs/signoff.csv` until a whole run passes.
+Open items: none stands in `signoff/pending`.
 
 Weaknesses found and not yet mended:
 
-- The top is about 67,600 placed cells of its own against the plan's 17,000 (the specification's
-  section on sizes explains why), and the whole port 194,522 instances against about 177,000.
-- The lane's clock tree reaches 171 ps at SS against the plan's 170 ps lane budget; the total stays
-  within 590 ps.
-- No run measures the six-cycle limit from the lanes' core-side ports to the SRAM write.
-- Three mutants survive: at the top an extra transmit FIFO write as lane 0 leaves reset, in the
-  lane a reset state held one cycle in two and a ring request repeated on the next two edges.
-  None changes a port or register value that the specification fixes.
-- The top bench's twelve runs took between 37 and 44 s in Verilator over this work's runs, around
-  the 40 s that the sign-off command asks for; it noted no excess in signoff-top-3, and it notes
-  an excess without failing it.
-- Some top bench checks aim at one lane (a stopped receive clock on lane 2, a grown channel on
-  lane 5) and the window aliasing check covers the base word of window 1 only.
+- The top is 85,994 standard cells in its final netlist against the plan's 17,000 (the
+  specification's section on sizes gives the reasons), and the whole port 199,514 against about
+  177,000. Of the top's cells, 34,980 are repeaters off the clock tree (3,306 um2): 19,462 on
+  internal logic, 4,363 at SRAM pins, 3,275 at the fabric ports (1,636 of them hold cells),
+  3,174 at the lanes' core-side pins, 2,503 in the scan enable tree, 1,024 at the PHY pins and
+  816 at the ring and scan ports; 851 more are on the clock trees (`make buffer-count` in the
+  release run). These counts are the baseline for a later area recovery.
+- The top bench's twelve runs took 41 s in the release run's bench check (42 to 44 s in earlier runs), against
+  the 40 s that it asks for; it notes the excess without failing.
+- The receive latency monitors bind into the lanes and SRAMs, which the sign-off command's bench
+  may not do, so they run in the project's bench only; the sign-off bench runs carry an RTL
+  assertion that covers the pipeline from the input registers to the write command.
+- The top's Liberty abstract carries no OCV on its delay arcs, which a parent must add as the top
+  does for its lanes; its port arcs against flat timing are in the run record "Top abstract
+  against flat timing".
+- Timing through the SRAMs, their power and the IR drop rest on the kit's typical-only SRAM
+  model and the 3 mW assumption, so those figures are estimates.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make sim` | both benches in Verilator (lane: 11 runs, top: 12 runs) |
+| `make sim` | both benches in Verilator (lane: 11 runs, top: 12 runs with the receive latency monitors) |
 | `make model` | the protocol models (Murphi, outside CI, about 2.5 minutes) |
 | `make backend-lnk_lane`, `make backend-lnk_top` | one level from the RTL to GDS, LEF and Liberty views under `build/` |
-| `make signoff` | both levels from the sources to GDS, the sign-off command at both levels, and the project's own checks |
-| `make checks` | flat timing of all eight placements, the per-lane sheet, the cell mix, the scan shift simulation |
+| `make signoff` | both levels from the sources to GDS, the sign-off command at both levels, flat timing with the per-lane sheet, the cell mix, the scan shift and four-state simulations, the pin order and the repeater count |
+| `make signoff-release` | the sign-off command's release bars at both levels, against `runs/signoff.csv` |
+| `make handoff` | copies the views of the last `make signoff` into `build/handoff` with a manifest |
 | `make ci` | the test command: what CI runs (`.ci/run`) |
 
 `build/` is where every result goes; make it a link to a scratch disk if you like. A stage is
 redone when the content of its inputs changes.
 
-The project needs the `signoff` command of the machine for its sign-off, OpenROAD, Yosys,
-Verilator, KLayout and Python 3. Synthesis, placement and routing, four-state simulation and
-equivalence checking run on the tools that `tools/README.rst` names, with their versions and the
-step that each one runs.
+The project needs the `signoff` command of the machine for its sign-off, OpenROAD, OpenSTA,
+Yosys, Verilator, KLayout and Python 3. Synthesis, placement and routing, four-state simulation
+and equivalence checking run on the tools that `tools/README.rst` names, with their versions and
+the step that each one runs.
 
 ## Documents
 
@@ -132,6 +134,8 @@ step that each one runs.
   the main sizes and margins.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
 - `doc/design_review.rst`: the design review findings, their fixes and the run that covers each.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: notes for chip integration, with the PHY-side pin order
+  (`doc/pin_order.rst`).
+- `doc/release.rst`: what release 1.0 contains, its tools, runs and open items.
 - `runs/`: the run table and a record of each run that decided something.
 - `formal/README.rst`: the protocol models and what they leave out.
