@@ -33,13 +33,26 @@ CLASSES = [
     "internal logic",
     "clock tree",
 ]
-PORT_CLASSES = [
-    (re.compile(r"^scan_en$"), "scan enable"),
-    (re.compile(r"^fab_"), "fabric ports"),
-    (re.compile(r"^lane\d+_"), "lane PHY pins"),
-    (re.compile(r"^(ring|scan)_"), "ring and scan ports"),
-    (re.compile(r""), "other ports"),
-]
+
+# Port classes of each level, tried in order
+# The lane has no catch-all, so that a port added to it without a class stops the count.
+PORT_CLASSES = {
+    "top": [
+        (re.compile(r"^scan_en$"), "scan enable"),
+        (re.compile(r"^fab_"), "fabric ports"),
+        (re.compile(r"^lane\d+_"), "lane PHY pins"),
+        (re.compile(r"^(ring|scan)_"), "ring and scan ports"),
+        (re.compile(r""), "other ports"),
+    ],
+    "lane": [
+        (re.compile(r"^scan_en$"), "scan enable"),
+        (re.compile(r"^(rx_fclk|rx_data|tx_clk|tx_fclk|tx_data)$"), "lane PHY pins"),
+        (re.compile(r"^(core_clk|core_rst_n|rx_word|rx_crc|rx_first|rx_count|rx_take|rx_locked"
+                    r"|tx_word|tx_valid|tx_marker|tx_crc_slice|tx_crc|crc_lane)$"), "lane core-side pins"),
+        (re.compile(r"^(ring_(clk|rst_n|in_valid|in_data|out_valid|out_data)|scan_(mode|in|out))$"),
+         "ring and scan ports"),
+    ],
+}
 
 # Operations by the instance name that they give, tried in order on the last part of the name
 ORIGINS = [
@@ -54,7 +67,6 @@ ORIGINS = [
     (re.compile(r"^hold\d+$"), "hold repair"),
 ]
 OTHER_ORIGIN = "unrecognized name"
-PORT_LABELS = [label for _, label in PORT_CLASSES]
 
 KINDS = ["buffer", "inverter", "delay"]
 KIND_HEADINGS = {"buffer": "Buffers", "inverter": "Inverter pairs", "delay": "Delay cells"}
@@ -310,11 +322,11 @@ def origin_of(name):
     return OTHER_ORIGIN
 
 
-def port_class(port):
-    for pattern, label in PORT_CLASSES:
+def port_class(port, level):
+    for pattern, label in PORT_CLASSES[level]:
         if pattern.search(port):
             return label
-    return "other ports"
+    return None
 
 
 def stage_components(path):
@@ -337,9 +349,19 @@ def stage_components(path):
     raise CheckError(f"{path}: no complete COMPONENTS section")
 
 
-def count(netlist, stages, last_stage):
+def count(netlist, stages, last_stage, level):
     macros = netlist.macros
     instances = netlist.instances
+
+    # Class the ports of this level
+    port_labels = {}
+    for port in netlist.ports:
+        port_labels[port] = port_class(port, level)
+        if port_labels[port] is None:
+            raise CheckError(f"{netlist.path}: port {port} is in no {level} port class")
+    level_labels = {label for _, label in PORT_CLASSES[level]}
+    ordered_port_labels = [label for label in CLASSES if label in level_labels]
+
     port_nets = {}
     for port, direction in netlist.ports.items():
         for net in netlist.expand(port):
@@ -425,7 +447,7 @@ def count(netlist, stages, last_stage):
         seen = set()
         while True:
             if net in port_nets and port_nets[net][1] == "input":
-                return port_class(port_nets[net][0])
+                return port_labels[port_nets[net][0]]
             source = driver(net)
             if source is None:
                 return "internal logic"
@@ -443,7 +465,7 @@ def count(netlist, stages, last_stage):
         leaf_memo[net] = set()
         found = set()
         if net in port_nets and port_nets[net][1] != "input":
-            found.add(port_class(port_nets[net][0]))
+            found.add(port_labels[port_nets[net][0]])
         for index, pin in netlist.loads.get(net, []):
             if index in kinds:
                 found |= leaves(single(index, "OUTPUT"))
@@ -454,10 +476,10 @@ def count(netlist, stages, last_stage):
 
     def net_class(index):
         source = root(single(index, "INPUT"))
-        if source in PORT_LABELS:
+        if source in ordered_port_labels:
             return source
         ends = leaves(single(index, "OUTPUT"))
-        for label in PORT_LABELS:
+        for label in ordered_port_labels:
             if label in ends:
                 return label
         if source != "internal logic":
@@ -555,6 +577,7 @@ def report(rows, netlist_path, stage_labels):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(PORT_CLASSES), help="port classes to use")
     parser.add_argument("--netlist", required=True, type=pathlib.Path)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--stage", action="append", default=[], metavar="LABEL=DEF",
@@ -577,7 +600,7 @@ def main():
             print(f"buffer count: reading stage {label} from {path}")
             stages.append((label, stage_components(path)))
         stage_labels = [label for label, _ in stages] + [arguments.last_stage]
-        rows, listing = count(netlist, stages, arguments.last_stage)
+        rows, listing = count(netlist, stages, arguments.last_stage, arguments.level)
     except CheckError as error:
         print(f"buffer count: FAIL {error}")
         return 1

@@ -74,21 +74,34 @@ checks-selftest:
 	@python3 checks/selftest.py --cases tests/cases --work $(CHECKS_DIR)/selftest \
 	  --libs '$(strip $(call checks_libs,SS))' $(addprefix --lef ,$(filter-out %/lnk_lane.lef,$(CELL_MIX_LEFS)))
 
-# Repeaters of the routed top by net class and origin
+# Repeaters of the routed top and lane by net class and origin
 # A repeater takes the label of the first of these layouts that holds it, and "routed" when none does.
 BUFFER_COUNT_NETLIST ?= $(CHECKS_BUILD)/lnk_top/6_final.v
 BUFFER_COUNT_OUT ?= $(CHECKS_DIR)/buffer_count
 BUFFER_COUNT_STAGES ?= before_repair=$(CHECKS_BUILD)/lnk_top/3_3_scan_stitch.def \
   placement=$(CHECKS_BUILD)/lnk_top/3_5_place_detail.def clock_tree=$(CHECKS_BUILD)/lnk_top/4_cts.def \
   global_route=$(CHECKS_BUILD)/lnk_top/5_1_grt.def
+BUFFER_COUNT_LANE_NETLIST ?= $(CHECKS_BUILD)/lnk_lane/6_final.v
+BUFFER_COUNT_LANE_OUT ?= $(CHECKS_DIR)/buffer_count_lane
+BUFFER_COUNT_LANE_STAGES ?= before_repair=$(CHECKS_BUILD)/lnk_lane/3_3_scan_stitch.def \
+  placement=$(CHECKS_BUILD)/lnk_lane/3_5_place_detail.def clock_tree=$(CHECKS_BUILD)/lnk_lane/4_cts.def \
+  global_route=$(CHECKS_BUILD)/lnk_lane/5_1_grt.def
+BUFFER_COUNT_LANE_LEFS ?= $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: buffer-count buffer-count-selftest
 
+# Count both levels, each even when the other fails
 buffer-count:
-	@python3 checks/buffer_count.py --netlist $(BUFFER_COUNT_NETLIST) $(addprefix --lef ,$(CELL_MIX_LEFS)) \
-	  $(addprefix --stage ,$(BUFFER_COUNT_STAGES)) --last-stage routed --out $(BUFFER_COUNT_OUT)
+	@status=0; \
+	python3 checks/buffer_count.py --level top --netlist $(BUFFER_COUNT_NETLIST) \
+	  $(addprefix --lef ,$(CELL_MIX_LEFS)) $(addprefix --stage ,$(BUFFER_COUNT_STAGES)) \
+	  --last-stage routed --out $(BUFFER_COUNT_OUT) || status=1; \
+	python3 checks/buffer_count.py --level lane --netlist $(BUFFER_COUNT_LANE_NETLIST) \
+	  $(addprefix --lef ,$(BUFFER_COUNT_LANE_LEFS)) $(addprefix --stage ,$(BUFFER_COUNT_LANE_STAGES)) \
+	  --last-stage routed --out $(BUFFER_COUNT_LANE_OUT) || status=1; \
+	exit $$status
 
-# Each case names its outcome and the lines that the count must print
+# Each case names its outcome and the lines that the count must print, and its level when not the top
 buffer-count-selftest:
 	@mkdir -p $(CHECKS_DIR)/buffer_count_selftest
 	@status=0; cases=0; \
@@ -97,7 +110,12 @@ buffer-count-selftest:
 	  cases=$$((cases + 1)); \
 	  name=$$(basename $$netlist .v); \
 	  log=$(CHECKS_DIR)/buffer_count_selftest/$$name.log; \
-	  python3 checks/buffer_count.py --netlist $$netlist \
+	  level=$$(sed -n 's|^// level: *||p' $$netlist); \
+	  [ -n "$$level" ] || level=top; \
+	  if [ "$$level" != top ] && [ "$$level" != lane ]; then \
+	    echo "buffer count selftest: FAIL $$name names no single level of top or lane"; status=1; continue; \
+	  fi; \
+	  python3 checks/buffer_count.py --level $$level --netlist $$netlist \
 	    $(addprefix --lef ,$(filter-out %/lnk_lane.lef,$(CELL_MIX_LEFS))) \
 	    --out $(CHECKS_DIR)/buffer_count_selftest/$$name > $$log 2>&1 && outcome=accepted || outcome=refused; \
 	  expected=$$(sed -n 's|^// expect \([a-z]*\): .*|\1|p' $$netlist | sort -u); \
