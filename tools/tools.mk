@@ -1,7 +1,7 @@
 # Tool commands of the flow
 
 TOOLS_DIR ?= tools
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 
 # Synthesis, by the project's script
 SYNTH_RUN = gatesyn $(TOOLS_DIR)/synth.tcl
@@ -47,3 +47,6 @@ space := $(empty) $(empty)
 
 # Routed repair of the top by the router's own loop, in place of the flow's repair and reroute
 ECO_HOOK_lnk_top = $(TOOLS_DIR)/eco_hook.tcl
+
+# Repair settings of a level, sourced by every stage once its database is open
+REPAIR_HOOK_lnk_top = $(TOOLS_DIR)/repair_hook.tcl
