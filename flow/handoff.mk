@@ -18,14 +18,20 @@ COMPARE_ABSTRACT_DIR = abstract$(if $(filter 1,$(COMPARE_PARENT_DERATE)),_derate
 .PHONY: handoff pin-order pin-order-selftest abstract-compare abstract-compare-table
 
 # Copy the views of both levels with a manifest; nothing is built here, and a missing view fails
+# The kit has one set of extraction rules, so both timing corners read the same parasitics and
+# one SPEF a level, named for that nominal RC corner, is handed off.
 handoff:
+	@for level in $(LEVELS); do \
+	  cmp -s $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(SIGNOFF_OUT)/$$level/parasitics/FF.spef \
+	    || { echo "handoff: the SS and FF parasitics of $$level differ, so one SPEF cannot serve both"; exit 1; }; \
+	done
 	@python3 $(FLOW_DIR)/handoff.py --out $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) \
 	  $(foreach level,$(LEVELS), \
 	    --view $(level)/$(level).gds=$(BUILD_DIR)/$(level)/6_final.gds \
 	    --view $(level)/$(level).lef=$(BUILD_DIR)/$(level)/abstract/$(level).lef \
 	    $(foreach corner,ss tt ff,--view $(level)/$(level)_$(corner).lib=$(BUILD_DIR)/$(level)/abstract/$(level)_$(corner).lib) \
 	    --view $(level)/$(level).v=$(SIGNOFF_OUT)/$(level)/layout/final.v \
-	    $(foreach corner,SS FF,--view $(level)/$(level)_$(corner).spef=$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef) \
+	    --view $(level)/$(level)_nominal_rc.spef=$(SIGNOFF_OUT)/$(level)/parasitics/SS.spef \
 	    $(foreach mode,func shift,--view $(level)/$(level).$(mode).sdc=$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc)) \
 	  --view pin_order.csv=$(PIN_ORDER_CSV) --view lane_sheet.csv=$(LANE_SHEET_CSV)
 
