@@ -1,6 +1,6 @@
 # Physical flow of both levels from the placed design to GDS and abstract views
 
-BACKEND_COMMON = $(SETTINGS_DIR)/kit.tcl $(FLOW_DIR)/open_corners.tcl $(FLOW_DIR)/backend_procs.tcl
+BACKEND_COMMON = $(SETTINGS_DIR)/kit.tcl $(FLOW_DIR)/open_corners.tcl $(FLOW_DIR)/backend_procs.tcl $(FLOW_DIR)/repair_procs.tcl
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 # Query a setting of a level's stages after placement

@@ -4,6 +4,7 @@
 set shift_after_tree 1
 source [file join [file dirname [info script]] open_corners.tcl]
 source [file join [file dirname [info script]] backend_procs.tcl]
+source [file join [file dirname [info script]] repair_procs.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -209,11 +210,16 @@ clock_part match
 
 
 # Repair setup and hold on the propagated trees at both corners
-unset_dont_use $hold_cells
+route_long_nets_high
+hold_scan_enable_tree 1
 # Size no cell down: repair otherwise shrinks the scan enable tree's buffers, which no
 # mode times, past their slew limit.
 repair_timing -setup -skip_size_down -setup_margin $setup_margin
+# Delay cells serve hold repair alone, since setup and design repair need fewer fast buffers
+unset_dont_use $hold_cells
 repair_timing -hold -skip_size_down -hold_margin $hold_margin
+set_dont_use $hold_cells
+hold_scan_enable_tree 0
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] open_corners.tcl]
 source [file join [file dirname [info script]] backend_procs.tcl]
+source [file join [file dirname [info script]] repair_procs.tcl]
 set block [ord::get_db_block]
 
 # Time the extracted layout
@@ -32,16 +33,19 @@ foreach inst [$block getInsts] {
 # Where the tools give a level a routed repair loop of their own, its hook does the repair and the
 # routing.
 remove_fillers
+hold_scan_enable_tree 1
 
 if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
   source $::env(FLOW_ECO_HOOK)
 } else {
   global_route -start_incremental
-  unset_dont_use $hold_cells
   # Size no cell down: repair otherwise shrinks the scan enable tree's buffers, which no
   # mode times, past their slew limit.
   repair_timing -setup -skip_size_down -setup_margin 0
+  # Delay cells serve hold repair alone, since setup and design repair need fewer fast buffers
+  unset_dont_use $hold_cells
   repair_timing -hold -skip_size_down -hold_margin 0
+  set_dont_use $hold_cells
   detailed_placement
 
   # Reroute every net on a new, moved or resized cell
@@ -67,6 +71,8 @@ if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
   global_route -end_incremental
   detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
+
+hold_scan_enable_tree 0
 
 # Fill again and time the result
 filler_placement $fill_cells

@@ -56,7 +56,8 @@ endef
 stage_env = FLOW_SETTINGS=$(SETTINGS_DIR) FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) \
   FLOW_RESULTS=$(BUILD_DIR)/$(1) FLOW_REPORTS=$(BUILD_DIR)/$(1)/reports \
   FLOW_SDC=$(call sdc_of,$(1)) FLOW_SDC_DIR=$(SDC_HELPER_DIR) RTL_DIR=$(RTL_DIR) FLOW_THREADS=$(FLOW_THREADS) \
-  FLOW_NETLIST=$(BUILD_DIR)/$(1)/1_synth.v FLOW_MACRO_LEFS='$(MACRO_LEFS_$(1))' FLOW_MACRO_LIBS='$(MACRO_LIBS_$(1))'
+  FLOW_NETLIST=$(BUILD_DIR)/$(1)/1_synth.v FLOW_MACRO_LEFS='$(MACRO_LEFS_$(1))' FLOW_MACRO_LIBS='$(MACRO_LIBS_$(1))' \
+  FLOW_REPAIR_HOOK='$(REPAIR_HOOK_$(1))'
 
 # Run one stage script in the router, with its log
 # $(1) level, $(2) stage, $(3) script, $(4) input database
@@ -69,7 +70,7 @@ endef
 
 # Synthesis and floorplan of one level
 define level_start
-$(1)_COMMON = $(SETTINGS_DIR)/kit.tcl $(SETTINGS_DIR)/$(1).tcl $(FLOW_DIR)/open.tcl $$(call sdc_of,$(1))
+$(1)_COMMON = $(SETTINGS_DIR)/kit.tcl $(SETTINGS_DIR)/$(1).tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/repair_procs.tcl $$(call sdc_of,$(1)) $$(REPAIR_HOOK_$(1))
 
 $(BUILD_DIR)/$(1)/1_synth.stamp: $$(RTL_FILES) $(SETTINGS_DIR)/kit.tcl $$(call sdc_of,$(1)) $(TOOLS_DIR)/synth.tcl \
     $$$$(MACRO_LIBS_$(1)) FORCE

@@ -25,6 +25,10 @@ if {[info exists ::env(FLOW_INPUT_DB)] && $::env(FLOW_INPUT_DB) ne ""} {
     set_wire_rc -signal -layer $signal_wire_layer
   }
   set_dont_use $dont_use_cells
+  # Apply the level's repair settings, where the tools give it some
+  if {[info exists ::env(FLOW_REPAIR_HOOK)] && $::env(FLOW_REPAIR_HOOK) ne ""} {
+    source $::env(FLOW_REPAIR_HOOK)
+  }
 }
 
 # Save a stage as database and DEF

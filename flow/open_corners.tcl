@@ -42,6 +42,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_$clock_vt]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Apply the level's repair settings, where the tools give it some
+if {[info exists ::env(FLOW_REPAIR_HOOK)] && $::env(FLOW_REPAIR_HOOK) ne ""} {
+  source $::env(FLOW_REPAIR_HOOK)
+}
+
 # Time the functional mode on the corners, and scan shift on scenes of its own
 # Shift puts every lane flop on one clock through different trees, so its hold is repaired with
 # the functional mode's.

@@ -1,6 +1,7 @@
 # Timing-driven placement and repair
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] repair_procs.tcl]
 
 # Place again with the chains, driven by timing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -8,7 +9,25 @@ estimate_parasitics -placement
 global_placement -incremental -timing_driven -density $place_density -skip_io
 
 # Build the scan enable tree by place, level by level
-# Repair leaves the scan enable alone because the functional mode holds it constant.
+# Repair leaves the scan enable alone because the functional mode holds it constant. The shift
+# clock is slow, so each buffer takes a compact cluster of many loads: the loads are halved along
+# the longer side of their box until a group fits one buffer.
+proc split_by_place {loads fanout} {
+  if {[llength $loads] <= $fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set groups [expr {int(ceil([llength $loads] / double($fanout)))}]
+  set half [expr {int(ceil($groups / 2.0)) * int(ceil([llength $loads] / double($groups)))}]
+  set half [expr {min($half, [llength $loads] - 1)}]
+  return [concat [split_by_place [lrange $loads 0 [expr {$half - 1}]] $fanout] \
+    [split_by_place [lrange $loads $half end] $fanout]]
+}
+
 proc buffer_by_place {net_name level} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -17,29 +36,28 @@ proc buffer_by_place {net_name level} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      set row [expr {int($y / ($::scan_band_height * $dbu))}]
-      lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+      lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
     }
   }
-  if {[llength $loads] <= $::max_fanout} {
+  set fanout [expr {$level == 0 ? $::scan_enable_fanout : $::scan_enable_trunk_fanout}]
+  set cell [expr {$level == 0 ? $::scan_buffer_cell : $::scan_trunk_buffer_cell}]
+  if {[llength $loads] <= $fanout} {
     return
   }
-  set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
   set group 0
-  for {set first 0} {$first < [llength $loads]} {incr first $::max_fanout} {
-    set members [lrange $loads $first [expr {$first + $::max_fanout - 1}]]
+  foreach members [split_by_place $loads $fanout] {
     set pins {}
     set sum_x 0
     set sum_y 0
     foreach member $members {
-      lassign $member row key x y inst pin
+      lassign $member x y inst pin
       lappend pins [get_pins "[$inst getName]/$pin"]
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
     set count [llength $members]
     set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
-    insert_buffer -buffer_cell $::scan_buffer_cell -net $net_name -load_pins $pins -location $location \
+    insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins -location $location \
       -buffer_name "scan_en_buffer_${level}_$group" -net_name "scan_en_${level}_$group"
     incr group
   }
@@ -50,7 +68,10 @@ set scan_enable [get_full_name [get_nets -of_objects [get_ports scan_en]]]
 buffer_by_place $scan_enable 0
 
 # Repair slew, load and fanout
-set_max_fanout $max_fanout [current_design]
+route_long_nets_high
+if {$max_fanout > 0} {
+  set_max_fanout $max_fanout [current_design]
+}
 estimate_parasitics -placement
 repair_design
 report_design_area

@@ -3,8 +3,10 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] open_corners.tcl]
 source [file join [file dirname [info script]] backend_procs.tcl]
+source [file join [file dirname [info script]] repair_procs.tcl]
 
 # Route with the capacity of each layer cut for the detailed router
+route_long_nets_high
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -28,12 +30,16 @@ puts "grt: usage $usage%, overflow $overflow"
 estimate_parasitics -global_routing
 constrain_on_tree
 report_stage 5_1_grt_routed
-unset_dont_use $hold_cells
 repair_design -case_ports
+hold_scan_enable_tree 1
 # Size no cell down: repair otherwise shrinks the scan enable tree's buffers, which no
 # mode times, past their slew limit.
 repair_timing -setup -skip_size_down -setup_margin $setup_margin
+# Delay cells serve hold repair alone, since setup and design repair need fewer fast buffers
+unset_dont_use $hold_cells
 repair_timing -hold -skip_size_down -hold_margin $hold_margin
+set_dont_use $hold_cells
+hold_scan_enable_tree 0
 detailed_placement
 with_output_to_variable route_log {
   global_route -allow_congestion -verbose -congestion_iterations $route_congestion_rounds \

@@ -33,12 +33,18 @@ set strap_offset 1.5
 set scan_chains 2
 set scan_band_height 4.0
 set scan_clock_port core_clk
+# The scan enable switches at the shift clock, so a buffer can take many loads
+set scan_enable_fanout 48
+set scan_enable_trunk_fanout 16
+set scan_trunk_buffer_cell BUFx6f_ASAP7_75t_R
 
 # Placement
 set port_register_ports {rx_data tx_data}
 set port_register_rows 6
 set place_density 0.70
-set max_fanout 24
+# No fanout limit for design repair: at 24 it strung high-fanout nets into chains of buffers,
+# which setup repair then had to rebuild
+set max_fanout 0
 set setup_margin 0
 
 # Picture

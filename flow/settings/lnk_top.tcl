@@ -56,6 +56,10 @@ set scan_chains 8
 set scan_band_height 10.0
 set scan_clock_port core_clk
 set scan_out_gate_cell AND2x2_ASAP7_75t_R
+# The scan enable switches at the shift clock, so a buffer can take many loads
+set scan_enable_fanout 48
+set scan_enable_trunk_fanout 16
+set scan_trunk_buffer_cell BUFx8_ASAP7_75t_R
 
 # Placement
 # Wires are estimated as M4 (the kit's default lies near M3), since the top's long nets cross the
@@ -64,7 +68,12 @@ set signal_wire_layer M4
 set port_register_ports {}
 set port_register_rows 0
 set place_density 0.60
-set max_fanout 24
+# Signal nets longer than this run on M6 and M7, which have a third of the resistance of M2 and M3
+set long_net_span 80.0
+set long_net_layers M6-M7
+# No fanout limit for design repair: at 24 it strung high-fanout nets into chains of buffers,
+# which setup repair then had to rebuild
+set max_fanout 0
 set setup_margin 0
 
 # Picture
