@@ -9,11 +9,23 @@ estimate_parasitics -placement
 global_placement -incremental -timing_driven -density $place_density -skip_io
 
 # Build the scan enable tree by place, level by level
-# Repair leaves the scan enable alone because the functional mode holds it constant. The shift
-# clock is slow, so each buffer takes a compact cluster of many loads: the loads are halved along
-# the longer side of their box until a group fits one buffer.
-proc split_by_place {loads fanout} {
-  if {[llength $loads] <= $fanout} {
+# Repair leaves the scan enable alone because both modes hold it constant, and it sees no slew on
+# it for the same reason. The shift clock is slow, so each buffer takes a compact cluster of loads:
+# the loads are halved along the longer side of their box until a group fits one buffer by count
+# and by its estimated load of pins and wire.
+proc group_load {loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set wire [expr {max($width + $height, 0.8 * sqrt([llength $loads] * $width * $height))}]
+  return [expr {[llength $loads] * $::scan_enable_pin_load + $wire * $::scan_enable_wire_load}]
+}
+
+proc split_by_place {loads fanout max_load} {
+  set count [llength $loads]
+  if {$count <= 1 || ($count <= $fanout && [group_load $loads] <= $max_load)} {
     return [list $loads]
   }
   set xs [lmap load $loads {lindex $load 0}]
@@ -21,11 +33,10 @@ proc split_by_place {loads fanout} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set groups [expr {int(ceil([llength $loads] / double($fanout)))}]
-  set half [expr {int(ceil($groups / 2.0)) * int(ceil([llength $loads] / double($groups)))}]
-  set half [expr {min($half, [llength $loads] - 1)}]
-  return [concat [split_by_place [lrange $loads 0 [expr {$half - 1}]] $fanout] \
-    [split_by_place [lrange $loads $half end] $fanout]]
+  set groups [expr {max(2, int(ceil($count / double($fanout))))}]
+  set half [expr {min($count - 1, int(ceil($groups / 2.0)) * int(ceil($count / double($groups))))}]
+  return [concat [split_by_place [lrange $loads 0 [expr {$half - 1}]] $fanout $max_load] \
+    [split_by_place [lrange $loads $half end] $fanout $max_load]]
 }
 
 proc buffer_by_place {net_name level} {
@@ -40,12 +51,17 @@ proc buffer_by_place {net_name level} {
     }
   }
   set fanout [expr {$level == 0 ? $::scan_enable_fanout : $::scan_enable_trunk_fanout}]
+  set max_load [expr {$level == 0 ? $::scan_enable_max_load : $::scan_enable_trunk_max_load}]
   set cell [expr {$level == 0 ? $::scan_buffer_cell : $::scan_trunk_buffer_cell}]
-  if {[llength $loads] <= $fanout} {
+  if {[llength $loads] <= $fanout && [group_load $loads] <= $max_load} {
+    return
+  }
+  set groups [split_by_place $loads $fanout $max_load]
+  if {[llength $groups] == [llength $loads]} {
     return
   }
   set group 0
-  foreach members [split_by_place $loads $fanout] {
+  foreach members $groups {
     set pins {}
     set sum_x 0
     set sum_y 0
