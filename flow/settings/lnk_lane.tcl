@@ -36,11 +36,12 @@ set scan_clock_port core_clk
 # The scan enable switches at the shift clock, so a buffer can take many loads
 set scan_enable_fanout 48
 set scan_enable_trunk_fanout 16
-# Loads in fF that keep the tree's slew near 130 ps at SS: BUFx4 gives about 3.6 ps per fF and
-# the trunk cells about half that; the wire is taken at 0.2 fF per um
-set scan_enable_max_load 35
-set scan_enable_trunk_max_load 60
-set scan_enable_pin_load 1.5
+# The lane's flops stand close, so a cluster of 48 is mostly pins and its slew stays under the
+# limit (294 ps at SS at worst, run recover-5); the load bound, in fF with the wire at 0.2 fF per um,
+# only splits a cluster that spreads
+set scan_enable_max_load 80
+set scan_enable_trunk_max_load 200
+set scan_enable_pin_load 1.0
 set scan_enable_wire_load 0.2
 set scan_trunk_buffer_cell BUFx6f_ASAP7_75t_R
 
