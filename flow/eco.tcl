@@ -11,14 +11,18 @@ set_cut_resistances
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 constrain_on_tree
 report_stage 5_4_eco_found
+# A level may ask for slack floors (ps) above zero, where the sign-off extraction reads it a few
+# ps worse than the flow's; below a floor in any scene the repair runs.
+set setup_floor [expr {[info exists eco_setup_floor] ? $eco_setup_floor : 0}]
+set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 0}]
 set missed 0
 foreach scene $scenes {
-  if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+  if {[worst_slack -max -scene $scene] < $setup_floor || [worst_slack -min -scene $scene] < $hold_floor} {
     set missed 1
   }
 }
 if {!$missed} {
-  puts "eco: setup and hold met in every scene, nothing to repair"
+  puts "eco: setup at least $setup_floor ps and hold at least $hold_floor ps in every scene, nothing to repair"
   save_stage 5_4_eco
   exit 0
 }

@@ -35,6 +35,13 @@ set route_congestion_rounds 100
 # Detailed routing
 set route_iterations 64
 
+# Routed repair
+# The sign-off extraction read the top's hold at FF 3 ps worse than the flow's (6.4 ps against
+# 9.4 ps in the first layout of release 1.1), so the routed repair runs until the flow reads at
+# least the margins of release 1.0 (setup 11.8 ps at the flops, hold 7.3 ps) with that gap added.
+set eco_setup_floor 12
+set eco_hold_floor 11
+
 # Fill
 set fill_cells {}
 foreach vt [concat $vt_flavors $clock_vt] {
