@@ -330,7 +330,11 @@ sizes and checksums, the run and the commit, into ``build/handoff``.
    * - Netlist
      - The routed gate-level netlist with the scan chains stitched.
    * - SPEF
-     - Extracted parasitics of the sign-off command's SS and FF corners.
+     - Extracted parasitics, one file a level (``lnk_lane_nominal_rc.spef``,
+       ``lnk_top_nominal_rc.spef``). The kit has one set of extraction rules, the nominal RC
+       corner, so the SS and FF timing corners of sign-off read the same parasitics, and the
+       hand-off stops if the two ever differ. Time both corners with this one file; the corner
+       lies in the cell libraries alone.
    * - SDC
      - The constraints of each mode, ``func`` and ``shift``.
    * - Pin order, lane sheet

@@ -7,8 +7,9 @@ functional mode, hold is the worst hold over both corners and modes, all with 5%
 carry the flow's extraction; sign-off rows carry the command's own extraction. The record of each
 run that decided something is named in the last column by its title. The folder excerpts holds
 the verdict lines of the whole sign-off runs, copied from their logs, and ``signoff.csv`` is
-written by the sign-off command's ``--record`` option in runs signoff-lane-5 and signoff-top-4. Runs before commit 874cb71 used the
-clock tree and routing stages as they stood before that commit landed them.
+written by the sign-off command's ``--record`` option, in runs signoff-lane-8 and signoff-top-6
+since release 1.1 (signoff-lane-5 and signoff-top-4 for release 1.0). Runs before commit 874cb71
+used the clock tree and routing stages as they stood before that commit landed them.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +435,143 @@ clock tree and routing stages as they stood before that commit landed them.
      -
      -
      - Release run
+   * - recover-1
+     - 578fb36, changed
+     - lane to GDS, top to global route
+     - +16.6 (lane)
+     -
+     - +7.3 (lane)
+     -
+     -
+     - 1,994 lane repeaters
+     - Repeater recovery: delay cells, fanout chains and the scan enable tree
+   * - recover-2
+     - 578fb36, changed
+     - both levels to GDS
+     - +14.4 (lane); -0.0 (top, lockup latches)
+     -
+     - +6.9 (lane); +9.4 (top)
+     -
+     -
+     - 1,854 lane and 33,664 top repeaters
+     - Repeater recovery: delay cells, fanout chains and the scan enable tree
+   * - recover-3
+     - b38e76f, changed
+     - top placed
+     - +3.6 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - Repeater recovery at the top: noise cures and long nets
+   * - recover-4
+     - b38e76f, changed
+     - top placed
+     - +3.8 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - Repeater recovery at the top: noise cures and long nets
+   * - recover-5
+     - b38e76f, changed
+     - both levels to GDS
+     - +19.4 (lane); -0.0 (top, lockup latches)
+     -
+     - +7.1 (lane); +11.0 (top)
+     -
+     -
+     - 1,670 lane and 34,977 top repeaters
+     - Repeater recovery: delay cells, fanout chains and the scan enable tree
+   * - recover-6
+     - b38e76f, changed
+     - top global route, stopped
+     - -87.0 (global route)
+     -
+     -
+     -
+     -
+     -
+     - Repeater recovery at the top: noise cures and long nets
+   * - recover-7
+     - b38e76f, changed
+     - top placed
+     - +3.3 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - Repeater recovery at the top: noise cures and long nets
+   * - recover-8
+     - b38e76f, changed
+     - top to GDS
+     - +12.4
+     -
+     - +0.3 (shift, FF)
+     -
+     -
+     - 12,937 top repeaters
+     - Repeater recovery at the top: noise cures and long nets
+   * - recover-9
+     - b38e76f, changed
+     - top to GDS
+     - +12.0
+     -
+     - +8.5
+     -
+     -
+     - 12,949 top repeaters
+     - Repeater recovery at the top: noise cures and long nets
+   * - recover-10
+     - f98844a
+     - both levels to GDS
+     - +11.0 (top, flow); sign-off read +11.0
+     - 0
+     - +9.4 (top, flow); sign-off read +6.4
+     - 0
+     - 0
+     - 14,171 top repeaters; cell area 10,450
+     - Repeater recovery at the top: noise cures and long nets
+   * - recover-11
+     - ef08795
+     - top to GDS, routed repair below the slack floors
+     - +20.6 (flow)
+     - 0
+     - +11.1 (flow)
+     - 0
+     - 0
+     - 14,174 top repeaters
+     - Repeater recovery at the top: noise cures and long nets
+   * - signoff-lane-8
+     - f98844a
+     - lane sign-off, recorded, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,879
+     - Repeater recovery at the top: noise cures and long nets
+   * - signoff-top-6
+     - ef08795
+     - top sign-off of bench, size, placement, routing, power, slack, electrical and parasitics, recorded, all 8 passed
+     - +20.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,450
+     - Repeater recovery at the top: noise cures and long nets
+   * - flat-8
+     - ef08795
+     - flat timing of signoff-lane-8 and signoff-top-6, per-lane sheet and cell mix PASS
+     - +8.1 (top core_clk)
+     - 0
+     - +7.3
+     -
+     -
+     -
+     - Repeater recovery at the top: noise cures and long nets
