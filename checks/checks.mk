@@ -61,6 +61,11 @@ cell-mix:
 	  --lane-floorplan-def $(CELL_MIX_LANE_FLOORPLAN_DEF) --lane-def $(CELL_MIX_LANE_DEF) \
 	  --top-def $(CELL_MIX_TOP_DEF) $(addprefix --lef ,$(CELL_MIX_LEFS)) --report $(CHECKS_DIR)/cell_mix.csv
 
+# Insertion and skew of every clock from the flat runs' clock arrivals, for the integration notes
+.PHONY: clock-summary
+clock-summary:
+	@python3 checks/clock_summary.py $(foreach run,$(FLAT_RUNS),$(run)=$(CHECKS_DIR)/flat/$(run)/clock_arrival.csv)
+
 # Every check, each run even when an earlier one fails
 checks:
 	@status=0; \
