@@ -6,7 +6,8 @@ functional mode, hold is the worst hold over both corners and modes, all with 5%
 (setup) or 8 ps (hold) of uncertainty. Placement rows carry placement parasitics; routed rows
 carry the flow's extraction; sign-off rows carry the command's own extraction. The record of each
 run that decided something is named in the last column by its title. The folder excerpts holds
-the verdict lines of the whole sign-off runs, copied from their logs, and ``signoff.csv`` is
+the verdict lines of the whole sign-off runs and of the recorded run signoff-top-6, copied from
+their logs, and ``signoff.csv`` is
 written by the sign-off command's ``--record`` option, in runs signoff-lane-8 and signoff-top-6
 since release 1.1 (signoff-lane-5 and signoff-top-4 for release 1.0). Runs before commit 874cb71
 used the clock tree and routing stages as they stood before that commit landed them.
@@ -575,3 +576,53 @@ used the clock tree and routing stages as they stood before that commit landed t
      -
      -
      - Repeater recovery at the top: noise cures and long nets
+   * - rebuild-1.0
+     - 29e4464
+     - both levels to GDS, release 1.0 rebuilt; its power, parasitics and flat timing
+     - +15.2 (lanes, flat); 0.0 (lockup latches)
+     - 0
+     - +5.7 (shift, FF, flat)
+     -
+     -
+     - 2,439 lane and 34,980 top repeaters
+     - Release 1.1 run
+   * - signoff-lane-9
+     - f19258e
+     - lane sign-off with the release bars, SIGNOFF PASS (release 1.1)
+     - +27.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,879
+     - Release 1.1 run
+   * - signoff-top-7
+     - f19258e
+     - top sign-off with the release bars, SIGNOFF PASS (release 1.1)
+     - +20.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,450
+     - Release 1.1 run
+   * - flat-9
+     - f19258e
+     - flat timing of the release, per-lane sheet PASS
+     - +8.1 (top core_clk); +27.1 (lanes)
+     - 0
+     - +7.3
+     -
+     -
+     -
+     - Release 1.1 run
+   * - compare-3
+     - ef08795
+     - top abstract against flat timing on the release 1.1 layouts, 20 of 84 figures over 5 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top abstract against flat timing

@@ -103,6 +103,29 @@ command's now use the same rules file and cut resistances, and the two were not 
 net. The difference stays listed as a weakness of the abstract, and the integration notes tell
 the integrator to add the derate.
 
+Release 1.1
+-----------
+
+Run compare-3 is the same ``make abstract-compare`` (with the derate) on the layouts of the sign-off
+runs signoff-lane-8 and signoff-top-6 (commit ef08795), whose final DEFs are byte for byte those of
+release 1.1. Worst difference of each class, abstract minus flat, in ps:
+
+==========  =====================================  ========  ========
+Class       Worst figure                           SS        FF
+==========  =====================================  ========  ========
+fabric_in   ``fab_rx_flit[256]`` setup             -5.0      2.7
+fabric_out  ``fab_rx_credit`` max delay            -7.1      -7.0
+phy_rx      ``lane3_rx_data[40]`` hold             -2.9      -1.6
+phy_tx      ``lane4_tx_data[31]`` min delay        0.8       0.3
+ring_in     ``ring_in_data[0]`` setup              12.9      6.2
+ring_out    ``ring_out_valid`` max delay           -20.7     -22.9
+==========  =====================================  ========  ========
+
+The largest difference is 22.9 ps (39.0 ps in release 1.0), and 20 of 84 figures are over 5 ps
+(``abstract compare: FAIL 20 differences over 5.0 ps``). The ring outputs now read later in flat
+timing than in the abstract, where release 1.0's read earlier, and the PHY ports agree within
+2.9 ps. The cause of the remaining differences was not looked for again.
+
 Not checked
 -----------
 
