@@ -74,8 +74,8 @@ specification.
      - ``tx_fclk`` passes a delay cell sized like the output flops' clock-to-output before its
        inverter. The design aims at 20 ps of matching.
      - Flat timing with the per-lane sheet, transmit window at SS and FF
-     - Passes. In flat timing of the release layouts (run flat-7) the worst lane's window is
-       31.4 ps at SS and 15.5 ps at FF.
+     - Passes. In flat timing of the release 1.1 layouts (run flat-9) the worst lane's window is
+       31.3 ps at SS and 16.5 ps at FF (31.4 ps and 15.5 ps in release 1.0, run flat-7).
    * - DR-6
      - Registered status and registered takes let three takes be in flight while the status
        still showed two words. At -200 ppm a clock slip beside a marker made the third take
@@ -117,9 +117,10 @@ specification.
      - The lane's clock multiplexers take the scan clock from the lane's ``core_clk`` input, and
        chains get lockup latches where they change tree.
      - Flat timing in shift mode at FF, scan shift simulation
-     - Passes. Flat shift timing of the release layouts (run flat-7) leaves 32.0 ps of hold at SS
-       and 5.7 ps at FF between a lane's trees, and the scan shift simulation flushes every chain
-       of the final netlists, through every lockup latch.
+     - Passes. Flat shift timing of the release 1.1 layouts (run flat-9) leaves 47.2 ps of hold
+       at SS and 13.9 ps at FF between a lane's trees (32.0 ps and 5.7 ps in release 1.0, run
+       flat-7), and the scan shift simulation flushes every chain of the final netlists, through
+       every lockup latch.
    * - DR-11
      - With the core reset held, a ring write was accepted, never acknowledged, and then
        performed in the first cycle after the reset ended.
@@ -136,7 +137,8 @@ specification.
        lane footprints, joined by M6 and M7.
      - Power grid and IR drop checks of the top
      - Passes. The grid check of the top's sign-off passes, and its static drop is 1.29% (9.0 mV) of
-       the supply against 2% (run signoff-top-5), with M6 straps at half the M7 pitch.
+       the supply against 2% (run signoff-top-7, release 1.1, as in release 1.0), with M6 straps
+       at half the M7 pitch.
    * - DR-13
      - The plan put the eight transmit CRC slices in the top, which then had about 21,000
        cells of fixed items against its 17,000, and the lane about 7,000 against its 20,000.
@@ -146,7 +148,8 @@ specification.
      - Trial synthesis, ``lane_basic``, ``lane_crc_lane``, ``workload``
      - The CRC runs pass. The lane is 11,289 cells after synthesis and the top 49,871, nearly
        three times its estimate for the reasons in the specification's sizes. The top's size
-       stays a listed weakness: 85,994 standard cells in the final netlist of the release layout.
+       stays a listed weakness: 85,994 standard cells in the final netlist of release 1.0 and
+       62,933 in release 1.1 (run signoff-top-7).
    * - DR-14
      - At depth 24 the pointer wrapped over three Gray bits at once, and at depth 8 the FIFO
        absorbed no skew beyond its standing level.

@@ -4,9 +4,9 @@ Kuldiga-LNK integration notes
 Kuldiga-LNK is one instance-isolating link port. The accelerator places twelve of them, each
 between one eight-lane PHY on its south edge and the fabric on its north edge. You receive it as
 two hardened levels, the lane ``lnk_lane``, which the top places eight times, and the top
-``lnk_top``, with the views listed at the end of these notes. Figures come from release 1.0:
-the layouts of commit 29e4464, built and signed off by one ``make signoff`` run from a clean
-checkout (sign-off runs signoff-lane-7 and signoff-top-5, flat timing run flat-7). Figures that rest
+``lnk_top``, with the views listed at the end of these notes. Figures come from release 1.1:
+the layouts of commit f19258e, built and signed off by one ``make signoff`` run from a clean
+checkout (sign-off runs signoff-lane-9 and signoff-top-7, flat timing run flat-9). Figures that rest
 on the kit's typical-only SRAM model are marked as estimates.
 
 Outline and pins
@@ -45,7 +45,8 @@ Every clock must run while its reset is asserted and released, because the flops
 synchronous resets. A lane whose ``rx_fclk`` is stopped holds itself in reset and reports no
 lock until the clock runs. Insertion is the latest arrival at a clock pin from the top's clock
 port, and skew is the spread of the arrivals, each pin taken midway between its early and late
-arrival, over every register and SRAM that the clock reaches (run flat-7, OCV included).
+arrival, over every register and SRAM that the clock reaches (run flat-9, OCV included, by
+``make clock-summary``). A lane's own clocks are taken lane by lane, and the worst lane is given.
 
 .. list-table::
    :header-rows: 1
@@ -61,52 +62,52 @@ arrival, over every register and SRAM that the clock reaches (run flat-7, OCV in
    * - ``core_clk``
      - chip PLL, north edge
      - 888.8 ps
-     - 385.8 ps
-     - 253.1 ps
-     - 54.2 ps
-     - 39.5 ps
+     - 396.2 ps
+     - 263.2 ps
+     - 68.7 ps
+     - 53.8 ps
    * - ``lane<k>_rx_fclk``
      - PHY, forwarded with the receive data
      - 888.7 ps
      - 236.5 ps
-     - 143.6 ps
-     - 22.8 ps
-     - 17.2 ps
+     - 144.3 ps
+     - 38.9 ps
+     - 19.9 ps
    * - ``lane<k>_tx_clk``
      - PHY transmit PLL, same reference as ``core_clk``
      - 888.8 ps
-     - 153.6 ps
-     - 91.2 ps
-     - 40.8 ps
-     - 27.1 ps
+     - 153.3 ps
+     - 92.4 ps
+     - 41.7 ps
+     - 29.2 ps
    * - ``ring_clk``
      - west edge, asynchronous
      - 5 ns
-     - 359.6 ps
-     - 232.9 ps
-     - 16.8 ps
-     - 16.5 ps
+     - 376.6 ps
+     - 250.9 ps
+     - 57.4 ps
+     - 42.5 ps
    * - ``scan_clk``
      - west edge, shift only
      - 10 ns
-     - 1118.1 ps
-     - 634.4 ps
-     - 151.0 ps
-     - 101.4 ps
+     - 865.7 ps
+     - 505.5 ps
+     - 165.5 ps
+     - 116.0 ps
 
 The ``core_clk`` figures include the top's tree, the lanes' own trees and the SRAM clock pins,
 which are estimates. The 590 ps insertion of the specification matches the fabric's neighbors.
 The forwarded clock figures are per lane, the worst of the eight. At the capture flops of each
-lane ``rx_fclk`` spreads by at most 3.0 ps. ``scan_clk`` reaches every flop
+lane ``rx_fclk`` spreads by at most 3.2 ps. ``scan_clk`` reaches every flop
 through the ``core_clk`` tree and, for the ring domain, through a matched feed from its pin.
 
 The timing abstracts give each clock pin's tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables and fold the tree into the arcs: a setup or hold arc of an input
 and the clock-to-output arc of an output are counted from the clock at the level's pin. Do not
 add the tree tables as latency, or the tree counts twice. The lane's tree from its pins is
-about 115 to 160 ps for ``core_clk``, 155 to 220 ps for ``rx_fclk``, 75 to 135 ps for
+about 125 to 160 ps for ``core_clk``, 150 to 220 ps for ``rx_fclk``, 70 to 135 ps for
 ``tx_clk`` and 90 to 120 ps for ``ring_clk`` at SS, earliest to latest over both edges (lane
-abstract of the release, at a 20 ps slew at the pin). The delay arcs carry no OCV, while the check arcs hold the 5% derates of the level:
+abstract of release 1.1, at a 20 ps slew at the pin). The delay arcs carry no OCV, while the check arcs hold the 5% derates of the level:
 apply your own cell-delay derate to the instance, as the top does to its lanes.
 
 Port budgets
@@ -234,7 +235,7 @@ chains of 1,875 or 1,876 flops with 2 lockup latches each. A load therefore take
 chain changes clock tree. The scan flops of the kit have only an inverted output, so the data
 inverts along a chain: read chain order and polarity from the delivered netlist. In the RTL
 ``scan_out`` is 0, and in the netlist every ``scan_out`` pin is held at 0 while ``scan_mode`` is
-0. The scan shift simulation of run flat-7 flushes every chain of the final netlists.
+0. The scan shift simulation of run flat-9 flushes every chain of the final netlists.
 
 Only the ``func`` and ``shift`` modes are signed off. Capture at speed is not.
 
@@ -247,13 +248,18 @@ at a 5.4 um pitch and M7 straps at a 10.8 um pitch (0.288 um wide), and its own 
 SRAMs' M4 supply strips with M5 straps. The M7 straps are the top's supply pins, which the chip
 grid must feed. Static IR drop is shared out as 1% of 0.63 V inside a lane and 2% in the top,
 3% per rail in all, with 3 mW assumed for each of the 20 SRAMs. The sign-off runs measured
-0.35% (2.4 mV) in the lane and 1.29% (9.0 mV) in the top, on their workloads' power (estimates, since the
-SRAM power is assumed). The chip grid adds its own drop to these.
+0.31% (2.2 mV) in the lane and 1.29% (9.0 mV) in the top (runs signoff-lane-9 and signoff-top-7), on
+their workloads' power (estimates, since the SRAM power is assumed). The chip grid adds its own drop to these.
+
+At the workload activity of each level's sign-off power check (TT), one lane draws 7.96 mW and
+the whole port 219.15 mW: 32.10 mW in the top's standard cells, 63.70 mW in the eight lanes and
+123.35 mW in the SRAMs, of which 60 mW are the 3 mW each that the specification assumes (the SRAM
+share is an estimate). The README gives internal, switching and leakage power for each part.
 
 Per-lane sheet
 --------------
 
-Flat timing of the top with all eight lane placements (run flat-7, the sign-off command's
+Flat timing of the top with all eight lane placements (run flat-9, the sign-off command's
 netlists and extraction) gives each lane against the specification's targets at SS and FF. The
 worst lane of each figure:
 
@@ -267,44 +273,44 @@ worst lane of each figure:
      - FF
    * - Setup slack
      - >= 0 ps
-     - 15.2 ps
-     - 56.1 ps
+     - 27.1 ps
+     - 55.6 ps
    * - Hold slack
      - >= 0 ps
-     - 32.3 ps
-     - 8.4 ps
+     - 30.0 ps
+     - 7.3 ps
    * - ``core_clk`` insertion to the lane's flops
      - <= 590 ps
-     - 382.1 ps
-     - 250.8 ps
+     - 396.2 ps
+     - 263.2 ps
    * - ``rx_fclk`` insertion
      - <= 250 ps
      - 236.5 ps
-     - 143.6 ps
+     - 144.3 ps
    * - ``rx_fclk`` spread over the capture flops
      - <= 50 ps
-     - 2.8 ps
-     - 3.0 ps
+     - 2.9 ps
+     - 3.2 ps
    * - ``tx_data`` and ``tx_fclk`` at the pins
      - within 50 ps
-     - 31.4 ps
-     - 15.5 ps
+     - 31.3 ps
+     - 16.5 ps
    * - Gray pointer delay from launch
      - <= 400 ps
-     - 359.7 ps
-     - 166.9 ps
+     - 298.9 ps
+     - 138.6 ps
    * - Gray pointer bit skew
      - <= 80 ps
-     - 42.6 ps
-     - 17.9 ps
+     - 32.6 ps
+     - 13.1 ps
    * - Hold in shift
      - >= 0 ps
-     - 32.0 ps
-     - 5.7 ps
+     - 30.0 ps
+     - 7.3 ps
    * - Hold in shift between a lane's trees
      - >= 0 ps
-     - 32.0 ps
-     - 5.7 ps
+     - 47.2 ps
+     - 13.9 ps
 
 The whole sheet, lane by lane, is delivered as ``lane_sheet.csv`` with the views.
 

@@ -1,13 +1,49 @@
-Kuldiga-LNK release 1.0
-=======================
+Kuldiga-LNK releases
+====================
 
-Release 1.0 of the Kuldiga-LNK link port is commit 29e4464, tagged ``v1.0``. One ``make signoff`` from a clean checkout of that commit built
-both levels from the sources to GDS and gave SIGNOFF PASS at both levels under the sign-off
-command's release bars, the project's own checks passed, and ``signoff/pending`` is empty. The
-run record "Release run" gives its verdict lines, checks and hand-off manifest.
+Each release is named by its commit; the repository holds no tags. Release 1.1 is commit
+f19258e, release 1.0 commit 29e4464. Each was built and signed off by one ``make signoff`` from a
+clean checkout of its commit with an empty build folder, gave SIGNOFF PASS at both levels under
+the sign-off command's release bars, passed the project's own checks, and left
+``signoff/pending`` empty. The run records "Release 1.1 run" and "Release run" (release 1.0) give
+the verdict lines, checks and hand-off manifests.
+
+Release 1.1
+-----------
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes back the repeaters that the flow added after synthesis, at their cause, and
+keeps every figure of release 1.0. No RTL, constraint, testbench or limit changed.
+
+* Delay cells (``HB1xp67`` to ``HB4xp67``) are free only while hold is repaired; setup and
+  design repair no longer take them as slow buffers (commit a456190).
+* Design repair runs with no fanout limit, which had strung buffers into chains on wide nets;
+  Liberty's slew and load limits stay (commit a456190).
+* The scan enable tree is built from compact clusters, bounded in loads and, at the top, in
+  load capacitance, and timing repair holds it, since both modes hold ``scan_en`` constant
+  (commits a456190, a53bd4a, f98844a).
+* The router's noise cures, which buffered every net over or into a lane or an SRAM to sharpen
+  its edges, are off at the top; no sign-off limit asks for them (commit b7c29c1).
+* Top nets that span more than 80 um are routed on M6 and M7 (commit a456190).
+* The top's routed repair runs below slack floors of 12 ps of setup and 11 ps of hold and aims
+  at 20 ps and 11 ps, so that the signed-off margins stay above release 1.0's (commits 8b2e181,
+  ef08795).
+* The layout stages run on 8 threads by default (4 before); the router's results depend on the
+  thread count (commit b7c29c1).
+* ``make buffer-count`` counts the lane as well as the top, by the same net classes and the same
+  split by operation and stage (commit b38e76f).
+* The hand-off carries one SPEF a level, ``<level>_nominal_rc.spef``, in place of two equal
+  files named SS and FF, and stops if the sign-off extraction of the two corners ever differs
+  (commit 28ad771).
+
+The figures of both releases stand side by side in the README, and the run records "Repeater
+recovery: delay cells, fanout chains and the scan enable tree" and "Repeater recovery at the top:
+noise cures and long nets" give the causes, the runs and the counts by class.
 
 Contents
---------
+~~~~~~~~
 
 * The RTL of both levels (``rtl/``), frozen as the freeze record in ``runs/`` lists, with the
   specification, the interface document, the design review record and the integration notes
@@ -19,12 +55,12 @@ Contents
   (``checks/``).
 * The hand-off views, which are not committed: ``make signoff handoff`` on a clean checkout of
   the release commit builds both levels and copies GDS, LEF, Liberty at SS, TT and FF, the final
-  netlist, SPEF at SS and FF, both modes' constraints, the PHY-side pin order and the per-lane
+  netlist, one SPEF a level, both modes' constraints, the PHY-side pin order and the per-lane
   sheet into ``build/handoff``, with a manifest of sizes, SHA-256 checksums, the run and the
   commit. The manifest of the release run is summarized below.
 
 Tools
------
+~~~~~
 
 The flow ran on the installed synthesis, place-and-route, simulation and equivalence tools whose
 versions and steps ``tools/README.rst`` lists, with OpenROAD for pictures, KLayout for the GDS
@@ -32,7 +68,7 @@ merge, Verilator for the benches, OpenSTA for flat timing, Yosys for the scan sh
 the machine's ``signoff`` command 1.6d for sign-off.
 
 Runs behind the figures
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,30 +77,128 @@ Runs behind the figures
    * - Run
      - Commit
      - What it gives
-   * - signoff-lane-7
-     - 29e4464
+   * - signoff-lane-9
+     - f19258e
      - the sign-off command with its release bars on the lane: ``SIGNOFF PASS lnk_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
-   * - signoff-top-5
-     - 29e4464
+   * - signoff-top-7
+     - f19258e
      - the same on the top: ``SIGNOFF PASS lnk_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
-   * - flat-7
-     - 29e4464
+   * - flat-9
+     - f19258e
      - flat timing of the top with all eight lane placements, the per-lane sheet and the cell
        mix, the scan shift simulation of every chain, the four-state simulation, the PHY-side pin
-       order and the repeater count, from the same ``make signoff``
-   * - signoff-lane-5, signoff-top-4
-     - 3ff211f
+       order and the repeater count of both levels, from the same ``make signoff``
+   * - signoff-lane-8, signoff-top-6
+     - f98844a, ef08795
      - the recorded runs, on the same layouts, whose figures ``runs/signoff.csv`` holds and
        against which the release bars compare
-   * - bench-top-a
-     - a3dc3a3
-     - the receive latency of every flit to its SRAM write in the project's bench
-   * - compare-2
-     - 3ff211f
-     - the top's Liberty abstract against flat timing, on the same layouts
+   * - rebuild-1.0
+     - 29e4464
+     - release 1.0 built again, its repeater counts and the split of its power
+   * - compare-3
+     - ef08795
+     - the top's Liberty abstract against flat timing, on the release 1.1 layouts
 
-Views of the release run
-------------------------
+Views of the release 1.1 run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``lnk_lane/lnk_lane.gds``
+     - 21,471,066
+     - ``456438fdbea2b174``...
+   * - ``lnk_lane/lnk_lane.lef``
+     - 62,593
+     - ``c20292b3c01bd462``...
+   * - ``lnk_lane/lnk_lane_ss.lib``
+     - 1,149,249
+     - ``a4eb3293cfa138ba``...
+   * - ``lnk_lane/lnk_lane_tt.lib``
+     - 1,136,086
+     - ``173555f54928dd6c``...
+   * - ``lnk_lane/lnk_lane_ff.lib``
+     - 1,133,649
+     - ``1b9a979a824aabc1``...
+   * - ``lnk_lane/lnk_lane.v``
+     - 1,922,019
+     - ``3c4878c45db540f9``...
+   * - ``lnk_lane/lnk_lane_nominal_rc.spef``
+     - 27,611,126
+     - ``11504cccb223b564``...
+   * - ``lnk_lane/lnk_lane.func.sdc``
+     - 3,318
+     - ``0800094f64fdbe3d``...
+   * - ``lnk_lane/lnk_lane.shift.sdc``
+     - 1,537
+     - ``cc8a72424da2fe63``...
+   * - ``lnk_top/lnk_top.gds``
+     - 166,255,026
+     - ``cd9eb868a056f956``...
+   * - ``lnk_top/lnk_top.lef``
+     - 355,937
+     - ``d497292bc15d0298``...
+   * - ``lnk_top/lnk_top_ss.lib``
+     - 5,636,923
+     - ``6d8e92c7abbf8ec5``...
+   * - ``lnk_top/lnk_top_tt.lib``
+     - 5,388,006
+     - ``b4c09a9fa52db032``...
+   * - ``lnk_top/lnk_top_ff.lib``
+     - 5,478,175
+     - ``36a0d5a9f605752f``...
+   * - ``lnk_top/lnk_top.v``
+     - 8,545,959
+     - ``b8ea322b84394063``...
+   * - ``lnk_top/lnk_top_nominal_rc.spef``
+     - 141,822,387
+     - ``e5ac92ec912eb08d``...
+   * - ``lnk_top/lnk_top.func.sdc``
+     - 4,262
+     - ``d70ca981e049b54f``...
+   * - ``lnk_top/lnk_top.shift.sdc``
+     - 4,346
+     - ``2935cd7a91ba6f8c``...
+   * - ``pin_order.csv``
+     - 75,501
+     - ``4affbbd0b7b2bb69``...
+   * - ``lane_sheet.csv``
+     - 13,871
+     - ``255b60aac11d85ee``...
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing stands in ``signoff/pending``. The README lists the weaknesses that stay open, among
+them the top's size against its plan, the lane's power (+0.4% against release 1.0, from its
+clock tree), the SRAM estimates, and the top abstract's distance from flat timing (up to 22.9 ps
+on the ring outputs in run compare-3, on the release 1.1 layouts). Only the ``func`` and ``shift`` modes are signed off; capture at
+speed is not.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 29e4464. Its figures are in the README beside release 1.1's, and its run
+record "Release run" gives its verdicts (runs signoff-lane-7, signoff-top-5 and flat-7).
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out commit 29e4464 into a clean folder, link ``build/`` to an empty folder, and run
+``make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8`` and then ``make handoff``. The release
+run ran its layout stages on eight threads, while that commit's default is four, and the
+router's results depend on the thread count. Run rebuild-1.0 did this for the layouts
+(``make backend-lnk_lane backend-lnk_top FLOW_THREADS=8`` on commit 29e4464): the Liberty views
+at SS, TT and FF and the LEF of both levels came out byte for byte equal to the release 1.0
+manifest below. Its GDS files differ from the manifest's: a GDS stream carries the date on which
+it was written, and the rebuilt streams were not compared further.
+
+Views of the release 1.0 run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -140,22 +274,11 @@ Views of the release run
      - 13,869
      - ``bec2f2a0798f1c6a``...
 
-Open items and weaknesses
--------------------------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing stands in ``signoff/pending``. These weaknesses stay open, as the README lists them:
-
-* The top is 85,994 standard cells in its final netlist against the plan's 17,000, and the port
-  199,514 against about 177,000. Of the top's cells 34,980 are repeaters off the clock tree,
-  counted by net class in the release run's record as the baseline for area recovery.
-* The top bench's twelve runs took 41 s in the release run's bench check (42 to 44 s before), above the
-  40 s that it asks for.
-* The receive latency monitors run only in the project's bench (``make bench-top``). The sign-off
-  command's bench runs carry an RTL assertion over the pipeline from the input registers to the
-  queue write command, and no flit completed by a deskew hold was queued in any run.
-* The top's Liberty abstract differs from flat timing by up to 39 ps on the ring outputs and
-  10 ps on fabric and ring inputs, for a cause not found (run record "Top abstract against flat
-  timing"), and its delay arcs carry no OCV, which the parent adds.
-* Timing through the SRAMs, their power and the IR drop rest on the typical-only SRAM model and
-  the 3 mW assumption, and are estimates.
-* Only the ``func`` and ``shift`` modes are signed off. Capture at speed is not.
+Nothing stood in ``signoff/pending``. Its weaknesses were the top's 85,994 standard cells against
+the plan's 17,000 (34,980 of them repeaters off the clock tree), the top bench's time over 40 s,
+the receive latency monitors in the project's bench only, the top abstract's distance from flat
+timing (up to 39 ps on the ring outputs), the SRAM estimates, and the ``func`` and ``shift``
+modes alone being signed off.
