@@ -14,14 +14,9 @@ Cause
 -----
 
 The global route stage of recover-5 added 8,074 design repair buffers to a top whose setup was
-already met. Its log names the reason:
-
-.. code-block:: text
-
-   [INFO RSZ-9972] Found 6528 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 8618 buffers in 6279 nets.
-   [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over
-   113.201. 240 pin(s) have such: u_tx_stage.g_entry\[0\].stored\[22\]$_DFF_P_/SE has 222.679.
+already met. Its log names the reason: it found 6,528 nets into or over hardened blocks that
+needed sharper edges and inserted 8,618 buffers in 6,279 nets, and it warned of 240 pins among the
+blocks whose edges were slower than it wanted (the lines are in ``tools/log_excerpts.rst``).
 
 The router cures nets against noise by default: every net that runs over or into a lane or an SRAM,
 and every reset, gets buffers until its edges are sharp enough for switching neighbours, and
@@ -130,20 +125,15 @@ Fix: the routed repair runs wherever the flow reads less than a floor of 12 ps o
 of hold in any scene (``eco_setup_floor`` and ``eco_hold_floor`` in
 ``flow/settings/lnk_top_backend.tcl``, read by ``flow/eco.tcl``), and the top's repair then aims
 at 20 ps of setup and 11 ps of hold (commits 8b2e181 and ef08795). Run recover-11 is the same
-build at commit ef08795. Its routed repair kept one round: it resized six cells and swapped the pins of one for the six
-setup endpoints, and put three hold buffers on the three hold endpoints, and the router ended
-with no violation:
+build at commit ef08795. Its routed repair kept one round: it resized six cells and swapped the
+pins of one for the six setup endpoints, put three hold buffers on the three hold endpoints, and
+the router ended with no violation (the router's lines are in ``tools/log_excerpts.rst``). The
+flow's figures before and after the repair:
 
 .. code-block:: text
 
    figure: 5_4_eco_found slow: setup WNS 11.0 ps TNS 0.0 ps, hold WNS 31.1 ps TNS 0.0 ps
    figure: 5_4_eco_found fast: setup WNS 47.3 ps TNS 0.0 ps, hold WNS 9.4 ps TNS 0.0 ps
-   [INFO RSZ-0094] Found 6 endpoints with setup violations.
-   [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 1 down, 5 VT
-   [INFO RSZ-0046] Found 3 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 3 hold buffers.
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO RCX-0911] Round 1 kept: setup slack 20.599, total 0.000, hold slack 11.093, pins at or over limits 0.
    figure: 5_4_eco slow: setup WNS 20.6 ps TNS 0.0 ps, hold WNS 31.1 ps TNS 0.0 ps
    figure: 5_4_eco fast: setup WNS 47.3 ps TNS 0.0 ps, hold WNS 11.1 ps TNS 0.0 ps
 
