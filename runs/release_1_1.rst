@@ -301,3 +301,17 @@ not part of ``make signoff``; CI runs it. The typical-corner abstracts were buil
 compared or timed by anything beyond their build. The sign-off command's equivalence check notes
 that it is not a full proof: 62 compare points of the lane and 64 of the top rest on 20,000
 random cycles; the points that it names are CRC registers.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit d108aea (the last commit that changes what CI runs), with
+an empty HOME and nothing else running on the machine, started at Mon Dec 21 16:40:31 UTC 2026,
+ended at Mon Dec 21 16:52:29 UTC 2026 (718 s) and exited 0. Among its lines:
+
+.. code-block:: text
+
+   buffer count selftest: lane_clean accepted as expected
+   buffer count selftest: lane_unknown_port refused as expected
+   buffer count selftest: PASS, 7 cases
+

@@ -132,7 +132,12 @@ Closed:
 - The hand-off views of both levels, built by `make signoff handoff` from the release run, with
   one SPEF a level for the kit's single nominal RC corner, the PHY-side pin order and the
   per-lane sheet (`doc/pin_order.rst`, `runs/lane_sheet.rst`).
-- CI (`.ci/run`, `make ci`): CI_TIMING
+- CI (`.ci/run`, `make ci`) passed end to end from a fresh clone with an empty HOME in 12.0
+  minutes (718 s) on an otherwise idle machine, on commit d108aea, the last commit that changes
+  what CI runs; the commits after it change documents alone. Its self-test of the repeater count
+  accepts a clean lane netlist and refuses one with a lane port of no class
+  (`lane_unknown_port refused as expected`). Release 1.0's CI had last been timed at 33 minutes
+  beside its release run.
 
 Open items: none stands in `signoff/pending`.
 
