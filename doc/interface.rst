@@ -544,6 +544,12 @@ Top registers
      - 0
      - Flits held in the queues when a core reset began, added in one step. Reset by the ring
        reset only.
+   * - 0x00A
+     - ``INSTANCE_BLOCK``
+     - [7:0] block
+     - 0
+     - Bit i 1 blocks every request of GPU instance i at the address check, whatever its windows
+       hold. Reset by the core reset only, as the other control registers.
    * - 0x100 + 8i + 4w
      - ``WINDOW_BASE_LOW``
      - [31:0]
@@ -565,9 +571,24 @@ Top registers
      - 0
      - Limit granule bits 57:32.
 
-A request of instance i passes when base <= granule <= limit for either of its two windows, with
-both bounds included. The windows reset to empty, so you must write them before the partner
-sends requests.
+A request of instance i passes when bit i of ``INSTANCE_BLOCK`` is 0 and base <= granule <= limit
+for either of its two windows, with both bounds included. The windows reset to empty, so you must
+write them before the partner sends requests.
+
+A request that fails the check is dropped at edge E3 of the receive pipeline, the edge at which
+the check decides (see the specification's receive pipeline). A blocked request is dropped exactly
+as one outside both windows. It is counted in ``ADDR_DROPS``, its slot credit is returned at
+once, its sequence number is accepted and acknowledged as for a queued flit, and nothing is
+written to a queue. Flits of the instance that are already queued are still delivered to the
+fabric. Responses, credit, init and null flits are never blocked, and other instances are not
+affected.
+
+Use ``INSTANCE_BLOCK`` to stop every remote request of one instance at once, for example while
+that instance is reset or has faulted. One write sets or clears all eight bits and leaves
+``LINK_CONTROL`` and the windows alone. The check reads the register in the cycle before its
+decision edge. A write therefore takes effect for exactly the requests decided after its access
+edge c. A request decided at edge c itself gets the old value, and the first request to get the
+new value is the one decided at edge c+1.
 
 Requests that meet
 ------------------
@@ -630,6 +651,10 @@ Requests that meet
      - The lane runs the lane reset sequence, and the link realigns and replays as for any lane
        outage. It stays in RUN and loses no accepted flit. A second write of 1 has no effect,
        and the reset lasts until 0 is written.
+   * - A write to ``INSTANCE_BLOCK`` and a request of that instance in one cycle
+     - The request decided at the access edge is checked against the old value, and the
+       request decided at the next edge against the new one. Each request is either queued or
+       dropped and counted, and none is lost or counted twice.
    * - A window written while requests arrive
      - A request checked in the cycle of the write may use the old or the new value. A 58-bit
        bound is written in two accesses, so change a window only while its instance sends no

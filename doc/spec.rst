@@ -607,6 +607,18 @@ is dropped, counted in ``ADDR_DROPS``, and its slot credit is returned at once. 
 not checked. The windows reset to base all ones and limit 0, which is empty, so every request is
 dropped until the windows are written.
 
+Firmware can also stop every request of one instance at once, while that instance is reset or has
+faulted, by setting its bit in ``INSTANCE_BLOCK``. A blocked request fails the check whatever its
+windows hold, and is dropped, counted and credited exactly as one outside both windows. The
+register is a control register of its own, so writing it never touches ``link_enable`` or the
+windows, and the core reset alone clears it, as it clears the other control registers.
+
+The windows are selected by instance in E2, but the block bit is taken straight from the register
+by the instance field of the E3 flit. A write at access edge c therefore applies to every request
+decided at E3 from edge c+1 on, and a request decided at edge c itself still sees the old value.
+The bit enters the outcome as one more term beside the window compare, ahead of the E3
+registers, so the check stays at one cycle and the receive path at six.
+
 Queues and banks
 ~~~~~~~~~~~~~~~~
 
