@@ -12,6 +12,7 @@ include flow/backend.mk
 include tb/bench.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/functional_eco.mk
 -include checks/scan.mk
 -include tools/sim.mk
 -include formal/model.mk
@@ -34,7 +35,8 @@ signoff-lnk_top: backend-lnk_top
 # Every level from the sources to GDS, the sign-off runs and the project's own checks: flat
 # timing with the per-lane sheet and the cell mix, the scan shift simulation, the four-state
 # simulation, the PHY-side pin order and the repeater count. The lane's sign-off runs beside the
-# top's layout, which needs only the lane's views.
+# top's layout, which needs only the lane's views. The functional ECO then patches the routed top,
+# and the patched top has its own sign-off run, views and checks.
 # The own checks run even when a sign-off run fails, and the target fails if any failed.
 signoff:
 	@status=0; \
@@ -44,6 +46,10 @@ signoff:
 	for target in checks scan-shift xprop pin-order buffer-count; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	$(MAKE) signoff-lnk_top_eco || status=1; \
+	for target in eco-views eco-checks eco-bench; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status
 
 # The release bars at both levels, on the layouts that make signoff built, against the figures
@@ -51,7 +57,7 @@ signoff:
 .PHONY: signoff-release
 signoff-release:
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVEL); do \
 	  signoff run signoff/$$level.toml --release --out $(SIGNOFF_RELEASE_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
@@ -76,7 +82,7 @@ ci-early-checks: $(BUILD_DIR)/lnk_lane/3_5_place_detail.odb $(BUILD_DIR)/lnk_top
 	signoff run signoff/lnk_lane.toml --early $(BUILD_DIR)/lnk_lane/3_5_place_detail.def --out $(CI_OUT)/lnk_lane.early
 	signoff run signoff/lnk_top.toml --early $(BUILD_DIR)/lnk_top/1_synth.v --out $(CI_OUT)/lnk_top.early
 
-ci: ci-bench bench-top ci-flow ci-early checks-selftest scan-shift-selftest xprop xprop-selftest pin-order-selftest buffer-count-selftest
+ci: ci-bench bench-top ci-eco ci-flow ci-early checks-selftest scan-shift-selftest xprop xprop-selftest pin-order-selftest buffer-count-selftest
 
 # Pictures for the README, made from the routed layouts
 .PHONY: images

@@ -16,8 +16,9 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] open_corners.tcl]
 
 # Time the extracted layout at this corner alone
-# With both corners in one session the fast view takes the slow clock-to-output.
-read_spef $results/6_final.spef
+# With both corners in one session the fast view takes the slow clock-to-output. FLOW_VIEW_SPEF
+# names another extraction of the same layout, such as the sign-off command's.
+read_spef [expr {[info exists ::env(FLOW_VIEW_SPEF)] ? $::env(FLOW_VIEW_SPEF) : "$results/6_final.spef"}]
 constrain_on_tree
 
 # Write the timing model, and the outline with pins and blockages once
