@@ -141,3 +141,25 @@ buffer-count-selftest:
 	if [ $$cases -eq 0 ]; then echo "buffer count selftest: FAIL no case found"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "buffer count selftest: PASS, $$cases cases"; fi; \
 	exit $$status
+
+# The frozen levels as make rebuilds them, against the layouts and views of release 1.1
+.PHONY: release-hashes release-hashes-selftest
+RELEASE_HASHES ?= runs/release_1_1.sha256
+release-hashes:
+	@python3 checks/release_hashes.py --expect $(RELEASE_HASHES) --build $(CHECKS_BUILD)
+
+# Each case lists hashes of the small build in its folder and names the line that the check must print
+release-hashes-selftest:
+	@status=0; \
+	for case in tests/cases/release_hashes/*.sha256; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  output=$$(python3 checks/release_hashes.py --expect $$case --build tests/cases/release_hashes/build 2>&1); result=$$?; \
+	  if [ "$$expect" = PASS ] && [ $$result -eq 0 ]; then \
+	    echo "release hashes selftest: $$(basename $$case) accepted as expected"; \
+	  elif [ "$$expect" != PASS ] && [ $$result -ne 0 ] && echo "$$output" | grep -qF "$$expect"; then \
+	    echo "release hashes selftest: $$(basename $$case) refused as expected"; \
+	  else \
+	    echo "release hashes selftest: FAIL $$(basename $$case) exit $$result, expected '$$expect'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -1,0 +1,2 @@
+library (level_ss) {
+}
