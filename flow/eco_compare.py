@@ -89,7 +89,7 @@ def resolve(signal, netlist, new_nets):
     """The netlist net of a terms signal."""
     kind, _, name = signal.partition(":")
     if kind == "net":
-        net = f"eco_{name}"
+        net = f"eco_net_{name}"
         new_nets.add(net)
         return net
     if kind == "old":
