@@ -142,7 +142,7 @@ $(ECO_RESULTS)/route.png: $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	  FLOW_MACRO_LEFS='$(call backend_setting,lnk_top,view_lefs) $(MACRO_LEFS_lnk_top)' \
 	  FLOW_IMAGE=$@ $(IMAGE_RUN) $(FLOW_DIR)/picture.tcl > $(ECO_RESULTS)/logs/route_picture.log 2>&1
 
-.PHONY: eco-patch eco-route eco eco-views signoff-lnk_top_eco eco-checks eco-bench ci-eco
+.PHONY: eco-patch eco-route eco eco-views signoff-lnk_top_eco eco-checks eco-bench eco-abstract-compare ci-eco
 eco-patch: $(ECO_RESULTS)/patch.json
 eco-route: $(ECO_RESULTS)/5_4_eco.odb
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/route.png
@@ -191,6 +191,11 @@ eco-bench: $(ECO_SOURCES)/patched
 	@$(MAKE) --no-print-directory TOP_BENCH_DIR=$(BUILD_DIR)/bench_top_eco \
 	  TOP_RTL='$(ECO_SOURCES)/rtl/lnk_pkg.sv $(filter-out %/lnk_pkg.sv,$(ECO_RTL_FILES))' \
 	  TOP_BENCH_SOURCES='$(addprefix $(ECO_SOURCES)/,$(TOP_BENCH_SOURCES))' TOP_BENCH_RUNS='$(ECO_BENCH_RUNS)' bench-top
+
+# The patched top's abstract against flat timing of the patched top with its lanes
+eco-abstract-compare:
+	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) COMPARE_VIEW_DIR=$(ECO_RESULTS)/abstract \
+	  COMPARE_DIR=$(ECO_CHECKS_DIR)/abstract_compare abstract-compare
 
 # What CI runs of the ECO: its patches, the lock, and the patched design and bench
 ci-eco: $(ECO_SOURCES)/patched

@@ -72,7 +72,17 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run that made the views")
     parser.add_argument("--commit", help="commit of the run, when it is not the checkout's HEAD")
     parser.add_argument("--view", action="append", default=[], help="NAME=SOURCE, NAME relative to --out")
+    parser.add_argument("--previous", type=pathlib.Path, help="manifest of the release before, to mark changed files")
     args = parser.parse_args()
+
+    previous = None
+    if args.previous:
+        if not args.previous.is_file():
+            fail(f"no previous manifest {args.previous}")
+        with open(args.previous) as handle:
+            previous = {row["file"]: row["sha256"] for row in csv.DictReader(handle)}
+        if not previous:
+            fail(f"{args.previous} lists no file")
 
     if not args.run.strip():
         fail("no run name (HANDOFF_RUN)")
@@ -114,11 +124,16 @@ def main():
         size = target.stat().st_size
         if size != source.stat().st_size:
             fail(f"{target} is {size} bytes, its source {source.stat().st_size}")
-        rows.append([name, size, sha256(target), args.run, commit, tree, str(source)])
-        print(f"handoff: {name} {size} bytes")
+        digest = sha256(target)
+        row = [name, size, digest, args.run, commit, tree, str(source)]
+        if previous is not None:
+            row.append("new" if name not in previous else "same" if previous[name] == digest else "changed")
+        rows.append(row)
+        print(f"handoff: {name} {size} bytes" + (f", {row[-1]}" if previous is not None else ""))
     with open(manifest, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["file", "bytes", "sha256", "run", "commit", "tree", "source"])
+        header = ["file", "bytes", "sha256", "run", "commit", "tree", "source"]
+        writer.writerow(header + (["against_previous"] if previous is not None else []))
         writer.writerows(rows)
     print(f"handoff: {len(rows)} views of run {args.run} at {commit} ({tree}) in {args.out}")
 
