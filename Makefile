@@ -47,7 +47,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) signoff-lnk_top_eco || status=1; \
-	for target in eco-views eco-checks eco-bench; do \
+	for target in eco-views eco-checks eco-bench eco-abstract-compare; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -82,7 +82,7 @@ ci-early-checks: $(BUILD_DIR)/lnk_lane/3_5_place_detail.odb $(BUILD_DIR)/lnk_top
 	signoff run signoff/lnk_lane.toml --early $(BUILD_DIR)/lnk_lane/3_5_place_detail.def --out $(CI_OUT)/lnk_lane.early
 	signoff run signoff/lnk_top.toml --early $(BUILD_DIR)/lnk_top/1_synth.v --out $(CI_OUT)/lnk_top.early
 
-ci: ci-bench bench-top ci-eco ci-flow ci-early checks-selftest release-hashes-selftest scan-shift-selftest xprop xprop-selftest pin-order-selftest buffer-count-selftest
+ci: ci-bench bench-top ci-eco ci-flow ci-early checks-selftest release-hashes-selftest eco-reroutes-selftest scan-shift-selftest xprop xprop-selftest pin-order-selftest buffer-count-selftest
 
 # Pictures for the README, made from the routed layouts
 .PHONY: images

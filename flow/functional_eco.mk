@@ -142,7 +142,7 @@ $(ECO_RESULTS)/route.png: $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	  FLOW_MACRO_LEFS='$(call backend_setting,lnk_top,view_lefs) $(MACRO_LEFS_lnk_top)' \
 	  FLOW_IMAGE=$@ $(IMAGE_RUN) $(FLOW_DIR)/picture.tcl > $(ECO_RESULTS)/logs/route_picture.log 2>&1
 
-.PHONY: eco-patch eco-route eco eco-views signoff-lnk_top_eco eco-checks eco-bench eco-abstract-compare ci-eco
+.PHONY: eco-patch eco-route eco eco-views signoff-lnk_top_eco eco-checks eco-reroutes-selftest eco-bench eco-abstract-compare ci-eco
 eco-patch: $(ECO_RESULTS)/patch.json
 eco-route: $(ECO_RESULTS)/5_4_eco.odb
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/route.png
@@ -182,7 +182,20 @@ eco-checks: $(SCAN_DIR)/cells.v
 	fi; \
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) BUFFER_COUNT_OUT=$(ECO_CHECKS_DIR)/buffer_count \
 	  BUFFER_COUNT_LANE_OUT=$(ECO_CHECKS_DIR)/buffer_count_lane buffer-count || status=1; \
+	python3 checks/eco_reroutes.py --start $(ECO_START_DB:.odb=.def) --final $(ECO_RESULTS)/6_final.def \
+	  --report $(ECO_CHECKS_DIR)/eco_reroutes.tsv | grep -v "pins unchanged:" || status=1; \
 	exit $$status
+
+# The reroute count on a layout without nets, which it must refuse
+eco-reroutes-selftest:
+	@mkdir -p $(CI_OUT)
+	@output=$$(python3 checks/eco_reroutes.py --start tests/cases/eco_reroutes/no_nets.def \
+	    --final tests/cases/eco_reroutes/no_nets.def --report $(CI_OUT)/eco_reroutes.tsv 2>&1); result=$$?; \
+	if [ $$result -ne 0 ] && echo "$$output" | grep -q "holds no nets"; then \
+	  echo "eco reroutes selftest: no_nets.def refused as expected"; \
+	else \
+	  echo "eco reroutes selftest: FAIL, exit $$result on a layout without nets"; exit 1; \
+	fi
 
 # The patched bench, its new runs too, with the receive latency monitors
 ECO_NEW_RUNS := block_traffic block_edge block_window block_reset_core block_reset_ring block_readback

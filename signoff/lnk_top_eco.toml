@@ -16,8 +16,15 @@ gds = "build/lnk_top_eco/6_final.gds"
 [frozen]
 start = "build/lnk_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "pending"
+# _083168_ and _056200_ were the rx_addr_drop register's last two stages, which nothing reads once
+# the patch's AOI21 drives its D pin. The INSTANCE_BLOCK flops are the new clock sinks, each on the
+# nearest leaf of the core_clk tree.
+except = ["_083168_", "_056200_",
+  "u_top_regs.instance_block[0]$_SDFFE_PP0P_", "u_top_regs.instance_block[1]$_SDFFE_PP0P_",
+  "u_top_regs.instance_block[2]$_SDFFE_PP0P_", "u_top_regs.instance_block[3]$_SDFFE_PP0P_",
+  "u_top_regs.instance_block[4]$_SDFFE_PP0P_", "u_top_regs.instance_block[5]$_SDFFE_PP0P_",
+  "u_top_regs.instance_block[6]$_SDFFE_PP0P_", "u_top_regs.instance_block[7]$_SDFFE_PP0P_"]
+reason = "the ECO removes the two gates that go dead behind the new rx_addr_drop term, and adds the eight INSTANCE_BLOCK registers as new sinks of the core_clk tree"
 
 # Targets of the ECO
 [[goal]]
