@@ -12,10 +12,10 @@ include flow/backend.mk
 include tb/bench.mk
 include checks/checks.mk
 include flow/handoff.mk
-include flow/functional_eco.mk
 -include checks/scan.mk
 -include tools/sim.mk
 -include formal/model.mk
+include flow/functional_eco.mk
 
 # Benches of both levels
 sim: bench-lane bench-top
@@ -35,19 +35,26 @@ signoff-lnk_top: backend-lnk_top
 # Every level from the sources to GDS, the sign-off runs and the project's own checks: flat
 # timing with the per-lane sheet and the cell mix, the scan shift simulation, the four-state
 # simulation, the PHY-side pin order and the repeater count. The lane's sign-off runs beside the
-# top's layout, which needs only the lane's views. The functional ECO then patches the routed top,
-# and the patched top has its own sign-off run, views and checks.
+# top's layout, which needs only the lane's views. The functional ECO patches the routed top
+# beside the top's sign-off run, and the frozen levels' checks run beside the patched top's sign-off,
+# so that one sign-off run goes at a time. The patched top's views, checks and bench follow.
 # The own checks run even when a sign-off run fails, and the target fails if any failed.
 signoff:
 	@status=0; \
 	$(MAKE) backend-lnk_lane || status=1; \
 	$(MAKE) -j2 signoff-lnk_lane backend-lnk_top || status=1; \
-	$(MAKE) signoff-lnk_top || status=1; \
-	for target in checks scan-shift xprop pin-order buffer-count release-hashes; do \
+	$(MAKE) -j2 signoff-lnk_top eco || status=1; \
+	$(MAKE) -j2 signoff-lnk_top_eco frozen-checks || status=1; \
+	for target in eco-views eco-checks eco-bench eco-abstract-compare; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(MAKE) signoff-lnk_top_eco || status=1; \
-	for target in eco-views eco-checks eco-bench eco-abstract-compare; do \
+	exit $$status
+
+# The project's checks of the frozen levels, each run even when an earlier one fails
+.PHONY: frozen-checks
+frozen-checks:
+	@status=0; \
+	for target in checks scan-shift xprop pin-order buffer-count release-hashes; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
