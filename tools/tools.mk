@@ -65,3 +65,6 @@ sed -e 's|@TOP@|$(4)|' -e "s|@LIBERTY@|$(foreach lib,$(realpath $(5)),'$(lib)',)
 cd "$$(readlink -f $(3))" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 grep -h "Verdict" eqcheck.out; exit $$status
 endef
+
+# Pictures that highlight cells, which needs the viewer's own window, drawn off screen
+IMAGE_GUI_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(FLOW_THREADS) -no_splash -exit
