@@ -91,9 +91,10 @@ ci-early-checks: $(BUILD_DIR)/lnk_lane/3_5_place_detail.odb $(BUILD_DIR)/lnk_top
 
 ci: ci-bench bench-top ci-eco ci-flow ci-early checks-selftest release-hashes-selftest eco-reroutes-selftest scan-shift-selftest xprop xprop-selftest pin-order-selftest buffer-count-selftest
 
-# Pictures for the README, made from the routed layouts
+# Pictures for the README, made from the routed layouts: the patched top, its patched region and the lane
 .PHONY: images
-images: $(BUILD_DIR)/lnk_top/route.png $(BUILD_DIR)/lnk_lane/route.png
+images: $(ECO_RESULTS)/route.png $(ECO_RESULTS)/eco_region.png $(BUILD_DIR)/lnk_lane/route.png
 	@mkdir -p doc/images
-	convert $(BUILD_DIR)/lnk_top/route.png -resize 1200x doc/images/lnk_top.png
+	convert $(ECO_RESULTS)/route.png -resize 1200x doc/images/lnk_top.png
+	convert $(ECO_RESULTS)/eco_region.png -resize 1200x doc/images/lnk_top_eco_region.png
 	convert $(BUILD_DIR)/lnk_lane/route.png -resize 300x doc/images/lnk_lane.png

@@ -142,6 +142,13 @@ $(ECO_RESULTS)/route.png: $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	  FLOW_MACRO_LEFS='$(call backend_setting,lnk_top,view_lefs) $(MACRO_LEFS_lnk_top)' \
 	  FLOW_IMAGE=$@ $(IMAGE_RUN) $(FLOW_DIR)/picture.tcl > $(ECO_RESULTS)/logs/route_picture.log 2>&1
 
+# Picture of the patched region, the new cells highlighted
+$(ECO_RESULTS)/eco_region.png: $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/eco_picture.tcl
+	@echo "flow: $(ECO_LEVEL) picture of the patched region"
+	@FLOW_SETTINGS=$(SETTINGS_DIR) FLOW_LEVEL=lnk_top FLOW_DEF=$(ECO_RESULTS)/6_final.def \
+	  FLOW_MACRO_LEFS='$(call backend_setting,lnk_top,view_lefs) $(MACRO_LEFS_lnk_top)' \
+	  FLOW_IMAGE=$@ $(IMAGE_GUI_RUN) $(FLOW_DIR)/eco_picture.tcl > $(ECO_RESULTS)/logs/eco_picture.log 2>&1
+
 .PHONY: eco-patch eco-route eco eco-views signoff-lnk_top_eco eco-checks eco-reroutes-selftest eco-bench eco-abstract-compare ci-eco
 eco-patch: $(ECO_RESULTS)/patch.json
 eco-route: $(ECO_RESULTS)/5_4_eco.odb

@@ -60,6 +60,22 @@ files = ["build/eco/instance_block/tb/lnk_top_bench_pkg.sv", "build/eco/instance
 timescale = "1ns/1ps"
 plusargs = ["+test=block_traffic", "+test=block_edge", "+test=block_window", "+test=block_reset_core", "+test=block_reset_ring", "+test=block_readback"]
 
+# Faults planted in the patched RTL, which the bench must catch
+[[fault]]
+name = "block_ignored"
+build = "sed -i -e 's/(!address_ok || blocked)/!address_ok/' -e 's/(address_ok \\&\\& !blocked || !check_request)/(address_ok || !check_request)/' build/eco/instance_block/rtl/lnk_rx_check.sv"
+fails = "bench"
+
+[[fault]]
+name = "block_not_reset"
+build = "sed -i 's/instance_block <= 8.d0;/instance_block <= instance_block;/' build/eco/instance_block/rtl/lnk_top_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "block_other_instance"
+build = "sed -i 's/instance_block\\[check_queue\\[4:2\\]\\]/instance_block[~check_queue[4:2]]/' build/eco/instance_block/rtl/lnk_rx_check.sv"
+fails = "bench"
+
 # Port drivers, loads and the budgets that the specification leaves to the implementation
 [[timing.port]]
 name = "*"
