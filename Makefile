@@ -89,7 +89,7 @@ ci-early-checks: $(BUILD_DIR)/lnk_lane/3_5_place_detail.odb $(BUILD_DIR)/lnk_top
 	signoff run signoff/lnk_lane.toml --early $(BUILD_DIR)/lnk_lane/3_5_place_detail.def --out $(CI_OUT)/lnk_lane.early
 	signoff run signoff/lnk_top.toml --early $(BUILD_DIR)/lnk_top/1_synth.v --out $(CI_OUT)/lnk_top.early
 
-ci: ci-bench bench-top ci-eco ci-flow ci-early checks-selftest release-hashes-selftest eco-reroutes-selftest scan-shift-selftest xprop xprop-selftest pin-order-selftest buffer-count-selftest
+ci: ci-bench bench-top ci-eco eco-bench ci-flow ci-early checks-selftest release-hashes-selftest eco-reroutes-selftest scan-shift-selftest xprop xprop-selftest pin-order-selftest buffer-count-selftest
 
 # Pictures for the README, made from the routed layouts: the patched top, its patched region and the lane
 .PHONY: images

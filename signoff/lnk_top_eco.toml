@@ -66,10 +66,13 @@ name = "block_ignored"
 build = "sed -i -e 's/(!address_ok || blocked)/!address_ok/' -e 's/(address_ok \\&\\& !blocked || !check_request)/(address_ok || !check_request)/' build/eco/instance_block/rtl/lnk_rx_check.sv"
 fails = "bench"
 
+# The core reset's effect is checked by the ECO's own run block_reset_core, which only the project's
+# bench runs, since the design's bench already has its twelve runs
 [[fault]]
 name = "block_not_reset"
 build = "sed -i 's/instance_block <= 8.d0;/instance_block <= instance_block;/' build/eco/instance_block/rtl/lnk_top_regs.sv"
-fails = "bench"
+command = "make -o build/eco/instance_block/patched eco-bench ECO_BENCH_RUNS=block_reset_core"
+says = "block_reset_core             FAIL"
 
 [[fault]]
 name = "block_other_instance"
