@@ -7,10 +7,13 @@ functional mode, hold is the worst hold over both corners and modes, all with 5%
 carry the flow's extraction; sign-off rows carry the command's own extraction. The record of each
 run that decided something is named in the last column by its title. The folder excerpts holds
 the verdict lines of the whole sign-off runs and of the recorded run signoff-top-6, copied from
-their logs, and ``signoff.csv`` is
-written by the sign-off command's ``--record`` option, in runs signoff-lane-8 and signoff-top-6
-since release 1.1 (signoff-lane-5 and signoff-top-4 for release 1.0). Runs before commit 874cb71
-used the clock tree and routing stages as they stood before that commit landed them.
+their logs, and ``signoff.csv`` is written by the sign-off command's ``--record`` option, in runs
+signoff-lane-8 and signoff-top-6 since release 1.1 (signoff-lane-5 and signoff-top-4 for release
+1.0), and signoff-eco-1 for the patched top of release 1.2. ``release_1_1.sha256`` lists the
+SHA-256 of release 1.1's final DEFs and views, written by sha256sum from that release's build, and
+``manifest_release_1_1.csv`` is release 1.1's hand-off manifest as ``flow/handoff.py`` wrote it.
+Runs before commit 874cb71 used the clock tree and routing stages as they stood before that commit
+landed them.
 
 .. list-table::
    :header-rows: 1
@@ -626,3 +629,163 @@ used the clock tree and routing stages as they stood before that commit landed t
      -
      -
      - Top abstract against flat timing
+   * - eco-1
+     - before f461bd2
+     - the router's netlist update on the routed top, stopped (ECO-0017 at the ring scan feed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - INSTANCE_BLOCK ECO on the routed top
+   * - eco-2
+     - before f461bd2
+     - the router's patch between the synthesized netlists, on the routed top, routed and repaired
+     - -281.4 before repair, +6.7 after (flow)
+     -
+     - +11.1 (flow)
+     -
+     - 0
+     -
+     - INSTANCE_BLOCK ECO on the routed top
+   * - eco-3
+     - f461bd2
+     - the terms' patch on the routed top, routed; sign-off's netlist reader refused a cell and a net of one name
+     - +20.6 (flow)
+     - 0
+     - +11.1 (flow)
+     -
+     - 0
+     -
+     - INSTANCE_BLOCK ECO on the routed top
+   * - eco-4
+     - 0f89e88
+     - the terms' patch on the routed top, routed, filled, GDS and views
+     - +20.6 (flow)
+     - 0
+     - +11.1 (flow)
+     -
+     - 0
+     - 10,457
+     - INSTANCE_BLOCK ECO on the routed top
+   * - signoff-eco-1
+     - 0f89e88
+     - patched top sign-off, recorded; 29 checks pass, frozen fails before its exceptions were listed
+     - +23.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,457
+     - INSTANCE_BLOCK ECO on the routed top
+   * - signoff-eco-2
+     - 80c2fc4
+     - ``--only frozen,faults,goals``: frozen passes with its exceptions; the reset fault is not caught by the design's bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - INSTANCE_BLOCK ECO on the routed top
+   * - signoff-eco-3
+     - 80c2fc4
+     - ``--only faults``: 3 of 3 faults caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - INSTANCE_BLOCK ECO on the routed top
+   * - flat-eco-1
+     - 0f89e88
+     - flat timing of the patched top with the eight lanes, per-lane sheet, cell mix, scan shift, four-state simulation, pin order and repeater count PASS
+     - +8.7 (top core_clk); +27.1 (lanes)
+     - 0
+     - +7.3
+     -
+     -
+     -
+     - INSTANCE_BLOCK ECO on the routed top
+   * - compare-4
+     - 80c2fc4
+     - patched top's abstract, from the sign-off extraction, against flat timing; 0 of 84 figures over 5 ps, worst 4.0 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top abstract against flat timing
+   * - signoff-lane-10
+     - 80c2fc4
+     - lane sign-off with the release bars, SIGNOFF PASS (release 1.2)
+     - +27.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,879
+     - Release 1.2 run
+   * - signoff-top-8
+     - 80c2fc4
+     - frozen top sign-off with the release bars, SIGNOFF PASS (release 1.2, the ECO's start)
+     - +20.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,450
+     - Release 1.2 run
+   * - signoff-eco-4
+     - 80c2fc4
+     - patched top sign-off with the release bars, SIGNOFF PASS (release 1.2)
+     - +23.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,457
+     - Release 1.2 run
+   * - flat-10
+     - 80c2fc4
+     - checks of the frozen levels: flat timing, sheet, cell mix, scan shift, four-state, pin order, repeaters, release hashes PASS
+     - +8.1 (top core_clk); +27.1 (lanes)
+     - 0
+     - +7.3
+     -
+     -
+     -
+     - Release 1.2 run
+   * - flat-eco-2
+     - 80c2fc4
+     - the same checks of the patched top, with the reroute count, PASS; patched bench 18 runs PASS
+     - +8.7 (top core_clk); +27.1 (lanes)
+     - 0
+     - +7.3
+     -
+     -
+     -
+     - Release 1.2 run
+   * - compare-5
+     - 80c2fc4
+     - patched top's abstract against flat timing, 0 of 84 figures over 5 ps, worst 4.0 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top abstract against flat timing
+   * - release-1.2
+     - 80c2fc4
+     - hand-off views with the manifest against release 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.2 run

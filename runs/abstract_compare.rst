@@ -133,3 +133,68 @@ The flat run on the flow's extraction and the run without derates were made at S
 earlier layout. Only twenty ports are compared, with one slew and one load. The sign-off command
 writes the same parasitics for SS and FF (the two files are identical), so the FF rows differ from
 SS by the cells alone. The shift mode and the typical view were not compared.
+
+Release 1.2: the cause
+----------------------
+
+One ring output was taken apart against its flat path: ``ring_out_valid`` at SS, whose path runs
+from ``ring_clk`` through the top's clock multiplexer and tree into ``u_lane7``, out of the lane
+and across the die through seven BUFx3 repeaters to the west edge. Term by term, with the
+comparison's 20 ps slew, 2 fF load and 5% derate on the abstract's delay arcs, in ps:
+
+=====================================================  ========  ==============================  ======
+Term                                                   Abstract  Top, lane view, sign-off SPEF   Flat
+=====================================================  ========  ==============================  ======
+``ring_clk`` pin to ``u_lane7/ring_clk``, propagated   258.1     262.9                           263.7
+Inside the lane (its Liberty arc and the boundary)     251.9     251.8                           248.9
+Top output path, seven repeaters to the port           601.5     619.7                           619.8
+Total                                                  1111.7    1134.3                          1132.4
+=====================================================  ========  ==============================  ======
+
+Timing the top with the lane's Liberty view on the flow's extraction gives 1111.5 ps, within
+0.3 ps of the abstract, and rerunning the views stage reproduced release 1.1's view byte for byte,
+so the abstract is a true model of what the views stage reads. The difference is the extraction:
+the views stage read the flow's own extraction, flat timing the sign-off command's. The two agree
+in total resistance and capacitance (1580 against 1593 ohm and 24.98 against 26.32 fF on the worst
+ring net), but the flow's splits a long wire into pieces of about 48 ohm and 1 fF, while the
+sign-off extraction puts most of a segment's capacitance at its far end (15.55 fF of 16.39 fF on one
+729.5 ohm segment of net9307). On the ring's long wires that reads about 35% slower (Elmore delay
+18.8 against 25.9 ps on that net), which is the 18.4 ps of the top's output path. Derate, clock
+reconvergence, the clock pin's slew and the table points were each ruled out: without derates the
+difference is the same, the output arc has no reconvergence, and the arc's tables are interpolated
+within their indexes. The ring inputs' 12.9 ps has the same cause (data arrival 708.5 against
+700.8 ps on the flow's and the sign-off extraction).
+
+The fix is in the views: the patched top's Liberty views are written from the sign-off command's
+extraction of its own run (``FLOW_VIEW_SPEF``), as flat timing and the hand-off SPEF are. The
+lane's views stay on the flow's extraction, which the top was built against.
+
+Release 1.2: the comparison
+---------------------------
+
+Run compare-4 is ``make eco-abstract-compare`` (with the derate) on the patched top of sign-off
+run signoff-eco-1 and the lane of signoff-lane-8. Worst difference of each class, abstract minus
+flat, in ps:
+
+==========  =====================================  ========  ========
+Class       Worst figure                           SS        FF
+==========  =====================================  ========  ========
+fabric_in   ``fab_rx_valid`` setup (FF)            -1.2      2.9
+fabric_out  ``fab_tx_flit[0]`` max delay           -0.9      -0.3
+phy_rx      ``lane3_rx_data[40]`` hold             -2.9      -1.6
+phy_tx      ``lane4_tx_data[31]`` min delay        0.6       0.3
+ring_in     ``ring_in_data[0]`` hold               1.7       -0.2
+ring_out    ``ring_out_data[15]`` max delay        4.0       1.1
+==========  =====================================  ========  ========
+
+.. code-block:: text
+
+   abstract compare: 42 port figures at 2 corners, largest difference 4.0 ps, 0 over 5.0 ps
+
+The largest difference fell from 22.9 ps to 4.0 ps, and no figure of 84 is over 5 ps (20 in
+compare-3). What is left on the ring outputs comes from the lane's own view (about 2 ps) and the
+table lookup. The same limits as before apply: twenty ports, one slew and one load, the ``func``
+mode, and no typical view.
+
+The release run of release 1.2 repeated the comparison on its own build (run compare-5, the same
+layouts) with the same result: largest difference 4.0 ps, 0 of 84 figures over 5 ps.

@@ -7,7 +7,8 @@ changed only by the patches in ``eco/instance_block``, which ``make eco`` applie
 ``build/eco/instance_block``. The frozen design still rebuilds as release 1.1 (``make
 release-hashes`` compares its final DEFs and views with ``runs/release_1_1.sha256``), and the ECO
 stage starts from the top's ``6_final.odb`` as make rebuilds it. The layout runs are eco-1 to eco-4
-(eco-1 and eco-2 the first attempt below, eco-3 and eco-4 on commits f461bd2 and 0f89e88) and the
+(eco-1 and eco-2 the first attempt below, run before the ECO's flow was first committed, and
+eco-3 and eco-4 on commits f461bd2 and 0f89e88) and the
 sign-off runs signoff-eco-1 to signoff-eco-3.
 
 Registers whose next state differs
@@ -163,6 +164,9 @@ The frozen check counts no fill, so its figures are those of the logic: ``cells_
 whose wiring differs from the start's (64 new, 2 removed, 39 with their pins changed and 85 with
 their pins kept). With the two gates and the eight sinks listed under ``except``, the frozen check
 passed (7 of 7 items, run signoff-eco-2, ``--only frozen,faults,goals``).
+
+The release run rebuilt the same patched layout (its final DEF has the same SHA-256 as eco-4's)
+and gave SIGNOFF PASS with the release bars and the same figures (run signoff-eco-4, 32 checks).
 
 The sign-off command drew no mutant in the new logic (50 of 50 mutants caught in signoff-eco-1,
 2 of them replaced as equivalent). Three faults stand for them in the configuration: the block bit
