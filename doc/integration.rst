@@ -4,10 +4,12 @@ Kuldiga-LNK integration notes
 Kuldiga-LNK is one instance-isolating link port. The accelerator places twelve of them, each
 between one eight-lane PHY on its south edge and the fabric on its north edge. You receive it as
 two hardened levels, the lane ``lnk_lane``, which the top places eight times, and the top
-``lnk_top``, with the views listed at the end of these notes. Figures come from release 1.1:
-the layouts of commit f19258e, built and signed off by one ``make signoff`` run from a clean
-checkout (sign-off runs signoff-lane-9 and signoff-top-7, flat timing run flat-9). Figures that rest
-on the kit's typical-only SRAM model are marked as estimates.
+``lnk_top``, with the views listed at the end of these notes. Figures come from release 1.2:
+the layouts of commit 80c2fc4, built and signed off by one ``make signoff`` run from a clean
+checkout (sign-off runs signoff-lane-10 and signoff-eco-4, flat timing run flat-eco-2). Release 1.2's top is
+release 1.1's routed top with the ``INSTANCE_BLOCK`` register added by a functional ECO, so its
+outline, pins, pin order, placement and clock tree are those of release 1.1. Figures that rest on
+the kit's typical-only SRAM model are marked as estimates.
 
 Outline and pins
 ----------------
@@ -45,7 +47,7 @@ Every clock must run while its reset is asserted and released, because the flops
 synchronous resets. A lane whose ``rx_fclk`` is stopped holds itself in reset and reports no
 lock until the clock runs. Insertion is the latest arrival at a clock pin from the top's clock
 port, and skew is the spread of the arrivals, each pin taken midway between its early and late
-arrival, over every register and SRAM that the clock reaches (run flat-9, OCV included, by
+arrival, over every register and SRAM that the clock reaches (run flat-eco-2, OCV included, by
 ``make clock-summary``). A lane's own clocks are taken lane by lane, and the worst lane is given.
 
 .. list-table::
@@ -64,7 +66,7 @@ arrival, over every register and SRAM that the clock reaches (run flat-9, OCV in
      - 888.8 ps
      - 396.2 ps
      - 263.2 ps
-     - 68.7 ps
+     - 68.8 ps
      - 53.8 ps
    * - ``lane<k>_rx_fclk``
      - PHY, forwarded with the receive data
@@ -85,15 +87,15 @@ arrival, over every register and SRAM that the clock reaches (run flat-9, OCV in
      - 5 ns
      - 376.6 ps
      - 250.9 ps
-     - 57.4 ps
+     - 57.3 ps
      - 42.5 ps
    * - ``scan_clk``
      - west edge, shift only
      - 10 ns
      - 865.7 ps
-     - 505.5 ps
+     - 505.6 ps
      - 165.5 ps
-     - 116.0 ps
+     - 116.1 ps
 
 The ``core_clk`` figures include the top's tree, the lanes' own trees and the SRAM clock pins,
 which are estimates. The 590 ps insertion of the specification matches the fabric's neighbors.
@@ -109,6 +111,14 @@ about 125 to 160 ps for ``core_clk``, 150 to 220 ps for ``rx_fclk``, 70 to 135 p
 ``tx_clk`` and 90 to 120 ps for ``ring_clk`` at SS, earliest to latest over both edges (lane
 abstract of release 1.1, at a 20 ps slew at the pin). The delay arcs carry no OCV, while the check arcs hold the 5% derates of the level:
 apply your own cell-delay derate to the instance, as the top does to its lanes.
+
+The top's abstracts of release 1.2 are timed on the sign-off command's extraction of the routed
+top, the same parasitics as the hand-off SPEF and flat timing. Release 1.1's top abstracts were
+timed on the flow's own extraction, which spreads a long wire's capacitance along the wire where
+the sign-off extraction puts most of it at the far end. The ring's wires cross the die to the west
+edge, so in those views ``ring_out_valid`` read up to 22.9 ps early and the ring inputs' setup
+12.9 ps pessimistic. With release 1.2's views every compared port figure lies within 4.0 ps of flat timing (run compare-4). The lane's abstracts stay on the flow's extraction, as
+the top was built from them.
 
 Port budgets
 ------------
@@ -222,6 +232,13 @@ top and k+1 for lane k. A returned status of 2 means that the target was in its 
 still busy, and you should repeat the access. A returned status of 0 means that no node took the
 frame. The register map is in the interface document.
 
+To shut out one GPU instance while it is reset or has faulted, set its bit in ``INSTANCE_BLOCK``
+(top node, address 0x00A) with one write. Its requests are then dropped and counted in
+``ADDR_DROPS`` whatever its windows hold, with their credits returned, while its queued flits
+are still delivered and the other instances run on. Clear the bit once the instance can take
+requests again. A write takes effect for the requests that the address check decides after the
+write's access edge. The core reset clears the register, and the ring reset leaves it.
+
 Scan
 ----
 
@@ -229,13 +246,14 @@ The design has full scan with clock gating. In shift mode set ``scan_mode`` and 
 and clock ``scan_clk`` at up to 100 MHz. Every flop is then on ``scan_clk``, including those of
 the lanes' receive, transmit and ring domains, and the reset synchronizers are held inactive.
 ``scan_in`` and ``scan_out`` carry 24 chains. Lane k uses bits 2k+1 and 2k, two chains of
-2,679 flops with 4 lockup latches each, and the top uses bits 23 to 16, eight
-chains of 1,875 or 1,876 flops with 2 lockup latches each. A load therefore takes
+2,679 flops with 4 lockup latches each, and the top uses bits 23 to 16, seven
+chains of 1,875 flops and chain 19 of 1,884 (it holds the eight ``INSTANCE_BLOCK`` flops), with 2
+lockup latches each. A load therefore takes
 2,679 shift cycles. The chains are stitched by placement, with a lockup latch where a
 chain changes clock tree. The scan flops of the kit have only an inverted output, so the data
 inverts along a chain: read chain order and polarity from the delivered netlist. In the RTL
 ``scan_out`` is 0, and in the netlist every ``scan_out`` pin is held at 0 while ``scan_mode`` is
-0. The scan shift simulation of run flat-9 flushes every chain of the final netlists.
+0. The scan shift simulation of run flat-eco-2 flushes every chain of the final netlists.
 
 Only the ``func`` and ``shift`` modes are signed off. Capture at speed is not.
 
@@ -248,18 +266,19 @@ at a 5.4 um pitch and M7 straps at a 10.8 um pitch (0.288 um wide), and its own 
 SRAMs' M4 supply strips with M5 straps. The M7 straps are the top's supply pins, which the chip
 grid must feed. Static IR drop is shared out as 1% of 0.63 V inside a lane and 2% in the top,
 3% per rail in all, with 3 mW assumed for each of the 20 SRAMs. The sign-off runs measured
-0.31% (2.2 mV) in the lane and 1.29% (9.0 mV) in the top (runs signoff-lane-9 and signoff-top-7), on
+0.31% (2.2 mV) in the lane and 1.29% (9.0 mV) in the top (runs signoff-lane-10 and signoff-eco-4), on
 their workloads' power (estimates, since the SRAM power is assumed). The chip grid adds its own drop to these.
 
 At the workload activity of each level's sign-off power check (TT), one lane draws 7.96 mW and
-the whole port 219.15 mW: 32.10 mW in the top's standard cells, 63.70 mW in the eight lanes and
-123.35 mW in the SRAMs, of which 60 mW are the 3 mW each that the specification assumes (the SRAM
-share is an estimate). The README gives internal, switching and leakage power for each part.
+the whole port 219.17 mW (run signoff-eco-4). In release 1.1's split, which the ECO moved by 0.02 mW,
+32.10 mW are in the top's standard cells, 63.70 mW in the eight lanes and 123.35 mW in the SRAMs,
+of which 60 mW are the 3 mW each that the specification assumes (the SRAM share is an estimate).
+The README gives internal, switching and leakage power for each part.
 
 Per-lane sheet
 --------------
 
-Flat timing of the top with all eight lane placements (run flat-9, the sign-off command's
+Flat timing of the patched top with all eight lane placements (run flat-eco-2, the sign-off command's
 netlists and extraction) gives each lane against the specification's targets at SS and FF. The
 worst lane of each figure:
 

@@ -1,12 +1,182 @@
 Kuldiga-LNK releases
 ====================
 
-Each release is named by its commit; the repository holds no tags. Release 1.1 is commit
-f19258e, release 1.0 commit 29e4464. Each was built and signed off by one ``make signoff`` from a
-clean checkout of its commit with an empty build folder, gave SIGNOFF PASS at both levels under
-the sign-off command's release bars, passed the project's own checks, and left
-``signoff/pending`` empty. The run records "Release 1.1 run" and "Release run" (release 1.0) give
-the verdict lines, checks and hand-off manifests.
+Each release is named by its commit; the repository holds no tags. Release 1.2 is commit
+80c2fc4, release 1.1 commit f19258e and release 1.0 commit 29e4464. Each was built and signed
+off by one ``make signoff`` from a clean checkout of its commit with an empty build folder, gave
+SIGNOFF PASS at every level under the sign-off command's release bars, passed the project's own
+checks, and left ``signoff/pending`` empty. The run records "Release 1.2 run", "Release 1.1 run"
+and "Release run" (release 1.0) give the verdict lines, checks and hand-off manifests.
+
+Release 1.2
+-----------
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds one register, ``INSTANCE_BLOCK`` at ring address 0x00A. Bit i stops every remote
+request of GPU instance i at the address check, so firmware can shut out an instance that is
+reset or has faulted in one write, without rewriting its windows. The interface document gives the
+register, the first request that sees a write and the case of a write and a request in one cycle.
+
+The change came after hand-off, so it is a functional ECO on release 1.1's routed top:
+
+* The frozen RTL, testbench, constraints and flow are those of release 1.1, and ``make`` still
+  rebuilds release 1.1: ``make release-hashes`` finds both levels' final DEFs and views equal to
+  that release's (``runs/release_1_1.sha256``).
+* ``eco/instance_block`` holds the RTL, reference model and bench patches and the ECO's terms.
+  ``make eco`` applies the patches to a copy, synthesizes the patched RTL with the frozen script,
+  proves the patch on the synthesized netlists, and patches the routed top: 8 new registers and
+  56 gates, 2 frozen gates removed, no start cell moved, the lane untouched. The run record
+  "INSTANCE_BLOCK ECO on the routed top" gives the cones, cells, nets, chains and timing.
+* The patched top has its own sign-off configuration (``signoff/lnk_top_eco.toml``) with the same
+  limits, a ``[frozen]`` table whose start is release 1.1's routed top, and the ECO's own goals.
+* The top's views are written from the sign-off command's extraction, so the abstract agrees with
+  flat timing (see "Top abstract against flat timing"). The lane's views are unchanged.
+* The bench patch adds six runs on the new register, and extends ``window_edges`` and
+  ``workload`` (the latter took 0x00A for an unused address).
+
+How to rebuild each release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Check out the release's commit into a clean folder, link ``build/`` to an empty folder and run
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff HANDOFF_RUN=NAME``. For release
+1.2 this builds both frozen levels, patches the top and signs off all three configurations. For
+release 1.1 (commit f19258e) it builds and signs off both levels. Release 1.0 needs
+``FLOW_THREADS=8`` as well, as below.
+
+Runs behind the figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it gave
+   * - signoff-lane-10
+     - the lane's sign-off with the release bars on the layout of release 1.1
+   * - signoff-top-8
+     - the frozen top's sign-off with the release bars, the ECO's start, on the layout of release
+       1.1
+   * - signoff-eco-4
+     - the patched top's sign-off with the release bars, on the layout of the recorded run
+       signoff-eco-1
+   * - flat-10
+     - flat timing, cell mix, scan shift, four-state simulation, pin order, repeater count and
+       release hashes of the frozen levels
+   * - flat-eco-2
+     - the same checks on the patched top with its lanes, the per-lane sheet of the hand-off, and
+       the reroute count
+   * - compare-5
+     - the patched top's abstract against flat timing
+   * - release-1.2
+     - the hand-off views and their manifest
+
+Views of the release 1.2 run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN=release-1.2 HANDOFF_COMMIT=80c2fc4``. The last column is the manifest's
+own, against release 1.1's manifest; the lane's GDS and SPEF differ only in the date that each
+carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 24 28
+
+   * - File
+     - Bytes
+     - SHA-256
+     - Against release 1.1
+   * - ``lnk_lane/lnk_lane.gds``
+     - 21,471,066
+     - ``450798021eb6ef86``...
+     - changed
+   * - ``lnk_lane/lnk_lane.lef``
+     - 62,593
+     - ``c20292b3c01bd462``...
+     - same
+   * - ``lnk_lane/lnk_lane_ss.lib``
+     - 1,149,249
+     - ``a4eb3293cfa138ba``...
+     - same
+   * - ``lnk_lane/lnk_lane_tt.lib``
+     - 1,136,086
+     - ``173555f54928dd6c``...
+     - same
+   * - ``lnk_lane/lnk_lane_ff.lib``
+     - 1,133,649
+     - ``1b9a979a824aabc1``...
+     - same
+   * - ``lnk_lane/lnk_lane.v``
+     - 1,922,019
+     - ``3c4878c45db540f9``...
+     - same
+   * - ``lnk_lane/lnk_lane_nominal_rc.spef``
+     - 27,611,126
+     - ``48936e8940b989d0``...
+     - changed
+   * - ``lnk_lane/lnk_lane.func.sdc``
+     - 3,318
+     - ``0800094f64fdbe3d``...
+     - same
+   * - ``lnk_lane/lnk_lane.shift.sdc``
+     - 1,537
+     - ``cc8a72424da2fe63``...
+     - same
+   * - ``lnk_top/lnk_top.gds``
+     - 166,446,114
+     - ``fe9d775ba1c26777``...
+     - changed
+   * - ``lnk_top/lnk_top.lef``
+     - 355,937
+     - ``d497292bc15d0298``...
+     - same
+   * - ``lnk_top/lnk_top_ss.lib``
+     - 5,513,741
+     - ``e8bd007b250fe3b4``...
+     - changed
+   * - ``lnk_top/lnk_top_tt.lib``
+     - 5,286,945
+     - ``85ed6f314e4e9995``...
+     - changed
+   * - ``lnk_top/lnk_top_ff.lib``
+     - 5,372,266
+     - ``5e099ce12bd6cc37``...
+     - changed
+   * - ``lnk_top/lnk_top.v``
+     - 8,556,408
+     - ``fcb05d984c411566``...
+     - changed
+   * - ``lnk_top/lnk_top_nominal_rc.spef``
+     - 142,163,834
+     - ``e6237913c28b3377``...
+     - changed
+   * - ``lnk_top/lnk_top.func.sdc``
+     - 4,262
+     - ``d70ca981e049b54f``...
+     - same
+   * - ``lnk_top/lnk_top.shift.sdc``
+     - 4,346
+     - ``2935cd7a91ba6f8c``...
+     - same
+   * - ``pin_order.csv``
+     - 75,501
+     - ``4affbbd0b7b2bb69``...
+     - same
+   * - ``lane_sheet.csv``
+     - 13,871
+     - ``e37411e767ac80bb``...
+     - changed
+
+Open items and weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing stands in ``signoff/pending``. The README lists the weaknesses that stay open, among them
+the lack of spare cells for a later change, a patch written by hand and proved rather than computed
+by a tool, a block boundary one edge late that the bench cannot tell, the ECO's six bench runs
+outside the sign-off command's own bench, and those of release 1.1. Only the ``func`` and
+``shift`` modes are signed off; capture at speed is not.
 
 Release 1.1
 -----------
@@ -170,14 +340,14 @@ Views of the release 1.1 run
      - 13,871
      - ``255b60aac11d85ee``...
 
-Open items and weaknesses
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Open items and weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing stands in ``signoff/pending``. The README lists the weaknesses that stay open, among
-them the top's size against its plan, the lane's power (+0.4% against release 1.0, from its
-clock tree), the SRAM estimates, and the top abstract's distance from flat timing (up to 22.9 ps
-on the ring outputs in run compare-3, on the release 1.1 layouts). Only the ``func`` and ``shift`` modes are signed off; capture at
-speed is not.
+Nothing stood in ``signoff/pending``. Its weaknesses were the top's size against its plan, the
+lane's power (+0.4% against release 1.0, from its clock tree), the SRAM estimates, and the top
+abstract's distance from flat timing (up to 22.9 ps on the ring outputs in run compare-3, on the
+release 1.1 layouts), whose cause release 1.2 found and mended. Only the ``func`` and ``shift``
+modes were signed off; capture at speed was not.
 
 Release 1.0
 -----------

@@ -1186,37 +1186,46 @@ adds about 19,000 cells, mostly repair buffers on the long wires of a die 689 um
 port is therefore about 8 x 12,100 + 64,000, or 160,800 placed standard cells and 20 SRAMs,
 against the 177,000 estimated. No logic is added to reach a size.
 
-The final netlists of release 1.1 (sign-off runs signoff-lane-9 and signoff-top-7, taps and fill
-left out) hold more than the placed designs above, since the clock trees and the repairs after
-placement add cells:
+The final netlists of release 1.2 (sign-off runs signoff-lane-10 and signoff-eco-4, taps and fill left out)
+hold more than the placed designs above, since the clock trees and the repairs after placement
+add cells. Release 1.2's top is release 1.1's with the 64 cells of the ``INSTANCE_BLOCK`` ECO
+added and 2 removed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Quantity
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Lane cells
      - 14,190
+     - 13,442
      - 13,442
    * - Lane cell area
      - 2,936.2 um2
      - 2,879.2 um2
+     - 2,879.2 um2
    * - Top cells, lanes and SRAMs excluded
      - 85,994
      - 62,933
+     - 62,995
    * - Top cell area
      - 12,754.2 um2
      - 10,449.8 um2
+     - 10,457.0 um2
    * - Whole port, standard cells
      - 199,514 (8 x 14,190 + 85,994)
      - 170,469 (8 x 13,442 + 62,933)
+     - 170,531 (8 x 13,442 + 62,995)
    * - Top repeaters off the clock trees
      - 34,980
      - 14,174
+     - 14,174
    * - Lane repeaters off its clock tree
      - 2,439
+     - 1,670
      - 1,670
 
 The whole port now lies below the 177,000 estimated; the top alone stays at 3.7 times its
