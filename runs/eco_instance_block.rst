@@ -103,10 +103,33 @@ Nets rerouted with pins changed by the patch   39, and 2 removed
 Nets rerouted with their pins unchanged        85
 =============================================  =================
 
-``checks/eco_reroutes.py`` compares the wiring of every net in the start and final DEF. The 85 nets
-that kept their pins all have wiring within 8.8 um of a new cell (79 of them pass over one), where
-the router moved neighbours to make room for the new wires. Their list is in
-``build/checks_eco/eco_reroutes.tsv``.
+``checks/eco_reroutes.py`` compares the wiring of every net in the start and final DEF. Of the 85
+nets that kept their pins, 5 (``_007232_``, ``_007233_``, ``_007235_``, ``_008299_``, ``_014789_``)
+were given a new cell's input by the patch and handed it on to a nearer buffer of the same signal,
+so the stage had already cleared their wires. The other 80 all have wiring within 8.8 um of a new
+cell (most of them pass over one), where the router moved neighbours to make room for the new
+wires. ``make eco-checks`` writes the list to
+``build/checks_eco/eco_reroutes.tsv``; from run flat-eco-2, each with the distance in um from its
+wiring's bounding box to the nearest new cell:
+
+.. code-block:: text
+
+   _004537_ (0.0), _005591_ (0.0), _005609_ (0.0), _006481_ (0.0), _006483_ (0.0), _006828_ (0.0),
+   _006924_ (0.0), _007035_ (0.0), _007094_ (0.0), _007121_ (0.0), _007171_ (0.0), _007232_ (1.0),
+   _007233_ (0.0), _007235_ (1.3), _008051_ (0.0), _008299_ (0.0), _008303_ (0.0), _008461_ (0.0),
+   _008552_ (0.0), _009102_ (0.0), _011497_ (0.0), _011522_ (8.8), _012835_ (0.0), _012891_ (0.0),
+   _013830_ (0.0), _013970_ (0.0), _014513_ (0.0), _014789_ (0.0), _014849_ (0.0), _014939_ (0.0),
+   _015989_ (4.9), _019353_ (0.0), _020149_ (0.0), _020362_ (0.0), _020363_ (0.0), _020478_ (0.0),
+   _020757_ (0.0), _020975_ (0.0), _023456_ (0.0), _028347_ (0.0), _028355_ (0.0), _028357_ (0.0),
+   _028358_ (0.0), _028360_ (0.0), _028441_ (0.0), _031760_ (0.0), _031805_ (0.0), _032017_ (3.4),
+   _032209_ (0.0), _032747_ (0.0), _032751_ (0.0), _032756_ (0.0), _032938_ (0.0), _033105_ (0.0),
+   _033230_ (0.0), _033238_ (0.0), _034023_ (0.0), _043284_ (0.0), _043399_ (0.0), _044496_ (0.0),
+   _049330_ (0.0), _049541_ (0.9), net10236 (0.0), net2134 (0.0), net2291 (0.0), net2304 (0.0),
+   net2322 (0.0), net2651 (0.0), net3342 (0.0), net3507 (0.0), net3508 (0.0), net3646 (0.0),
+   net3753 (0.0), net3806 (0.0), net3883 (0.0), net4830 (0.0), net5463 (0.0), net5878 (0.0),
+   net6830 (0.0), net6922 (0.0), net9468 (0.0), scan_en_0_101102 (0.0), scan_en_0_343344 (0.0),
+   scan_en_0_9798 (0.0), scan_en_2_01346 (0.0)
+
 
 Scan chains
 -----------
