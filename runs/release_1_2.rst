@@ -230,8 +230,9 @@ No slack fell below release 1.1's; ``core_clk`` skew at SS rose by 0.1 ps within
 Not checked
 -----------
 
-The release run was not followed by a timing of CI on an idle machine. The GDS streams were
-compared by their merge log and sign-off checks, not byte for byte, since each carries its date.
+The GDS streams were compared by their merge log and sign-off checks, not byte for byte, since
+each carries its date. After the release run, ``.ci/run`` passed from a fresh clone of commit
+80c2fc4 with an empty HOME in 663 s on an otherwise idle machine.
 
 Views
 -----

@@ -172,7 +172,7 @@ Closed:
 - The hand-off views, with the patched top's views in place of the top's and a manifest that
   marks each file against release 1.1's.
 - CI (`.ci/run`, `make ci`) now also applies the patches, runs the patched design and bench
-  (`ci-eco`, `eco-bench`) and the self-tests of the release hash and reroute checks. It passed end to end from a fresh clone with an empty HOME on commit 80c2fc4, in 29.0 minutes (1,740 s) beside the release run, which held most of the machine; release 1.1's CI took 12.0 minutes on an idle machine.
+  (`ci-eco`, `eco-bench`) and the self-tests of the release hash and reroute checks. It passed end to end from a fresh clone with an empty HOME on commit 80c2fc4, the last commit that changes what CI runs, in 11.1 minutes (663 s) on an otherwise idle machine, and in 29.0 minutes beside the release run.
 
 Open items: none stands in `signoff/pending`.
 
