@@ -631,7 +631,7 @@ landed them.
      - Top abstract against flat timing
    * - eco-1
      - before f461bd2
-     - the router's netlist update on the routed top, stopped (ECO-0017 at the ring scan feed)
+     - the router's netlist update on the routed top, stopped at the ring scan feed's delay chain
      -
      -
      -

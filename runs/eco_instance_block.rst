@@ -55,12 +55,8 @@ The queue write keeps its frozen last gate, an OA211 whose late input is the win
 the block term joins the queued flag on its pin C, which arrives hundreds of picoseconds earlier.
 The drop's last two frozen stages (an OR3 and an inverter) are replaced by one AOI21 with the
 window result on its fast input, and go dead. A proof then shows the frozen synthesized netlist
-with the whole patch equal to the patched RTL's netlist, register by register:
-
-.. code-block:: text
-
-   eqcheck Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-   register by register, assuming inputs held at constants: scan_en=0
+with the whole patch equal to the patched RTL's netlist, register by register, with the scan enable
+held low (the equivalence checker's verdict line is in ``tools/log_excerpts.rst``).
 
 The layout step
 ---------------
