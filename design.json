@@ -167,7 +167,13 @@
    "+test=window_edges",
    "+test=corrupt",
    "+test=init_loss",
-   "+test=bank_conflict"
+   "+test=bank_conflict",
+   "+test=block_traffic",
+   "+test=block_edge",
+   "+test=block_window",
+   "+test=block_reset_core",
+   "+test=block_reset_ring",
+   "+test=block_readback"
   ]
  },
  "spec": "doc/spec.rst",

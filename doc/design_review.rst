@@ -2,13 +2,14 @@ Kuldiga-LNK design review
 =========================
 
 The plan was reviewed against the requirements before design work, by reviewers who had no
-part in it, and a second review later worked further cases through it. Each row below is a
-fault that held for the plan, with the case that shows it, the fix now in the specification,
-the test or run that covers it, and where that test stands. No requirement was eased.
+part in it, and a second review later worked further cases through it. The spare cells and the
+``INSTANCE_BLOCK`` register of release 1.3 were reviewed the same way (DR-15 to DR-17). Each row
+below is a finding, with the case that shows it, the fix now in the specification or the reason
+for none, the test or run that covers it, and where that test stands. No requirement was eased.
 
 Runs named ``lane_*`` belong to the lane testbench, and the other run names to the top
-testbench. Flat timing with the per-lane sheet, the scan shift simulation and the four-state
-check are the project's own checks, and the protocol models are described in the
+testbench. Flat timing with the per-lane sheet, the scan shift simulation, the four-state check
+and the spare check are the project's own checks, and the protocol models are described in the
 specification.
 
 .. list-table::
@@ -199,3 +200,41 @@ specification.
        a missing echo as a reset.
      - ``init_loss``, link protocol model
      - Passes. The model fails as expected with the echo undone.
+   * - DR-15
+     - A request of a blocked instance arrives with sequence number 200. Dropped like a flit
+       with a bad CRC, it makes 201 raise a NAK, and 200 is replayed and dropped without end.
+       Taken in sequence but without its credit return, it costs queue 12 two credits a flit
+       until the next link initialization. The plan's E3 row said only that a flit is good or
+       dropped.
+     - high as reported, wording only
+     - The specification's receive pipeline now states at E3 that the link layer accepts a
+       flit with a good CRC and the expected sequence number whatever the address check gives,
+       and applies its sequence number, acknowledgement, NAK and credit return. The check
+       decides only whether a request is queued. The RTL already worked this way.
+     - ``block_traffic``, and the check in ``window_edges``, which includes a blocked request,
+       that every dropped request's credit returns at once
+     - Passes. With instance 4 blocked, the other three instances deliver 1,535 flits in 2,048
+       cycles, as many as before the block, the fabric input stays at 1000.0 flits per
+       thousand cycles, no flit is lost and the link never restarts.
+   * - DR-16
+     - The smallest spare that adds a term (OR2x2) takes about 26 ps at SS, and about 66 ps
+       with a 60 um detour (10 fF), against 20.7 ps of slack on the top's worst path. The
+       ``INSTANCE_BLOCK`` change of release 1.2 entered exactly that path, and at a 30 um reach
+       the band above lanes 0 and 1 holds only about three clusters.
+     - medium
+     - Spare clusters lie within 15 um of every cell in the control band above lanes 0 and 1,
+       and every cluster holds a NAND3 and a NOR3.
+     - Spare check on the placed and final DEFs of both levels, with the worst coverage over
+       the level and in the band above lanes 0 and 1
+     - Not run yet.
+   * - DR-17
+     - As reported, a blocked instance is let through after a core reset, before firmware can
+       write its bit again.
+     - no fault
+     - No change. The core reset also empties every window (base all ones, limit 0), so no
+       request is queued until firmware writes the windows again. The reset value 0 keeps the
+       interface of release 1.2.
+     - ``block_reset_core``
+     - Passes. A write during the reset is refused, the first access after it reads 0, and
+       the first request after it, one of the formerly blocked instance 4, is queued once
+       the windows are written.

@@ -6,9 +6,9 @@ between one eight-lane PHY on its south edge and the fabric on its north edge. Y
 two hardened levels, the lane ``lnk_lane``, which the top places eight times, and the top
 ``lnk_top``, with the views listed at the end of these notes. Figures come from release 1.2:
 the layouts of commit 80c2fc4, built and signed off by one ``make signoff`` run from a clean
-checkout (sign-off runs signoff-lane-10 and signoff-eco-4, flat timing run flat-eco-2). Release 1.2's top is
-release 1.1's routed top with the ``INSTANCE_BLOCK`` register added by a functional ECO, so its
-outline, pins, pin order, placement and clock tree are those of release 1.1. Figures that rest on
+checkout (sign-off runs signoff-lane-10 and signoff-eco-4, flat timing run flat-eco-2). That top
+holds the ``INSTANCE_BLOCK`` register, and its outline, pins, pin order, placement and clock tree
+are those of release 1.1. No layout of release 1.3 has been measured yet. Figures that rest on
 the kit's typical-only SRAM model are marked as estimates.
 
 Outline and pins
@@ -235,9 +235,13 @@ frame. The register map is in the interface document.
 To shut out one GPU instance while it is reset or has faulted, set its bit in ``INSTANCE_BLOCK``
 (top node, address 0x00A) with one write. Its requests are then dropped and counted in
 ``ADDR_DROPS`` whatever its windows hold, with their credits returned, while its queued flits
-are still delivered and the other instances run on. Clear the bit once the instance can take
-requests again. A write takes effect for the requests that the address check decides after the
-write's access edge. The core reset clears the register, and the ring reset leaves it.
+are still delivered and the other instances run on. The link layer still accepts each dropped
+request in sequence, so blocking causes no NAK, replay or link restart. Clear the bit once the
+instance can take requests again. A write takes effect for the requests that the address check
+decides after the write's access edge. The core reset clears the register, and the ring reset
+leaves it. The core reset empties the windows as well, so every instance is shut out until you
+write its windows again. If an instance must stay blocked, set its bit before you write its
+windows.
 
 Scan
 ----
@@ -270,15 +274,16 @@ grid must feed. Static IR drop is shared out as 1% of 0.63 V inside a lane and 2
 their workloads' power (estimates, since the SRAM power is assumed). The chip grid adds its own drop to these.
 
 At the workload activity of each level's sign-off power check (TT), one lane draws 7.96 mW and
-the whole port 219.17 mW (run signoff-eco-4). In release 1.1's split, which the ECO moved by 0.02 mW,
-32.10 mW are in the top's standard cells, 63.70 mW in the eight lanes and 123.35 mW in the SRAMs,
-of which 60 mW are the 3 mW each that the specification assumes (the SRAM share is an estimate).
+the whole port 219.17 mW (run signoff-eco-4). In release 1.1's split, which the
+``INSTANCE_BLOCK`` register changed by 0.02 mW, 32.10 mW are in the top's standard cells,
+63.70 mW in the eight lanes and 123.35 mW in the SRAMs, of which 60 mW are the 3 mW each that
+the specification assumes (the SRAM share is an estimate).
 The README gives internal, switching and leakage power for each part.
 
 Per-lane sheet
 --------------
 
-Flat timing of the patched top with all eight lane placements (run flat-eco-2, the sign-off command's
+Flat timing of the top with all eight lane placements (run flat-eco-2, the sign-off command's
 netlists and extraction) gives each lane against the specification's targets at SS and FF. The
 worst lane of each figure:
 

@@ -578,10 +578,11 @@ write them before the partner sends requests.
 A request that fails the check is dropped at edge E3 of the receive pipeline, the edge at which
 the check decides (see the specification's receive pipeline). A blocked request is dropped exactly
 as one outside both windows. It is counted in ``ADDR_DROPS`` two edges after the edge that drops
-it, its slot credit is returned at once, its sequence number is accepted and acknowledged as for a queued flit, and nothing is
-written to a queue. Flits of the instance that are already queued are still delivered to the
-fabric. Responses, credit, init and null flits are never blocked, and other instances are not
-affected.
+it, its slot credit is returned at once, and nothing is written to a queue. The link layer takes
+the dropped request as it takes a queued one. Its sequence number is accepted and acknowledged,
+and the acknowledgement, NAK and credit return in its header are applied. Flits of the instance
+that are already queued are still delivered to the fabric. Responses, credit, init and null
+flits are never blocked, and other instances are not affected.
 
 Use ``INSTANCE_BLOCK`` to stop every remote request of one instance at once, for example while
 that instance is reset or has faulted. One write sets or clears all eight bits and leaves

@@ -585,8 +585,10 @@ Edge E0 is the lane output flop.
    * - E2
      - CRC combine, header decode, window select by instance.
    * - E3
-     - Address check in exactly one cycle, residue compare, sequence check. The flit is good or
-       dropped.
+     - Address check in exactly one cycle, residue compare, sequence check. The link layer
+       accepts a flit with a good CRC and the expected sequence number whatever the address
+       check gives, and applies its sequence number, acknowledgement, NAK and credit return.
+       The address check decides only whether a request is queued or dropped.
    * - E4
      - Queue slot allocation, bank and row.
    * - E5
@@ -612,6 +614,11 @@ faulted, by setting its bit in ``INSTANCE_BLOCK``. A blocked request fails the c
 windows hold, and is dropped, counted and credited exactly as one outside both windows. The
 register is a control register of its own, so writing it never touches ``link_enable`` or the
 windows, and the core reset alone clears it, as it clears the other control registers.
+
+The core reset also empties every window, and no request of any instance is queued after it
+until the windows are written again. An instance that was blocked before the reset therefore
+stays shut out, although ``INSTANCE_BLOCK`` reads 0, until its windows are written. To keep it
+blocked, set its bit again before you write its windows.
 
 The windows are selected by instance in E2, but the block bit is taken straight from the register
 by the instance field of the E3 flit. A write at access edge c therefore applies to every request
@@ -1188,8 +1195,8 @@ against the 177,000 estimated. No logic is added to reach a size.
 
 The final netlists of release 1.2 (sign-off runs signoff-lane-10 and signoff-eco-4, taps and fill left out)
 hold more than the placed designs above, since the clock trees and the repairs after placement
-add cells. Release 1.2's top is release 1.1's with the 64 cells of the ``INSTANCE_BLOCK`` ECO
-added and 2 removed:
+add cells. Release 1.2's top holds release 1.1's cells less 2, plus the 64 cells of the
+``INSTANCE_BLOCK`` register and its term in the address check:
 
 .. list-table::
    :header-rows: 1

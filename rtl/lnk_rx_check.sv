@@ -15,6 +15,7 @@ module lnk_rx_check
   input  logic                  partner_epoch_valid,
   input  logic [7:0][1:0][57:0] win_base,
   input  logic [7:0][1:0][57:0] win_limit,
+  input  logic [7:0]            instance_block,
   output logic                  rx_hdr_valid,
   output logic [2:0]            rx_hdr_type,
   output logic [9:0]            rx_hdr_ack,
@@ -61,6 +62,7 @@ module lnk_rx_check
   logic                check_credit_valid;
   logic [1:0]          window_hit;
   logic                address_ok;
+  logic                blocked;
   logic                residue_ok;
   logic                good;
   logic [9:0]          seq_distance;
@@ -144,6 +146,9 @@ module lnk_rx_check
   end
 
   assign address_ok = |window_hit;
+
+  // Take the block bit from the register itself, so a write applies from the next decision edge
+  assign blocked = instance_block[check_queue[4:2]];
   assign residue_ok = check_crc == RESIDUE;
   assign good = check_valid && residue_ok && check_type_ok;
 
@@ -177,8 +182,8 @@ module lnk_rx_check
                         && (check_valid && !good || judged && gap);
       rx_crc_error <= check_valid && !good;
       rx_seq_error <= link_run && judged && gap;
-      rx_addr_drop <= accept && check_request && !address_ok;
-      enq_valid <= accept && check_queued && (address_ok || !check_request);
+      rx_addr_drop <= accept && check_request && (!address_ok || blocked);
+      enq_valid <= accept && check_queued && (address_ok && !blocked || !check_request);
     end
   end
 

@@ -146,6 +146,7 @@ module lnk_top
   queue_mem_ctrl_t       queue_mem_ctrl;
   logic [7:0][1:0][57:0] win_base;
   logic [7:0][1:0][57:0] win_limit;
+  logic [7:0] instance_block;
 
   // Transmit side and link control
   logic [1:0]   link_state;
@@ -526,6 +527,7 @@ module lnk_top
     .reg_wdata     (reg_wdata),
     .reg_rdata     (reg_rdata),
     .link_enable   (link_enable),
+    .instance_block (instance_block),
     .fab_link_up   (fab_link_up),
     .link_state    (link_state),
     .lanes_locked  (lanes_locked),
@@ -574,6 +576,7 @@ module lnk_top
     .partner_epoch_valid (echo_valid),
     .win_base            (win_base),
     .win_limit           (win_limit),
+    .instance_block      (instance_block),
     .rx_hdr_valid        (rx_hdr_valid),
     .rx_hdr_type         (rx_hdr_type),
     .rx_hdr_ack          (rx_hdr_ack),

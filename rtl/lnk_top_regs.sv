@@ -13,6 +13,7 @@ module lnk_top_regs
   input  logic [31:0]           reg_wdata,
   output logic [31:0]           reg_rdata,
   output logic                  link_enable,
+  output logic [7:0]            instance_block,
   input  logic                  fab_link_up,
   input  logic [1:0]            link_state,
   input  logic                  lanes_locked,
@@ -70,6 +71,15 @@ module lnk_top_regs
       link_enable <= 1'b1;
     end else if (write && (reg_addr == TOP_LINK_CONTROL)) begin
       link_enable <= reg_wdata[0];
+    end
+  end
+
+  // Instance block
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      instance_block <= 8'd0;
+    end else if (write && (reg_addr == TOP_INSTANCE_BLOCK)) begin
+      instance_block <= reg_wdata[7:0];
     end
   end
 
@@ -200,6 +210,7 @@ module lnk_top_regs
         TOP_REPLAY_DISCARDED: read_value = {16'd0, counter[REPLAY_DISCARDED]};
         TOP_DESKEW_RETRIES: read_value = {16'd0, counter[DESKEW_RETRIES]};
         TOP_QUEUE_LOST: read_value = {16'd0, queue_lost};
+        TOP_INSTANCE_BLOCK: read_value = {24'd0, instance_block};
         default: read_value = 32'd0;
       endcase
     end

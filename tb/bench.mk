@@ -105,7 +105,8 @@ TOP_BENCH_SOURCES = tb/lnk_top_bench_pkg.sv \
   tb/lnk_top_tb.sv
 
 TOP_BENCH_RUNS = workload ppm_plus ppm_minus reset_core reset_ring reset_lane reset_partner \
-  stall_instance window_edges corrupt init_loss bank_conflict
+  stall_instance window_edges corrupt init_loss bank_conflict \
+  block_traffic block_edge block_window block_reset_core block_reset_ring block_readback
 
 .PHONY: bench-top bench-top-build
 

@@ -46,6 +46,7 @@ package lnk_top_bench_pkg;
   localparam logic [9:0] REG_REPLAY_DISCARDED = 10'h007;
   localparam logic [9:0] REG_DESKEW_RETRIES = 10'h008;
   localparam logic [9:0] REG_QUEUE_LOST = 10'h009;
+  localparam logic [9:0] REG_INSTANCE_BLOCK = 10'h00A;
   localparam logic [9:0] REG_WINDOW_BASE = 10'h100;
 
   // Lane registers
@@ -270,6 +271,7 @@ package lnk_top_bench_pkg;
     bit maybe_lost;
     longint sent_cycle;
     longint order;
+    bit blockable;
   } expect_t;
 
   // Partner to port to fabric, and fabric to port to partner
@@ -279,6 +281,7 @@ package lnk_top_bench_pkg;
   // Loss accounting; an entry older than the mark of its side may be lost
   int lost_to_fabric = 0;
   int lost_to_partner = 0;
+  int block_open_dropped = 0;
   longint next_order [2] = '{default: 0};
   longint maybe_below [2] = '{default: 0};
 
@@ -338,9 +341,49 @@ package lnk_top_bench_pkg;
   logic [57:0] directed_granule[$];
   int directed_queue[$];
 
+  // INSTANCE_BLOCK as the partner expects it for the requests that it builds now. Requests of
+  // an instance in block_open are built close to a write of its bit, so their outcome is left
+  // open and decided from the tracked requests afterwards.
+  bit [7:0] instance_block = '0;
+  bit [7:0] block_open = '0;
+
+  // Requests and responses of the tracked instances: build cycle and the cycle in which they
+  // left on fab_tx
+  localparam int OUTCOME_PASS = 0;
+  localparam int OUTCOME_DROP = 1;
+  localparam int OUTCOME_OPEN = 2;
+
+  typedef struct {
+    int unsigned tag;
+    int queue;
+    bit request;
+    logic [57:0] granule;
+    longint sent;
+    longint delivered;
+    int outcome;
+  } tracked_t;
+
+  bit [7:0] track_instances = '0;
+  tracked_t tracked[$];
+  int tracked_index[int unsigned];
+
+  function automatic void track_flit(input logic [511:0] flit, input int queue, input int outcome);
+    tracked_t entry;
+    entry.tag = flit[159:128];
+    entry.queue = queue;
+    entry.request = flit[2:0] == TYPE_REQUEST;
+    entry.granule = flit[127:70];
+    entry.sent = core_cycle;
+    entry.delivered = -1;
+    entry.outcome = outcome;
+    tracked_index[entry.tag] = tracked.size();
+    tracked.push_back(entry);
+  endfunction
+
   // Counters of the fabric models
   longint fabric_in_flits = 0;
   longint fabric_out_flits = 0;
+  longint fabric_out_by_queue[QUEUES] = '{default: 0};
   longint partner_accepted_by_queue[QUEUES] = '{default: 0};
 
   // Partner requests
@@ -387,6 +430,7 @@ package lnk_top_bench_pkg;
   int partner_stale_flits = 0;
   int port_outstanding_max = 0;
   int partner_directed_drops = 0;
+  int partner_blocked_drops = 0;
   int partner_corrupted_sent = 0;
   int partner_corrupted_received = 0;
   int partner_alignments = 0;
@@ -464,6 +508,7 @@ package lnk_top_bench_pkg;
     entry.tag = flit[159:128];
     entry.maybe_lost = 1'b0;
     entry.sent_cycle = core_cycle;
+    entry.blockable = 1'b0;
     entry.order = next_order[partner_side];
     next_order[partner_side]++;
     if (partner_side) begin
@@ -471,6 +516,27 @@ package lnk_top_bench_pkg;
     end else begin
       to_fabric[queue].push_back(entry);
     end
+  endfunction
+
+  // Leave the outcome of the flit just expected in a queue open
+  function automatic void expect_open(input int queue);
+    to_fabric[queue][to_fabric[queue].size() - 1].maybe_lost = 1'b1;
+    to_fabric[queue][to_fabric[queue].size() - 1].blockable = 1'b1;
+  endfunction
+
+  // Forget the open flits that never arrived; returns their number
+  function automatic int forget_open();
+    int count;
+    count = 0;
+    for (int q = 0; q < queue_count; q++) begin
+      for (int i = to_fabric[q].size() - 1; i >= 0; i--) begin
+        if (to_fabric[q][i].blockable) begin
+          to_fabric[q].delete(i);
+          count++;
+        end
+      end
+    end
+    return count;
   endfunction
 
   // Count the flits still expected on one side, all or only those that must arrive
@@ -533,7 +599,11 @@ package lnk_top_bench_pkg;
         lost_to_partner++;
       end else begin
         void'(to_fabric[queue].pop_front());
-        lost_to_fabric++;
+        if (head.blockable) begin
+          block_open_dropped++;
+        end else begin
+          lost_to_fabric++;
+        end
       end
     end
   endfunction

@@ -90,6 +90,7 @@ module lnk_top_fabric_out
       match_delivery(1'b0, queue, fab_tx_flit);
       buffered[queue]++;
       fabric_out_flits++;
+      fabric_out_by_queue[queue]++;
     end
 
     // Drain the buffers that are not stalled

@@ -537,6 +537,8 @@ module lnk_top_partner
     logic [511:0] flit;
     int instance_index;
     bit request;
+    bit covered;
+    bit undecided;
     logic [57:0] span;
     for (int i = 0; i < 16; i++) begin
       flit[32 * i +: 32] = $urandom();
@@ -556,10 +558,23 @@ module lnk_top_partner
     end
     tag_count[queue]++;
     flit[159:128] = {1'b0, 5'(queue), 26'(tag_count[queue])};
-    if (!request || in_window(instance_index, granule)) begin
+
+    // A covered request passes unless its instance is blocked, and is left open near a write
+    covered = request && in_window(instance_index, granule);
+    undecided = covered && block_open[instance_index];
+    if (!request || (covered && !instance_block[instance_index]) || undecided) begin
       expect_flit(1'b0, queue, flit);
+      if (undecided) begin
+        expect_open(queue);
+      end
+    end else if (covered && !directed) begin
+      partner_blocked_drops++;
     end else begin
       partner_directed_drops++;
+    end
+    if (track_instances[instance_index]) begin
+      track_flit(flit, queue, !request ? OUTCOME_PASS : undecided ? OUTCOME_OPEN :
+                    !covered || instance_block[instance_index] ? OUTCOME_DROP : OUTCOME_PASS);
     end
     return flit;
   endfunction
