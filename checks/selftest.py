@@ -252,6 +252,39 @@ def flat_timing_cases(cases, work, libs, outcomes):
         judge(f"flat_timing/{case_folder.name}", description, expect, status, output, outcomes)
 
 
+# Spare check: small layouts from the case generator, each with one fault
+
+def spare_check_cases(cases, work, lefs, outcomes):
+    folder = work / "spare_check"
+    shutil.rmtree(folder, ignore_errors=True)
+    status, output = run([sys.executable, str(cases / "spare_check" / "make_cases.py"), "--out", str(folder)])
+    if status != 0:
+        outcomes.append(False)
+        print(f"selftest: spare_check: FAIL the case generator stopped\n{output}")
+        return
+
+    for case_folder in sorted(path for path in folder.iterdir() if path.is_dir()):
+        description, expect, edits = read_case(case_folder / "case.txt")
+        command = [sys.executable, str(HERE / "spare_check.py"), "--def", str(case_folder / "final.def"),
+                   "--start", str(case_folder / "start.def"), "--mix", str(cases / "spare_check" / "mix.json"),
+                   "--json", str(case_folder / "spares.json")]
+        for lef in lefs + [str(folder / "block.lef")]:
+            command += ["--lef", lef]
+        for edit in edits:
+            if edit[0] == "option":
+                command += edit[1:]
+        status, output = run(command)
+        name = f"spare_check/{case_folder.name}"
+        if expect != "PASS":
+            judge(name, description, expect, status, output, outcomes)
+            continue
+        accepted = status == 0 and output.rstrip().splitlines()[-1].startswith("spare check: PASS")
+        outcomes.append(accepted)
+        print(f"selftest: {name}: {'passes' if accepted else 'FAILS'} ({description})")
+        if not accepted:
+            print(output)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", required=True, type=pathlib.Path)
@@ -264,6 +297,7 @@ def main():
 
     lane_sheet_cases(arguments.cases, arguments.work, outcomes)
     cell_mix_cases(arguments.cases, arguments.work, arguments.lef, outcomes)
+    spare_check_cases(arguments.cases, arguments.work, arguments.lef, outcomes)
     flat_timing_cases(arguments.cases, arguments.work, arguments.libs.split(), outcomes)
 
     failed = outcomes.count(False)

@@ -120,8 +120,8 @@ def check_outline(checker, design, plan, settings, lef):
     core = plan["core_area"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(lef.sizes[c["master"]][0] * lef.sizes[c["master"]][1]
-               for c in design.components.values() if c["master"] in lef.sizes)
-    print(f"note: utilization of the placed design {100 * used / core_area:.1f}%")
+               for name, c in design.components.items() if c["master"] in lef.sizes and not name.startswith("spare_"))
+    print(f"note: utilization of the placed design {100 * used / core_area:.1f}%, spares not counted")
     outside = [name for name, c in design.components.items()
                if c["x"] is not None and not (die[0] <= c["x"] <= die[2] and die[1] <= c["y"] <= die[3])]
     checker.check(not outside, f"every cell inside the die ({len(outside)} outside)")
@@ -335,7 +335,9 @@ def check_chains(checker, design, settings):
     target = TARGETS[checker.level]["chains"]
     checker.check(int(settings["scan_chains"]) == target, f"chain setting {settings['scan_chains']}")
     checker.check(len(lengths) == target, f"{len(lengths)} chains of {lengths}")
-    scan_flops = {name for name, c in design.components.items() if c["master"] in scan_masters}
+    # Spare registers belong to no chain, and the spare check holds them to that
+    scan_flops = {name for name, c in design.components.items()
+                  if c["master"] in scan_masters and not name.startswith("spare_")}
     checker.check(chained == scan_flops, f"every scan flop on a chain ({len(scan_flops - chained)} left out)")
     if lengths:
         checker.check(max(lengths) - min(lengths) <= 0.02 * max(lengths) + 2, "chains of equal length")

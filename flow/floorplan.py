@@ -154,9 +154,22 @@ def top_outline(area, lef, settings, lane_master, sram_master):
         for role, offset, orient in column:
             sram_places.append([role, j, round(start + offset, 6), sram_y, orient])
 
+    # Keep standard cells off the empty east end, past the last SRAM's pin channel, beside the last
+    # lane, and in the west between the pin column and the west logic
+    sram_width = lef.sizes[sram_master][0]
+    logic_x = data.number(settings, "west_logic_x")
+    logic_y0, logic_y1 = (float(value) for value in data.words(settings["west_logic_y"]))
+    east = data.snap_up(max(place[2] for place in sram_places) + sram_width + halo
+                        + data.number(settings, "east_channel"), SITE_X)
+
     return {
         "die_area": [0, 0, die_width, die_height],
         "core_area": [margin, margin, round(die_width - margin, 6), round(die_height - margin, 6)],
+        "keepouts": [[east, margin, round(die_width - margin, 6), round(die_height - margin, 6)],
+                     [round(margin + data.number(settings, "west_pin_column"), 6), margin, logic_x, round(die_height - margin, 6)],
+                     [logic_x, margin, round(row_x - halo, 6), logic_y0],
+                     [logic_x, logic_y1, round(row_x - halo, 6), round(die_height - margin, 6)],
+                     [round(row_x + row_width + halo, 6), round(row_y - halo, 6), east, round(row_y + lane_height + halo, 6)]],
         "utilization": used / free,
         "tap_area": used - area,
         "lane_pitch": pitch,

@@ -95,6 +95,15 @@ $(BUILD_DIR)/$(1)/2_floorplan.odb: $(BUILD_DIR)/$(1)/2_floorplan.stamp
 	$$(call run_stage,$(1),2_floorplan,$(FLOW_DIR)/floorplan.tcl,)
 endef
 
+# Spare grid of one level
+define spare_grid
+$(BUILD_DIR)/$(1)/spares_data.tcl $(BUILD_DIR)/$(1)/spares.json &: $(BUILD_DIR)/$(1)/2_floorplan.odb $(FLOW_DIR)/spare_grid.py \
+    $(SETTINGS_DIR)/kit.tcl $(SETTINGS_DIR)/$(1).tcl
+	@python3 $(FLOW_DIR)/spare_grid.py --level $(1) --floorplan $(BUILD_DIR)/$(1)/floorplan.json \
+	  --tcl $(BUILD_DIR)/$(1)/spares_data.tcl --json $(BUILD_DIR)/$(1)/spares.json
+$(BUILD_DIR)/$(1)/3_1_spares.stamp: $(BUILD_DIR)/$(1)/spares_data.tcl
+endef
+
 # One router stage on the database of another
 # $(1) level, $(2) stage, $(3) script, $(4) input stage, $(5) outputs in place of the database
 define router_stage
@@ -134,9 +143,13 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_start,$(level))))
 
-# Scan swap, first placement, scan chains, timing-driven placement with repair, detailed placement
+# Spare grid of each level, from its floorplan
+$(foreach level,$(LEVELS),$(eval $(call spare_grid,$(level))))
+
+# Scan swap, spare clusters, first placement, scan chains, timing-driven placement with repair, detailed placement
 $(foreach level,$(LEVELS),$(eval $(call router_stage,$(level),3_1_scan_swap,$(FLOW_DIR)/scan_swap.tcl,2_floorplan)))
-$(foreach level,$(LEVELS),$(eval $(call router_stage,$(level),3_2_place_global,$(FLOW_DIR)/place_global.tcl,3_1_scan_swap)))
+$(foreach level,$(LEVELS),$(eval $(call router_stage,$(level),3_1_spares,$(FLOW_DIR)/spares.tcl,3_1_scan_swap)))
+$(foreach level,$(LEVELS),$(eval $(call router_stage,$(level),3_2_place_global,$(FLOW_DIR)/place_global.tcl,3_1_spares)))
 $(foreach level,$(LEVELS),$(eval $(call router_stage,$(level),3_3_scan_stitch,$(FLOW_DIR)/scan_stitch.tcl,3_2_place_global)))
 $(foreach level,$(LEVELS),$(eval $(call router_stage,$(level),3_4_place_resize,$(FLOW_DIR)/place_resize.tcl,3_3_scan_stitch)))
 $(foreach level,$(LEVELS),$(eval $(call router_stage,$(level),3_5_place_detail,$(FLOW_DIR)/place_detail.tcl,3_4_place_resize)))

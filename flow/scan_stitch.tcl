@@ -75,7 +75,7 @@ set scan_masters [dict values $scan_flop_map]
 set groups [dict create]
 set roots [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

@@ -53,3 +53,33 @@ foreach inst [$block getInsts] {
                                [expr {[$box yMax] / double($dbu) + $macro_halo}]]
   }
 }
+
+# Take the rows off the empty east end and the strip beside the last lane
+# Those areas hold no logic, so they get no rows, no taps and no spares.
+set cut 0
+foreach box $keepouts {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] kx0 ky0 kx1 ky1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $ky1 || [$row_box yMax] <= $ky0 || [$row_box xMin] >= $kx1 || [$row_box xMax] <= $kx0} {
+      continue
+    }
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x0 [$row_box xMin]
+    set x1 [$row_box xMax]
+    set y [$row_box yMin]
+    odb::dbRow_destroy $row
+    incr cut
+    if {$kx0 - $x0 >= $spacing} {
+      odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL [expr {($kx0 - $x0) / $spacing}] $spacing
+    }
+    if {$x1 - $kx1 >= $spacing} {
+      set start [expr {$x0 + (($kx1 - $x0 + $spacing - 1) / $spacing) * $spacing}]
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL [expr {($x1 - $start) / $spacing}] $spacing
+    }
+  }
+}
+puts "floorplan: $cut rows cut back from the keep-outs"

@@ -58,3 +58,31 @@ set ground_net VSS
 
 # Clock gate pins, clock in and clock out
 set clock_gate_pins {CLK GCLK}
+
+# Spare cluster, by cell and master
+# The register is the chains' own scan flop and the buffer drives a long wire; every gate is the
+# smallest of its kind, so that the clusters stay within their share of the area.
+set spare_cells {
+  sffa SDFHx1_ASAP7_75t_R
+  sffb SDFHx1_ASAP7_75t_R
+  inva INVx1_ASAP7_75t_R
+  invb INVx1_ASAP7_75t_R
+  invc INVx1_ASAP7_75t_R
+  invd INVx1_ASAP7_75t_R
+  nand2a NAND2xp5_ASAP7_75t_R
+  nand2b NAND2xp5_ASAP7_75t_R
+  nor2a NOR2xp33_ASAP7_75t_R
+  nor2b NOR2xp33_ASAP7_75t_R
+  nand3 NAND3xp33_ASAP7_75t_R
+  nor3 NOR3xp33_ASAP7_75t_R
+  and2 AND2x2_ASAP7_75t_R
+  or2 OR2x2_ASAP7_75t_R
+  ao21 AO21x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  aoi21 AOI21xp5_ASAP7_75t_R
+  oai21 OAI21xp5_ASAP7_75t_R
+  xor2 XOR2xp5_ASAP7_75t_R
+  buf BUFx4_ASAP7_75t_R
+  tielo TIELOx1_ASAP7_75t_R
+}
+set spare_tie_key tielo

@@ -56,3 +56,10 @@ set setup_margin 0
 
 # Picture
 set picture_width 1000
+
+# Spares
+# The port register rows under the PHY pins stay free of spares.
+set spare_reach 30.0
+set spare_margin 1.0
+set spare_edge_margin 2.0
+set spare_bottom_rows 6

@@ -37,6 +37,14 @@ set band_min 20.0
 set sram_pin_channel 8.0
 set sram_back_gap 1.08
 set sram_column_roles {bank0 bank1 bank2 bank3 replay}
+# East of the last column's pin channel the die holds no logic, so it is kept free of cells
+set east_channel 14.0
+# In the west, cells stand in a column beside the pins and in the west logic beside lane 0 (ring
+# node, registers, reset and ring clock cells), from west_logic_x to the lane row and between the
+# two heights of west_logic_y; the other rows there are taken out.
+set west_pin_column 6.48
+set west_logic_x 66.0
+set west_logic_y {78.0 142.0}
 
 # Power grid
 set rail_layers {M1 M2}
@@ -84,3 +92,13 @@ set setup_margin 0
 
 # Picture
 set picture_width 2800
+
+# Spares
+# Every placed cell must lie within the reach of a cluster's centre, and within the band's reach
+# in the control band above lanes 0 and 1; the grid aims a margin short of both, because a
+# cluster's cells stand on rows and sites near its grid point, not on it.
+set spare_reach 30.0
+set spare_band {116.64 105.03 224.316 124.2}
+set spare_band_reach 15.0
+set spare_margin 1.0
+set spare_edge_margin 0.3
