@@ -18,6 +18,7 @@ CLOCK_NAME = re.compile(r"(^|_)f?clk$")
 CLOCK_PIN = "CLK"
 GATED_CLOCK_PIN = "GCLK"
 LANE_INSTANCE = re.compile(r"^u_lane\d+$")
+SPARE = re.compile(r"^spare_")
 LANE_CORE_PIN = re.compile(r"^(rx_|tx_|crc_|core_)")
 
 # Net classes in order of precedence, clock tree last since it is reported apart
@@ -381,13 +382,20 @@ def count(netlist, stages, last_stage, level):
             return None
         return connections[pins[0]][0]
 
+    # Set the spare cells apart, which serve no net of the design
+    spares = {index for index, (name, _, _) in enumerate(instances) if SPARE.match(name.split("/")[-1])}
+    spare_summary = (len(spares), sum(macros[instances[index][1]]["area"] for index in spares),
+                     sum(1 for index in spares if kind_of(instances[index][1])))
+    print(f"buffer count: {spare_summary[0]} spare cells, {spare_summary[1]:.2f} um2, "
+          f"{spare_summary[2]} of them buffers, delay cells or inverters, left out")
+
     # Mark buffers, delay cells and inverters in pairs
     print("buffer count: finding repeaters")
     kinds = {}
     open_pins = 0
     for index, (name, master, connections) in enumerate(instances):
         kind = kind_of(master)
-        if kind not in ("buffer", "delay"):
+        if kind not in ("buffer", "delay") or index in spares:
             continue
         if single(index, "INPUT") and single(index, "OUTPUT"):
             kinds[index] = kind
@@ -395,7 +403,8 @@ def count(netlist, stages, last_stage, level):
             open_pins += 1
     if open_pins:
         print(f"buffer count: {open_pins} buffers with an open pin left out")
-    inverters = {index for index, (_, master, _) in enumerate(instances) if kind_of(master) == "inverter"}
+    inverters = {index for index, (_, master, _) in enumerate(instances)
+                 if kind_of(master) == "inverter" and index not in spares}
     for index in inverters:
         output = single(index, "OUTPUT")
         loads = netlist.loads.get(output, []) if output else []
@@ -517,7 +526,7 @@ def count(netlist, stages, last_stage, level):
         print(f"buffer count: {number} repeaters named {pattern} of no known operation")
     if not rows:
         raise CheckError(f"{netlist.path}: no buffer, delay cell or inverter pair found")
-    return rows, sorted(listing)
+    return rows, sorted(listing), spare_summary
 
 
 def table(headings, lines):
@@ -549,7 +558,7 @@ def summarize(rows, key, labels, columns):
     return lines
 
 
-def report(rows, netlist_path, stage_labels):
+def report(rows, netlist_path, stage_labels, spare_summary):
     data = {row: value for row, value in rows.items() if row[0] != "clock tree"}
     clock = {row: value for row, value in rows.items() if row[0] == "clock tree"}
     origins = [origin for _, origin in ORIGINS] + [OTHER_ORIGIN]
@@ -562,8 +571,11 @@ def report(rows, netlist_path, stage_labels):
         headings = [heading] + [name for name, _ in columns] + ["Cells", "Area"]
         return [title, "-" * len(title), "", table(headings, lines), ""]
 
+    spare_count, spare_area, spare_repeaters = spare_summary
     parts = ["Repeaters by net class", "======================", "",
-             f"Written by checks/buffer_count.py from {netlist_path}. Areas are in um2.", ""]
+             f"Written by checks/buffer_count.py from {netlist_path}. Areas are in um2.", "",
+             f"Spare cells: {spare_count} ({spare_area:.2f} um2), {spare_repeaters} of them buffers, delay cells or "
+             f"inverters, are counted in no table.", ""]
     parts += section("Off the clock tree, by the net that each repeater serves", "Class",
                      lambda row: row[0], CLASSES, kind_columns + hold_column, data)
     parts += section("Off the clock tree, by operation and by the stage that added it", "Operation",
@@ -600,7 +612,7 @@ def main():
             print(f"buffer count: reading stage {label} from {path}")
             stages.append((label, stage_components(path)))
         stage_labels = [label for label, _ in stages] + [arguments.last_stage]
-        rows, listing = count(netlist, stages, arguments.last_stage, arguments.level)
+        rows, listing, spare_summary = count(netlist, stages, arguments.last_stage, arguments.level)
     except CheckError as error:
         print(f"buffer count: FAIL {error}")
         return 1
@@ -617,7 +629,7 @@ def main():
         writer = csv.writer(handle)
         writer.writerow(["instance", "master", "class", "origin", "stage", "kind", "area_um2"])
         writer.writerows(listing)
-    text = report(rows, arguments.netlist, stage_labels)
+    text = report(rows, arguments.netlist, stage_labels, spare_summary)
     (arguments.out / "buffer_count.rst").write_text(text)
     print(text)
     total = sum(number for number, _ in rows.values())

@@ -13,6 +13,7 @@ CHANNEL = 12.0
 LANES = 8
 
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL|SRAM)$")
+SPARE = re.compile(r"^\\?spare_")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\(", re.M)
 
@@ -28,18 +29,20 @@ def read(path):
     return path.read_text()
 
 
-def netlist_cells(path, macros):
-    """Standard cells of a netlist by threshold flavor, without physical-only cells and macros."""
+def netlist_cells(path, blocks):
+    """Design cells of a netlist by threshold flavor, and its spare cells by master, without
+    physical-only cells and blocks."""
     text = read(path)
     modules = re.findall(r"^\s*module\s+(\S+)", text, re.M)
     if len(modules) != 1:
         raise CheckError(f"{path}: {len(modules)} modules, expected one flat module")
     flavors = {}
+    spares = {}
     unknown = set()
-    for cell, _ in INSTANCE.findall(text):
+    for cell, name in INSTANCE.findall(text):
         if cell in KEYWORDS:
             continue
-        if cell in macros:
+        if cell in blocks:
             continue
         match = STANDARD_CELL.match(cell)
         if not match:
@@ -47,12 +50,23 @@ def netlist_cells(path, macros):
             continue
         if re.match(r"(FILLER|DECAP|TAPCELL)", cell):
             continue
+        if SPARE.match(name):
+            spares[cell] = spares.get(cell, 0) + 1
+            continue
         flavors[match.group(1)] = flavors.get(match.group(1), 0) + 1
     if unknown:
         raise CheckError(f"{path}: cells of no known kind: {', '.join(sorted(unknown)[:5])}")
     if not flavors:
         raise CheckError(f"{path}: no standard cell instance")
-    return flavors
+    return flavors, spares
+
+
+def spare_area(spares, macros, path):
+    """Area of spare cells from their masters' LEF sizes."""
+    missing = sorted(master for master in spares if master not in macros)
+    if missing:
+        raise CheckError(f"{path}: no LEF for spare masters {', '.join(missing[:5])}")
+    return sum(count * macros[master][0] * macros[master][1] for master, count in spares.items())
 
 
 def lef_views(paths):
@@ -110,7 +124,8 @@ def def_design(path):
 
 
 def utilization(path, macros, sites):
-    """Cells, taps and macros over the core, with the core taken as the rows' extent."""
+    """Cells, taps and macros over the core, with the core taken as the rows' extent, and the
+    spare cells' area apart."""
     rows, components = def_design(path)
     if not rows:
         raise CheckError(f"{path}: no rows")
@@ -123,14 +138,18 @@ def utilization(path, macros, sites):
     top = max(y + sites[site] for _, y, site, _, _ in rows)
     core = (right - left) * (top - bottom)
     used = 0.0
+    spare = 0.0
     for name, component in components.items():
         if component["master"] not in macros:
             raise CheckError(f"{path}: no LEF for {component['master']} ({name})")
         width, height, kind = macros[component["master"]]
         if kind.startswith("CORE SPACER"):
             continue
+        if SPARE.match(name):
+            spare += width * height
+            continue
         used += width * height
-    return 100.0 * used / core, core
+    return 100.0 * used / core, core, spare
 
 
 def channels(path, macros, master):
@@ -177,28 +196,45 @@ def main():
         if arguments.lane_master not in block_names:
             raise CheckError(f"no LEF of {arguments.lane_master}")
 
-        # Count threshold flavors at each level and over the whole port
+        # Count threshold flavors at each level and over the whole port, spares apart
         print("cell mix: counting cells")
-        lane = netlist_cells(arguments.lane_netlist, block_names)
-        top = netlist_cells(arguments.top_netlist, block_names)
+        lane, lane_spares = netlist_cells(arguments.lane_netlist, block_names)
+        top, top_spares = netlist_cells(arguments.top_netlist, block_names)
         whole = {flavor: top.get(flavor, 0) + LANES * lane.get(flavor, 0) for flavor in set(lane) | set(top)}
+        lane_spare_area = spare_area(lane_spares, macros, arguments.lane_netlist)
+        top_spare_area = spare_area(top_spares, macros, arguments.top_netlist)
+        spare_counts = {
+            "lane": (sum(lane_spares.values()), lane_spare_area),
+            "top": (sum(top_spares.values()), top_spare_area),
+            "port": (sum(top_spares.values()) + LANES * sum(lane_spares.values()),
+                     top_spare_area + LANES * lane_spare_area),
+        }
         for name, flavors in (("lane", lane), ("top", top), ("port", whole)):
             total = sum(flavors.values())
             share = 100.0 * flavors.get("SL", 0) / total
+            results.append((f"design_cells_{name}", total, None, True))
             judge(f"slvt_share_{name}", share, SLVT_SHARE, share <= SLVT_SHARE,
                   f"{name}: {flavors.get('SL', 0)} SLVT of {total} cells, {share:.1f}%, limit {SLVT_SHARE:.0f}%")
+        for name, (count, area) in spare_counts.items():
+            results.append((f"spare_cells_{name}", count, None, True))
+            results.append((f"spare_area_{name}_um2", area, None, True))
+            print(f"cell mix: report {name} spares: {count} cells, {area:.2f} um2, left out of the design cells above")
 
         # Size the lane at the floorplan and report it as built
         print("cell mix: measuring utilization")
-        planned, _ = utilization(arguments.lane_floorplan_def, macros, sites)
+        planned, _, _ = utilization(arguments.lane_floorplan_def, macros, sites)
         judge("lane_utilization_floorplan", planned, UTILIZATION, abs(planned - UTILIZATION) <= UTILIZATION_TOLERANCE,
               f"lane at the floorplan: {planned:.1f}%, target {UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f}")
-        final, core = utilization(arguments.lane_def, macros, sites)
+        final, core, spare = utilization(arguments.lane_def, macros, sites)
         results.append(("lane_utilization_final", final, None, True))
-        print(f"cell mix: report lane as built: {final:.1f}% of {core:.1f} um2")
-        top_final, top_core = utilization(arguments.top_def, macros, sites)
+        results.append(("lane_spare_utilization_final", 100.0 * spare / core, None, True))
+        print(f"cell mix: report lane as built: {final:.1f}% of {core:.1f} um2, "
+              f"spares {spare:.2f} um2 ({100.0 * spare / core:.2f}%) besides")
+        top_final, top_core, top_spare = utilization(arguments.top_def, macros, sites)
         results.append(("top_utilization_final", top_final, None, True))
-        print(f"cell mix: report top as built, lanes and SRAMs included: {top_final:.1f}% of {top_core:.1f} um2")
+        results.append(("top_spare_utilization_final", 100.0 * top_spare / top_core, None, True))
+        print(f"cell mix: report top as built, lanes and SRAMs included: {top_final:.1f}% of {top_core:.1f} um2, "
+              f"spares {top_spare:.2f} um2 ({100.0 * top_spare / top_core:.2f}%) besides")
 
         # Measure the channels between lanes
         print("cell mix: measuring lane channels")

@@ -142,24 +142,94 @@ buffer-count-selftest:
 	if [ $$status -eq 0 ]; then echo "buffer count selftest: PASS, $$cases cases"; fi; \
 	exit $$status
 
-# The frozen levels as make rebuilds them, against the layouts and views of release 1.1
-.PHONY: release-hashes release-hashes-selftest
-RELEASE_HASHES ?= runs/release_1_1.sha256
+# Spare clusters of both levels, each final layout against its placed one
+# The mix, the level's reach and the top's control band come from the grid that the layout stage
+# wrote, so the check judges what the flow was asked to place.
+SPARE_LEFS_lnk_lane = $(BUFFER_COUNT_LANE_LEFS)
+SPARE_LEFS_lnk_top = $(CELL_MIX_LEFS)
+SPARE_BANDS_lnk_top := control
+SPARE_OPTIONS = python3 -c 'import json, sys; grid = json.load(open(sys.argv[1])); \
+  print("--reach %s" % grid["reach_um"], *("--band %s:%s:%s" % (band["name"], ",".join(map(str, band["box"])), \
+  band["reach_um"]) for band in grid["bands"]))'
+
+# $(1) level, $(2) layout, $(3) placed layout or nothing, $(4) figures
+define spare_check_run
+grid=$(CHECKS_BUILD)/$(1)/spares.json; \
+if [ ! -f $$grid ]; then echo "spare check: FAIL $(1): no spare grid $$grid"; exit 1; fi; \
+options=$$($(SPARE_OPTIONS) $$grid) || { echo "spare check: FAIL $(1): cannot read $$grid"; exit 1; }; \
+for band in $(SPARE_BANDS_$(1)); do \
+  case " $$options" in *" --band $$band:"*) ;; \
+  *) echo "spare check: FAIL $(1): $$grid has no band $$band"; exit 1;; esac; \
+done; \
+echo "spare check: $(1), $(2)$(if $(3), against $(3))"; \
+python3 checks/spare_check.py --def $(2) $(if $(3),--start $(3)) --mix $$grid $$options \
+  $(addprefix --lef ,$(SPARE_LEFS_$(1))) --json $(4)
+endef
+
+.PHONY: spare-check $(addprefix spare-check-,$(LEVELS)) ci-spare-check
+$(addprefix spare-check-,$(LEVELS)): spare-check-%:
+	@$(call spare_check_run,$*,$(CHECKS_BUILD)/$*/6_final.def,$(CHECKS_BUILD)/$*/3_5_place_detail.def,$(CHECKS_DIR)/spares_$*.json)
+
+# Check both levels, each even when the other fails
+spare-check:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory spare-check-$$level || status=1; \
+	done; \
+	exit $$status
+
+# The placed lane of CI's flow run, which has no earlier layout to match
+ci-spare-check: $(BUILD_DIR)/lnk_lane/3_4_place_resize.odb
+	@mkdir -p $(CI_OUT)
+	@$(call spare_check_run,lnk_lane,$(BUILD_DIR)/lnk_lane/3_4_place_resize.def,,$(CI_OUT)/spares_lnk_lane.json)
+
+# Both levels as make rebuilds them, against the final layouts and views of release 1.3
+# GDS streams carry the date on which they were written, so they are left out.
+.PHONY: release-hashes release-hashes-write release-hashes-selftest
+RELEASE_HASHES ?= runs/release_1_3.sha256
+RELEASE_FILES := $(foreach level,$(LEVELS),$(level)/6_final.def $(level)/abstract/$(level).lef \
+  $(foreach corner,ss tt ff,$(level)/abstract/$(level)_$(corner).lib))
+RELEASE_RUN ?= $(HANDOFF_RUN)
+RELEASE_COMMIT ?= $(HANDOFF_COMMIT)
+
 release-hashes:
-	@python3 checks/release_hashes.py --expect $(RELEASE_HASHES) --build $(CHECKS_BUILD)
+	@python3 checks/release_hashes.py --expect $(RELEASE_HASHES) --build $(CHECKS_BUILD) $(addprefix --file ,$(RELEASE_FILES))
+
+# Write the list from the build of a recorded run
+release-hashes-write:
+	@python3 checks/release_hashes.py --write $(RELEASE_HASHES) --build $(CHECKS_BUILD) $(addprefix --file ,$(RELEASE_FILES)) \
+	  --run '$(RELEASE_RUN)' $(if $(RELEASE_COMMIT),--commit $(RELEASE_COMMIT))
 
 # Each case lists hashes of the small build in its folder and names the line that the check must print
+RELEASE_CASES := tests/cases/release_hashes
+RELEASE_CASE_FILES := level/6_final.def level/level_ss.lib
+release_hashes_case = python3 checks/release_hashes.py --build $(RELEASE_CASES)/build $(addprefix --file ,$(RELEASE_CASE_FILES))
+
 release-hashes-selftest:
+	@mkdir -p $(CHECKS_DIR)/release_hashes_selftest
 	@status=0; \
-	for case in tests/cases/release_hashes/*.sha256; do \
+	for case in $(RELEASE_CASES)/*.sha256; do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  output=$$(python3 checks/release_hashes.py --expect $$case --build tests/cases/release_hashes/build 2>&1); result=$$?; \
+	  output=$$($(release_hashes_case) --expect $$case 2>&1); result=$$?; \
 	  if [ "$$expect" = PASS ] && [ $$result -eq 0 ]; then \
 	    echo "release hashes selftest: $$(basename $$case) accepted as expected"; \
-	  elif [ "$$expect" != PASS ] && [ $$result -ne 0 ] && echo "$$output" | grep -qF "$$expect"; then \
+	  elif [ "$$expect" != PASS ] && [ $$result -ne 0 ] && echo "$$output" | grep -qF -- "$$expect"; then \
 	    echo "release hashes selftest: $$(basename $$case) refused as expected"; \
 	  else \
 	    echo "release hashes selftest: FAIL $$(basename $$case) exit $$result, expected '$$expect'"; status=1; \
 	  fi; \
 	done; \
+	output=$$($(release_hashes_case) --expect $(RELEASE_CASES)/absent.sha256 2>&1); result=$$?; \
+	if [ $$result -ne 0 ] && echo "$$output" | grep -qF "FAIL, no list"; then \
+	  echo "release hashes selftest: a missing list refused as expected"; \
+	else \
+	  echo "release hashes selftest: FAIL a missing list gave exit $$result"; status=1; \
+	fi; \
+	written=$(CHECKS_DIR)/release_hashes_selftest/written.sha256; rm -f $$written; \
+	if $(release_hashes_case) --write $$written --run selftest > /dev/null && \
+	   $(release_hashes_case) --expect $$written > /dev/null; then \
+	  echo "release hashes selftest: a written list accepted as expected"; \
+	else \
+	  echo "release hashes selftest: FAIL a list written from the case build was not accepted"; status=1; \
+	fi; \
 	exit $$status

@@ -249,13 +249,26 @@ proc clock_pin_of {instance} {
   return ""
 }
 
+# Set the spare flops apart
+# Their clock pins are tied low until a change puts them to use, so no clock reaches them.
+set register_pins {}
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+  if {[regexp {(^|/)spare_[^/]*/[^/]+$} [get_full_name $pin]]} {
+    incr spare_flops
+  } else {
+    lappend register_pins $pin
+  }
+}
+say "$spare_flops spare flops, left out of the clock arrivals"
+
 # Record the clock arrival at every register and SRAM clock pin
 say "clock arrivals"
 set channel [open $out/clock_arrival.csv w]
 puts $channel "pin,lane,kind,clock,edge,early_ps,late_ps"
 set sinks 0
 set unclocked {}
-foreach pin [all_registers -clock_pins] {
+foreach pin $register_pins {
   set instance [$pin instance]
   set cell_name [get_property $instance ref_name]
   if {[get_property $instance is_memory]} {
@@ -521,7 +534,7 @@ if {$mode eq "shift"} {
   set channel [open $out/tree_hold.csv w]
   puts $channel "lane,from_tree,to_tree,slack_ps,failing_ends,startpoint,endpoint"
   set registers {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin $register_pins {
     dict set registers [get_full_name $pin] $pin
   }
   foreach k $lanes {

@@ -27,6 +27,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_GATE = re.compile(r"^AND2")
+SPARE = re.compile(r"^\\?spare_")
 
 
 class CheckError(Exception):
@@ -536,7 +537,11 @@ def trace_chains(netlists, top_name, scan_clock, models):
     for source in sorted(set(sources)):
         if sources.count(source) > 1:
             raise CheckError(f"{source} feeds {sources.count(source)} chains")
-    every_flop = design.scan_flops()
+
+    # Spare flops stand off the chains, tied, until a change puts them to use
+    every_flop = [flop for flop in design.scan_flops() if not SPARE.match(flop.split("/")[-1])]
+    spares = [flop for flop in design.scan_flops() if SPARE.match(flop.split("/")[-1])]
+    print(f"scan shift: {len(spares)} spare flops, left out of the design's scan flops", flush=True)
     unchained = [flop for flop in every_flop if flop not in owners]
     if unchained:
         raise CheckError(f"{len(unchained)} of {len(every_flop)} scan flops are on no chain, e.g. {unchained[0]}")

@@ -13,6 +13,9 @@ FLOW_TYPICAL_MACRO_LIBS_lnk_top = $(BUILD_DIR)/lnk_lane/abstract/lnk_lane_tt.lib
 FLOW_FAST_MACRO_LIBS_lnk_top = $(BUILD_DIR)/lnk_lane/abstract/lnk_lane_ff.lib $(call setting,lnk_top,sram_lib)
 MACRO_GDS_lnk_top = $(BUILD_DIR)/lnk_lane/6_final.gds
 
+# Levels whose views read their own sign-off extraction in SIGNOFF_OUT, and so follow their sign-off run
+SIGNOFF_VIEW_LEVELS := lnk_top
+
 # Stages of one level from the clock tree to the final database
 define backend_level
 $(eval $(call router_stage,$(1),4_cts,$(FLOW_DIR)/cts.tcl,3_5_place_detail))
@@ -83,9 +86,34 @@ final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
 gds-$(1): $(BUILD_DIR)/$(1)/6_final.gds
 views-$(1): $(BUILD_DIR)/$(1)/abstract/$(1)_ss.lib $(BUILD_DIR)/$(1)/abstract/$(1)_ff.lib $(BUILD_DIR)/$(1)/abstract/$(1)_tt.lib \
   $(BUILD_DIR)/$(1)/abstract/$(1).lef
-backend-$(1): gds-$(1) views-$(1) $(BUILD_DIR)/$(1)/route.png
+backend-$(1): gds-$(1) $(if $(filter $(1),$(SIGNOFF_VIEW_LEVELS)),,views-$(1)) $(BUILD_DIR)/$(1)/route.png
 	@cat $(BUILD_DIR)/$(1)/reports/6_final.figures.txt
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_level,$(level))))
+
+# Views of a level from its sign-off extraction, one corner a session
+# The router's extraction spreads a long wire's capacitance along it, where the sign-off extraction
+# puts most of it at the far end, so the top's ring wires across the die read up to 22 ps faster
+# there. Flat timing and the hand-off SPEF read the sign-off extraction, so these views do too.
+define signoff_views
+$(BUILD_DIR)/$(1)/views_ss.stamp: $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef
+$(BUILD_DIR)/$(1)/views_ff.stamp: $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef
+$(BUILD_DIR)/$(1)/views_tt.stamp: $(SIGNOFF_OUT)/$(1)/parasitics/TT.spef
+$(BUILD_DIR)/$(1)/abstract/$(1)_ss.lib $(BUILD_DIR)/$(1)/abstract/$(1).lef: \
+  private export FLOW_VIEW_SPEF = $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef
+$(BUILD_DIR)/$(1)/abstract/$(1)_ff.lib: private export FLOW_VIEW_SPEF = $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef
+$(BUILD_DIR)/$(1)/abstract/$(1)_tt.lib: private export FLOW_VIEW_SPEF = $(SIGNOFF_OUT)/$(1)/parasitics/TT.spef
+$(SIGNOFF_OUT)/$(1)/parasitics/%.spef:
+	@echo "flow: $(1) views need $$@, which make signoff-$(1) writes"; exit 1
+endef
+
+$(foreach level,$(SIGNOFF_VIEW_LEVELS),$(eval $(call signoff_views,$(level))))
+
+# Picture of the top's spare clusters, highlighted over its cells
+$(BUILD_DIR)/lnk_top/spares.png: $(BUILD_DIR)/lnk_top/6_final.def $(FLOW_DIR)/spare_picture.tcl
+	@echo "flow: lnk_top spare picture"
+	@FLOW_SETTINGS=$(SETTINGS_DIR) FLOW_LEVEL=lnk_top FLOW_DEF=$(BUILD_DIR)/lnk_top/6_final.def \
+	  FLOW_MACRO_LEFS='$(call backend_setting,lnk_top,view_lefs) $(MACRO_LEFS_lnk_top)' \
+	  FLOW_IMAGE=$@ $(IMAGE_GUI_RUN) $(FLOW_DIR)/spare_picture.tcl > $(BUILD_DIR)/lnk_top/logs/spare_picture.log 2>&1
 

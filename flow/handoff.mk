@@ -21,26 +21,24 @@ COMPARE_VIEW_DIR ?= $(BUILD_DIR)/lnk_top/abstract
 # Copy the views of both levels with a manifest; nothing is built here, and a missing view fails
 # The kit has one set of extraction rules, so both timing corners read the same parasitics and
 # one SPEF a level, named for that nominal RC corner, is handed off.
-# The top's views are the patched top's, and the manifest marks what changed from the release before.
-HANDOFF_BUILD_lnk_lane ?= lnk_lane
-HANDOFF_BUILD_lnk_top ?= lnk_top_eco
-HANDOFF_PREVIOUS ?= runs/manifest_release_1_1.csv
-HANDOFF_LANE_SHEET ?= $(BUILD_DIR)/checks_eco/lane_sheet.csv
+# HANDOFF_PREVIOUS names the manifest of the release before, and the manifest then marks each file
+# that changed from it.
+HANDOFF_PREVIOUS ?=
 handoff:
-	@for level in $(foreach level,$(LEVELS),$(HANDOFF_BUILD_$(level))); do \
+	@for level in $(LEVELS); do \
 	  cmp -s $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(SIGNOFF_OUT)/$$level/parasitics/FF.spef \
 	    || { echo "handoff: the SS and FF parasitics of $$level differ, so one SPEF cannot serve both"; exit 1; }; \
 	done
 	@python3 $(FLOW_DIR)/handoff.py --out $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) \
 	  $(if $(HANDOFF_PREVIOUS),--previous $(HANDOFF_PREVIOUS)) \
 	  $(foreach level,$(LEVELS), \
-	    --view $(level)/$(level).gds=$(BUILD_DIR)/$(HANDOFF_BUILD_$(level))/6_final.gds \
-	    --view $(level)/$(level).lef=$(BUILD_DIR)/$(HANDOFF_BUILD_$(level))/abstract/$(level).lef \
-	    $(foreach corner,ss tt ff,--view $(level)/$(level)_$(corner).lib=$(BUILD_DIR)/$(HANDOFF_BUILD_$(level))/abstract/$(level)_$(corner).lib) \
-	    --view $(level)/$(level).v=$(SIGNOFF_OUT)/$(HANDOFF_BUILD_$(level))/layout/final.v \
-	    --view $(level)/$(level)_nominal_rc.spef=$(SIGNOFF_OUT)/$(HANDOFF_BUILD_$(level))/parasitics/SS.spef \
+	    --view $(level)/$(level).gds=$(BUILD_DIR)/$(level)/6_final.gds \
+	    --view $(level)/$(level).lef=$(BUILD_DIR)/$(level)/abstract/$(level).lef \
+	    $(foreach corner,ss tt ff,--view $(level)/$(level)_$(corner).lib=$(BUILD_DIR)/$(level)/abstract/$(level)_$(corner).lib) \
+	    --view $(level)/$(level).v=$(SIGNOFF_OUT)/$(level)/layout/final.v \
+	    --view $(level)/$(level)_nominal_rc.spef=$(SIGNOFF_OUT)/$(level)/parasitics/SS.spef \
 	    $(foreach mode,func shift,--view $(level)/$(level).$(mode).sdc=$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc)) \
-	  --view pin_order.csv=$(PIN_ORDER_CSV) --view lane_sheet.csv=$(HANDOFF_LANE_SHEET)
+	  --view pin_order.csv=$(PIN_ORDER_CSV) --view lane_sheet.csv=$(LANE_SHEET_CSV)
 
 # PHY-side pin order from the routed top
 pin-order:

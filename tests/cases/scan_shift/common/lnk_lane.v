@@ -42,6 +42,7 @@ module lnk_lane (core_clk,
  wire chain1_3_restored;
  wire chain1_4;
  wire take_count;
+ wire spare_0_0_tie;
 
  BUFx4_ASAP7_75t_R core_root (.A(core_clk),
     .Y(core_clock));
@@ -146,4 +147,11 @@ module lnk_lane (core_clk,
     .Y(take_count));
  BUFx2_ASAP7_75t_R output2 (.A(take_count),
     .Y(rx_count));
+
+ TIELOx1_ASAP7_75t_R spare_0_0_tie (.L(spare_0_0_tie));
+ SDFHx1_ASAP7_75t_R spare_0_0_sffa (.CLK(spare_0_0_tie),
+    .D(spare_0_0_tie),
+    .SE(spare_0_0_tie),
+    .SI(spare_0_0_tie),
+    .QN());
 endmodule
