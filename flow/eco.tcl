@@ -21,7 +21,25 @@ foreach scene $scenes {
     set missed 1
   }
 }
-if {!$missed} {
+
+# Find the scan inputs under the level's scan hold floor (ps) in any scene
+# Each gets one delay cell of its own. A scan input's path has most of the cycle for setup, so the
+# cell costs the function nothing, where general hold repair also pads the paths that bound setup.
+set scan_hops [dict create]
+if {[info exists eco_scan_hold_floor]} {
+  foreach scene $scenes {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $eco_scan_hold_floor] {
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      if {[string match */SI $name]} {
+        dict set scan_hops $name $pin
+      }
+    }
+  }
+  puts "eco: [dict size $scan_hops] scan inputs under $eco_scan_hold_floor ps of hold"
+}
+if {!$missed && [dict size $scan_hops] == 0} {
   puts "eco: setup at least $setup_floor ps and hold at least $hold_floor ps in every scene, nothing to repair"
   save_stage 5_4_eco
   exit 0
@@ -43,13 +61,27 @@ if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
   source $::env(FLOW_ECO_HOOK)
 } else {
   global_route -start_incremental
-  # Size no cell down: repair otherwise shrinks the scan enable tree's buffers, which no
-  # mode times, past their slew limit.
-  repair_timing -setup -skip_size_down -setup_margin 0
-  # Delay cells serve hold repair alone, since setup and design repair need fewer fast buffers
-  unset_dont_use $hold_cells
-  repair_timing -hold -skip_size_down -hold_margin 0
-  set_dont_use $hold_cells
+  if {$missed} {
+    # Size no cell down: repair otherwise shrinks the scan enable tree's buffers, which no
+    # mode times, past their slew limit.
+    repair_timing -setup -skip_size_down -setup_margin 0
+    # Delay cells serve hold repair alone, since setup and design repair need fewer fast buffers
+    unset_dont_use $hold_cells
+    repair_timing -hold -skip_size_down -hold_margin 0
+    set_dont_use $hold_cells
+  }
+
+  # Put a delay cell in front of each scan input found short of hold
+  set count 0
+  dict for {name pin} $scan_hops {
+    set iterm [$block findITerm $name]
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [lindex $hold_cells 0] -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_hold_$count -net_name scan_hold_net_$count
+    incr count
+  }
   detailed_placement
 
   # Reroute every net on a new, moved or resized cell

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "picture: $count spare cells highlighted"
-save_image -width $picture_width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -area $area -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option [list "Instances/Physical/Fill cell" false] $::env(FLOW_IMAGE)
+  -display_option [list "Instances/Physical/Fill cell" false] [file normalize $::env(FLOW_IMAGE)]

@@ -26,6 +26,10 @@ set fclk_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 10
 set hold_margin 5
+# Scan hold floor (ps) of the routed repair: the spare clusters left two scan hops inside the
+# FIFO entries under release 1.1's 7.3 ps of hold at FF, and sign-off reads them a little worse
+# than the flow.
+set eco_scan_hold_floor 9
 
 # Global routing
 set signal_layers M2-M5
