@@ -59,6 +59,78 @@ hold_scan_enable_tree 1
 
 if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
   source $::env(FLOW_ECO_HOOK)
+
+  # Size up the scan enable buffers whose loads see over 110 ps of slew at SS, two sizes over 150 ps
+  # Both modes hold scan_en constant, so the routed repair leaves its tree alone, yet its rounds
+  # reroute the tree's leaf wires, which sign-off's extraction then reads about twice as slow as
+  # the flow's (up to 420 ps against the limits of 263 ps at the lanes' pins and 320 ps elsewhere).
+  set larger [dict create BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+    BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName]]
+  }
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  set sized 0
+  set worst 0
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set slowest 0
+    set sta_net [get_nets -quiet [string map {[ \[ ] \]} [$net getName]]]
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+    set worst [expr {max($worst, $slowest)}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && $slowest > 110} {
+        foreach step [expr {$slowest > 150 ? {1 2} : {1}}] {
+          if {[dict exists $larger [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster [dict get $larger [[$inst getMaster] getName]]]
+          }
+        }
+        incr sized
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+      if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "eco: worst scan enable slew [format %.1f $worst] ps, $sized buffers sized up"
+  if {$sized} {
+    global_route -start_incremental
+    detailed_placement
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getOrigin] [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    foreach net [dict values $touched] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [dict size $touched] nets rerouted after sizing"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  }
 } else {
   global_route -start_incremental
   if {$missed} {
