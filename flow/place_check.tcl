@@ -41,6 +41,10 @@ foreach line [split $setup_messages "\n"] {
   if {[llength $port] && [sta::is_clock_src [sta::get_port_pin $port]]} {
     continue
   }
+  # Spare registers have their clock tied low on purpose, and the spare check holds them to that
+  if {[string match spare_*_sff?/CLK $name]} {
+    continue
+  }
   finding endpoints $name
 }
 
