@@ -4,39 +4,41 @@ lnk_lane,bench_lane_rx_latency_max_ns,37.33
 lnk_lane,bench_lane_rx_words_checked,6610
 lnk_lane,bench_lane_tx_latency_ns,9.834
 lnk_lane,bench_lane_tx_words_checked,6979
-lnk_lane,cell_area_um2,2879.2
+lnk_lane,cell_area_um2,2902.08
 lnk_lane,core_area_um2,4642.3
 lnk_lane,die_area_um2,4960.38
 lnk_lane,excepted_endpoints,524
 lnk_lane,exceptions,6
-lnk_lane,hold_slack_ns,0.007271
+lnk_lane,hold_slack_ns,0.008239
 lnk_lane,max_delays_ns,0.4
 lnk_lane,period_ns,0.8888
-lnk_lane,power_mw,7.96242
-lnk_lane,setup_slack_ns,0.027082
+lnk_lane,power_mw,7.98325
+lnk_lane,setup_slack_ns,0.02925
 lnk_lane,synth_cells,11289
-lnk_lane,timed_endpoints,22068
-lnk_lane,wire_length_um,117891
+lnk_lane,timed_endpoints,22080
+lnk_lane,wire_length_um,121693
+lnk_top,bench_blocked_fabric_in_flits_per_kcycle,1000
 lnk_top,bench_cycles,10381
 lnk_top,bench_fabric_in_flits_per_kcycle,1000
 lnk_top,bench_fabric_out_flits_per_kcycle,999.5
 lnk_top,bench_lane_reset_recovery_cycles,4060
 lnk_top,bench_port_outstanding_max,256
+lnk_top,bench_unblocked_out_flits_per_kcycle,749.5
 lnk_top,bench_window_end_ns,6625.1
 lnk_top,bench_window_start_ns,2984.6
-lnk_top,cell_area_um2,10449.8
-lnk_top,core_area_um2,156057
+lnk_top,cell_area_um2,10581.6
+lnk_top,core_area_um2,132474
 lnk_top,die_area_um2,158036
 lnk_top,excepted_endpoints,296
 lnk_top,exceptions,14
-lnk_top,hold_slack_ns,0.010178
+lnk_top,hold_slack_ns,0.010879
 lnk_top,max_delays_ns,0.4
 lnk_top,period_ns,0.8888
-lnk_top,power_mw,219.151
-lnk_top,setup_slack_ns,0.020659
-lnk_top,synth_cells,47288
+lnk_top,power_mw,219.245
+lnk_top,setup_slack_ns,0.032265
+lnk_top,synth_cells,47420
 lnk_top,timed_endpoints,70564
-lnk_top,wire_length_um,998430
+lnk_top,wire_length_um,998753
 lnk_top_eco,bench_cycles,10381
 lnk_top_eco,bench_fabric_in_flits_per_kcycle,1000
 lnk_top_eco,bench_fabric_out_flits_per_kcycle,999.5
