@@ -226,7 +226,12 @@ specification.
        and every cluster holds a NAND3 and a NOR3.
      - Spare check on the placed and final DEFs of both levels, with the worst coverage over
        the level and in the band above lanes 0 and 1
-     - Not run yet.
+     - Passes. The worst cell of the control band lies 13.9 um from a cluster's centre, and of
+       the whole top 29.3 um (flat-11). As measured, the 20.7 ps path of release 1.1 runs from a
+       fabric input into the staging FIFO, and the address check's own worst setup at SS is
+       +62.9 ps in release 1.1 and +78.7 ps in release 1.3 (queue write), so a detoured 66 ps
+       spare stage would take most of that slack rather than more than all of it. The next
+       change made in metal alone is the test of the reach.
    * - DR-17
      - As reported, a blocked instance is let through after a core reset, before firmware can
        write its bit again.

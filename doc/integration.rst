@@ -4,12 +4,16 @@ Kuldiga-LNK integration notes
 Kuldiga-LNK is one instance-isolating link port. The accelerator places twelve of them, each
 between one eight-lane PHY on its south edge and the fabric on its north edge. You receive it as
 two hardened levels, the lane ``lnk_lane``, which the top places eight times, and the top
-``lnk_top``, with the views listed at the end of these notes. Figures come from release 1.2:
-the layouts of commit 80c2fc4, built and signed off by one ``make signoff`` run from a clean
-checkout (sign-off runs signoff-lane-10 and signoff-eco-4, flat timing run flat-eco-2). That top
-holds the ``INSTANCE_BLOCK`` register, and its outline, pins, pin order, placement and clock tree
-are those of release 1.1. No layout of release 1.3 has been measured yet. Figures that rest on
-the kit's typical-only SRAM model are marked as estimates.
+``lnk_top``, with the views listed at the end of these notes. Figures come from release 1.3,
+whose layouts the flow builds from the RTL with the ``INSTANCE_BLOCK`` register and with spare
+cells at both levels for changes made in metal alone, as the section "Changes in metal alone"
+describes. The layouts measured were built from commit 020d5af, whose layout files are those of
+the release commit 4747350. The lane's whole sign-off is run signoff-lane-11, the top's bench,
+placement, size, slack, routing and power checks are run signoff-top-9, and flat timing and the
+project's checks on both are run flat-11. The top's other checks, its IR drop among them, come
+from the release run, signoff-top-10. The outline, the pins and the pin order are those of
+release 1.2, and the LEF views of both levels are byte for byte release 1.2's. Figures that rest
+on the kit's typical-only SRAM model are marked as estimates.
 
 Outline and pins
 ----------------
@@ -47,8 +51,8 @@ Every clock must run while its reset is asserted and released, because the flops
 synchronous resets. A lane whose ``rx_fclk`` is stopped holds itself in reset and reports no
 lock until the clock runs. Insertion is the latest arrival at a clock pin from the top's clock
 port, and skew is the spread of the arrivals, each pin taken midway between its early and late
-arrival, over every register and SRAM that the clock reaches (run flat-eco-2, OCV included, by
-``make clock-summary``). A lane's own clocks are taken lane by lane, and the worst lane is given.
+arrival, over every register and SRAM that the clock reaches (run flat-11, OCV included, by
+``make clock-summary``). The spare registers are left out, since their clocks are tied low. A lane's own clocks are taken lane by lane, and the worst lane is given.
 
 .. list-table::
    :header-rows: 1
@@ -64,61 +68,63 @@ arrival, over every register and SRAM that the clock reaches (run flat-eco-2, OC
    * - ``core_clk``
      - chip PLL, north edge
      - 888.8 ps
-     - 396.2 ps
-     - 263.2 ps
-     - 68.8 ps
-     - 53.8 ps
+     - 400.4 ps
+     - 262.6 ps
+     - 64.1 ps
+     - 43.9 ps
    * - ``lane<k>_rx_fclk``
      - PHY, forwarded with the receive data
      - 888.7 ps
-     - 236.5 ps
-     - 144.3 ps
-     - 38.9 ps
-     - 19.9 ps
+     - 229.9 ps
+     - 137.4 ps
+     - 36.7 ps
+     - 16.8 ps
    * - ``lane<k>_tx_clk``
      - PHY transmit PLL, same reference as ``core_clk``
      - 888.8 ps
-     - 153.3 ps
-     - 92.4 ps
-     - 41.7 ps
-     - 29.2 ps
+     - 153.4 ps
+     - 91.1 ps
+     - 40.8 ps
+     - 27.5 ps
    * - ``ring_clk``
      - west edge, asynchronous
      - 5 ns
-     - 376.6 ps
-     - 250.9 ps
-     - 57.3 ps
-     - 42.5 ps
+     - 360.8 ps
+     - 239.3 ps
+     - 47.5 ps
+     - 32.6 ps
    * - ``scan_clk``
      - west edge, shift only
      - 10 ns
-     - 865.7 ps
-     - 505.6 ps
-     - 165.5 ps
-     - 116.1 ps
+     - 892.2 ps
+     - 507.3 ps
+     - 179.5 ps
+     - 111.5 ps
 
 The ``core_clk`` figures include the top's tree, the lanes' own trees and the SRAM clock pins,
 which are estimates. The 590 ps insertion of the specification matches the fabric's neighbors.
 The forwarded clock figures are per lane, the worst of the eight. At the capture flops of each
-lane ``rx_fclk`` spreads by at most 3.2 ps. ``scan_clk`` reaches every flop
-through the ``core_clk`` tree and, for the ring domain, through a matched feed from its pin.
+lane ``rx_fclk`` spreads by at most 2.8 ps. ``scan_clk`` reaches every flop through the
+``core_clk`` tree and, for the ring domain, through a matched feed from its pin.
 
 The timing abstracts give each clock pin's tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables and fold the tree into the arcs: a setup or hold arc of an input
 and the clock-to-output arc of an output are counted from the clock at the level's pin. Do not
 add the tree tables as latency, or the tree counts twice. The lane's tree from its pins is
-about 125 to 160 ps for ``core_clk``, 150 to 220 ps for ``rx_fclk``, 70 to 135 ps for
+about 120 to 170 ps for ``core_clk``, 145 to 210 ps for ``rx_fclk``, 70 to 135 ps for
 ``tx_clk`` and 90 to 120 ps for ``ring_clk`` at SS, earliest to latest over both edges (lane
-abstract of release 1.1, at a 20 ps slew at the pin). The delay arcs carry no OCV, while the check arcs hold the 5% derates of the level:
-apply your own cell-delay derate to the instance, as the top does to its lanes.
+abstract of release 1.3, from the layout of run signoff-lane-11, at a 20 ps slew at the pin).
+The delay arcs carry no OCV, while the check arcs hold the 5% derates of the level: apply your
+own cell-delay derate to the instance, as the top does to its lanes.
 
-The top's abstracts of release 1.2 are timed on the sign-off command's extraction of the routed
-top, the same parasitics as the hand-off SPEF and flat timing. Release 1.1's top abstracts were
-timed on the flow's own extraction, which spreads a long wire's capacitance along the wire where
-the sign-off extraction puts most of it at the far end. The ring's wires cross the die to the west
-edge, so in those views ``ring_out_valid`` read up to 22.9 ps early and the ring inputs' setup
-12.9 ps pessimistic. With release 1.2's views every compared port figure lies within 4.0 ps of flat timing (run compare-4). The lane's abstracts stay on the flow's extraction, as
-the top was built from them.
+The top's abstracts are timed on the sign-off command's extraction of the routed top, the same
+parasitics as the hand-off SPEF and flat timing, as they have been since release 1.2. Release
+1.1's top abstracts were timed on the flow's own extraction, which spreads a long wire's
+capacitance along the wire where the sign-off extraction puts most of it at the far end. The
+ring's wires cross the die to the west edge, so in those views ``ring_out_valid`` read up to
+22.9 ps early and the ring inputs' setup 12.9 ps pessimistic. With release 1.3's views each of
+the 42 compared port figures lies within 3.2 ps of flat timing at both SS and FF (run compare-6).
+The lane's abstracts stay on the flow's extraction, as the top was built from them.
 
 Port budgets
 ------------
@@ -147,8 +153,8 @@ the pin.
      - the PHY's data eye, with the lanes' capture flops at their pins
    * - ``lane<k>_tx_data``, ``lane<k>_tx_fclk`` (out)
      - 350 ps setup and 60 ps hold at rising ``tx_fclk``; data and ``tx_fclk`` within 50 ps
-     - the PHY's capture; the window measured is 31.4 ps at SS and 15.5 ps
-       at FF
+     - the PHY's capture; the window measured is 29.6 ps at SS and 17.0 ps
+       at FF (run flat-11)
    * - ``ring_in_*`` (in), ``ring_out_*`` (out)
      - at most 2.5 ns, at least 0 ps, on ``ring_clk``
      - the ring master's register and wire
@@ -250,14 +256,14 @@ The design has full scan with clock gating. In shift mode set ``scan_mode`` and 
 and clock ``scan_clk`` at up to 100 MHz. Every flop is then on ``scan_clk``, including those of
 the lanes' receive, transmit and ring domains, and the reset synchronizers are held inactive.
 ``scan_in`` and ``scan_out`` carry 24 chains. Lane k uses bits 2k+1 and 2k, two chains of
-2,679 flops with 4 lockup latches each, and the top uses bits 23 to 16, seven
-chains of 1,875 flops and chain 19 of 1,884 (it holds the eight ``INSTANCE_BLOCK`` flops), with 2
-lockup latches each. A load therefore takes
-2,679 shift cycles. The chains are stitched by placement, with a lockup latch where a
-chain changes clock tree. The scan flops of the kit have only an inverted output, so the data
-inverts along a chain: read chain order and polarity from the delivered netlist. In the RTL
-``scan_out`` is 0, and in the netlist every ``scan_out`` pin is held at 0 while ``scan_mode`` is
-0. The scan shift simulation of run flat-eco-2 flushes every chain of the final netlists.
+2,679 flops with 4 lockup latches each, and the top uses bits 23 to 16, seven chains of 1,876
+flops and chain 19 of 1,877, with 2 lockup latches each. A load therefore takes 2,679 shift
+cycles. The spare registers, 16 in each lane and 160 in the top, are in no chain. The chains are
+stitched by placement, with a lockup latch where a chain changes clock tree. The scan flops of
+the kit have only an inverted output, so the data inverts along a chain: read chain order and
+polarity from the delivered netlist. In the RTL ``scan_out`` is 0, and in the netlist every
+``scan_out`` pin is held at 0 while ``scan_mode`` is 0. The scan shift simulation of run flat-11
+flushes every chain of the final netlists.
 
 Only the ``func`` and ``shift`` modes are signed off. Capture at speed is not.
 
@@ -269,22 +275,23 @@ straps (0.12 um wide, 5.4 um pitch), over M1 and M2 rails. The top connects them
 at a 5.4 um pitch and M7 straps at a 10.8 um pitch (0.288 um wide), and its own logic and the
 SRAMs' M4 supply strips with M5 straps. The M7 straps are the top's supply pins, which the chip
 grid must feed. Static IR drop is shared out as 1% of 0.63 V inside a lane and 2% in the top,
-3% per rail in all, with 3 mW assumed for each of the 20 SRAMs. The sign-off runs measured
-0.31% (2.2 mV) in the lane and 1.29% (9.0 mV) in the top (runs signoff-lane-10 and signoff-eco-4), on
-their workloads' power (estimates, since the SRAM power is assumed). The chip grid adds its own drop to these.
+3% per rail in all, with 3 mW assumed for each of the 20 SRAMs. Sign-off measured 0.37% (2.61 mV)
+in the lane (run signoff-lane-11) and [[release run: top static IR drop, % and mV, run
+signoff-top-10]] in the top, on their workloads' power (estimates, since the SRAM power is
+assumed). The chip grid adds its own drop to these.
 
-At the workload activity of each level's sign-off power check (TT), one lane draws 7.96 mW and
-the whole port 219.17 mW (run signoff-eco-4). In release 1.1's split, which the
-``INSTANCE_BLOCK`` register changed by 0.02 mW, 32.10 mW are in the top's standard cells,
-63.70 mW in the eight lanes and 123.35 mW in the SRAMs, of which 60 mW are the 3 mW each that
-the specification assumes (the SRAM share is an estimate).
-The README gives internal, switching and leakage power for each part.
+At the workload activity of each level's sign-off power check (TT), one lane draws 7.98 mW (run
+signoff-lane-11) and the whole port 219.25 mW (run signoff-top-9, each lane counted with that
+run's 7.983 mW), against 219.17 mW in release 1.2. Of this, 32.03 mW are in the top's standard
+cells, 63.87 mW in the eight lanes and 123.35 mW in the SRAMs, of which 60 mW are the 3 mW each
+that the specification assumes (the SRAM share is an estimate). The spare cells draw only
+leakage, since every input is tied.
 
 Per-lane sheet
 --------------
 
-Flat timing of the top with all eight lane placements (run flat-eco-2, the sign-off command's
-netlists and extraction) gives each lane against the specification's targets at SS and FF. The
+Flat timing of the top with all eight lane placements (run flat-11, on the netlists and the
+sign-off command's extraction of runs signoff-lane-11 and signoff-top-9) gives each lane against the specification's targets at SS and FF. The
 worst lane of each figure:
 
 .. list-table::
@@ -297,46 +304,143 @@ worst lane of each figure:
      - FF
    * - Setup slack
      - >= 0 ps
-     - 27.1 ps
-     - 55.6 ps
+     - 29.3 ps
+     - 53.9 ps
    * - Hold slack
      - >= 0 ps
-     - 30.0 ps
-     - 7.3 ps
+     - 34.4 ps
+     - 8.6 ps
    * - ``core_clk`` insertion to the lane's flops
      - <= 590 ps
-     - 396.2 ps
-     - 263.2 ps
+     - 394.9 ps
+     - 255.3 ps
    * - ``rx_fclk`` insertion
      - <= 250 ps
-     - 236.5 ps
-     - 144.3 ps
+     - 229.9 ps
+     - 137.4 ps
    * - ``rx_fclk`` spread over the capture flops
      - <= 50 ps
-     - 2.9 ps
-     - 3.2 ps
+     - 2.7 ps
+     - 2.8 ps
    * - ``tx_data`` and ``tx_fclk`` at the pins
      - within 50 ps
-     - 31.3 ps
-     - 16.5 ps
+     - 29.6 ps
+     - 17.0 ps
    * - Gray pointer delay from launch
      - <= 400 ps
-     - 298.9 ps
-     - 138.6 ps
+     - 327.3 ps
+     - 150.8 ps
    * - Gray pointer bit skew
      - <= 80 ps
-     - 32.6 ps
+     - 32.7 ps
      - 13.1 ps
    * - Hold in shift
      - >= 0 ps
-     - 30.0 ps
-     - 7.3 ps
+     - 34.4 ps
+     - 8.6 ps
    * - Hold in shift between a lane's trees
      - >= 0 ps
-     - 47.2 ps
-     - 13.9 ps
+     - 40.6 ps
+     - 12.7 ps
 
 The whole sheet, lane by lane, is delivered as ``lane_sheet.csv`` with the views.
+
+Changes in metal alone
+----------------------
+
+From release 1.3 both levels carry spare cells, so that a logic change after tape-out can keep
+every base layer and change only metal and vias. The spares stand in clusters of 21 cells: two
+scan registers, four inverters, two NAND2, two NOR2, one each of NAND3, NOR3, AND2, OR2, AO21,
+AO22, AOI21, OAI21 and XOR2, a BUFx4 and a tie-low cell. Each lane holds 8 clusters and the top
+80. Every placed design cell lies within the specification's reach of a complete cluster, 30 um,
+or 15 um in the control band above lanes 0 and 1. In release 1.3 the worst cell is 28.43 um from
+a cluster in the lane, 29.27 um at the top and 13.85 um in the band (run flat-11). The interface
+document lists the names, masters and tie nets, and the specification's section "Spare cells"
+gives the grid and the budgets.
+
+The lane is one layout placed eight times, so a change in the lane's metal changes all eight
+lanes alike, and the lane's spares serve the lane's own logic only. The top's routing reaches no
+spare inside a lane.
+
+Spare gates
+~~~~~~~~~~~
+
+To use a spare gate:
+
+1. Take a cluster near the logic that changes. Reach is measured as a straight Manhattan distance
+   from a cell's centre to the centre of the cluster, across any macro between them, so a
+   cluster on the far side of an SRAM or a lane can count as within reach while its wire must go
+   around the macro or over it. Judge a cluster by the wire that the change will route.
+2. Cut the connection from the tie net to each input that the change uses, and wire the new
+   signal to it. Inputs that the change does not use stay on the tie net, at 0. The cluster has no
+   tie-high cell, so an input that must be held at 1 (the unused input of a NAND or an AND) takes
+   the output of one of the cluster's inverters, whose input stays on the tie net.
+3. Wire the output. The NAND2, NOR2, NAND3, NOR3, AOI21, OAI21 and XOR2 are the kit's xp sizes,
+   its smallest drives, so a spare that drives a long wire or several loads must drive them
+   through the cluster's BUFx4.
+
+Leave the tie cell and the rest of the cluster as they are. A design gate that the change
+replaces stays in its place with its output cut off, because no cell may be added, moved or
+removed.
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+A spare register is an SDFHx1, the scan flop of every chain. It has no reset pin, so a reset is
+a term on its D input, as in the design's own flops, and its only output, ``QN``, is inverted.
+
+1. Cut ``CLK`` from the tie net and connect it to the nearest leaf net of the ``core_clk`` tree
+   (``clknet_leaf_*``) that clocks the flops beside which the register works, so that it shares
+   their clock gate, if any, and their arrival. Release 1.2's eight ``INSTANCE_BLOCK`` flops took
+   such a leaf, never behind a clock gate. A spare register can only be clocked from a
+   ``core_clk`` leaf within its reach. The trees of ``ring_clk``, ``rx_fclk`` and ``tx_clk`` have
+   no leaves near most clusters, so the spare registers serve ``core_clk`` logic. In shift the
+   ``core_clk`` tree carries ``scan_clk``, so the register shifts with the others.
+2. Connect ``SE`` to ``scan_en`` at the nearest buffer of the scan enable tree.
+3. Link the register into a chain between two neighbouring flops of one clock tree: cut the wire
+   from the first flop's ``QN`` to the next flop's ``SI``, and put the spare's ``SI`` and ``QN``
+   between them. One tree needs no lockup latch. The chain grows by one flop and its data inverts
+   once more, so take the chain order and polarity from the changed netlist again. Otherwise
+   leave the register out of scan, with ``SE`` and ``SI`` on the tie net, and record that it is
+   not tested by scan.
+4. Wire ``D`` from the new logic.
+
+Timing of the address check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The address check decides in exactly one core cycle, at edge E3, where it ends at the queue write
+(``u_rx_check.enq_valid``) and the drop (``u_rx_check.rx_addr_drop``). In release 1.3 its worst
+setup slack at SS is +78.7 ps, from ``u_rx_check.check_granule[30]`` to the queue write, and the
+drop reads +107.4 ps (run signoff-top-9). Release 1.2's change entered both paths, and the queue
+write read +62.9 ps in release 1.1 (run signoff-top-7) and +57.0 ps in release 1.2 (run
+signoff-eco-4). The smallest spare gate that adds a term takes about 26 ps at SS, and a 30 um
+detour more than doubles that to about 66 ps (the specification's section "Spare cells", after
+DR-16 of the design review record), which would take nearly all of the path's slack. A change on
+this path must therefore:
+
+* take its spares from the clusters of the control band above lanes 0 and 1, which lie within
+  15 um of every cell there,
+* fold its term into a stage of the path rather than add one, by replacing the path's last gate
+  with a spare NAND3, NOR3, AOI21 or OAI21 that takes the new term on a pin of its own and the
+  latest signal on its fastest input, as release 1.2's change replaced the drop's last two stages
+  with one AOI21,
+* join the path on an input that arrives early where it can, as release 1.2's block term joined
+  the queue write on a pin that arrives hundreds of picoseconds before the window result,
+* and be timed at SS and FF in both modes on the extraction of the changed layout, alone and in
+  flat timing with the eight lanes, before it is taken.
+
+Repair and places
+~~~~~~~~~~~~~~~~~
+
+Spare cells are locked and marked do-not-touch at the step that places them, before global
+placement. Timing repair, resizing, buffer removal, scan stitching and clock tree synthesis never
+touch them, and they keep their places and connections to the final database. A spare that a
+change uses keeps these marks, so no repair step will size it or buffer its wire later. Choose its
+drive, and the BUFx4 where one is needed, when you make the change.
+
+The project's spare check holds every cluster to its placed layout, so after a change it reports
+each used spare as a fault, because its pins are no longer on its tie net. List the used spares
+with the change, and run the changed level's sign-off, flat timing and scan shift simulation again.
 
 Views
 -----

@@ -679,3 +679,94 @@ Requests that meet
        as for a soft reset written and cleared at once.
    * - ``fab_rx_valid`` without a staging or queue credit
      - A fabric error. The outcome is not defined.
+
+Spare cells
+-----------
+
+From release 1.3 the netlists of both levels contain spare cells for changes made in metal alone.
+They carry no function. No port, register or outcome in this document depends on them, no spare
+register is in a scan chain or on a clock tree, and no spare output drives anything. The
+specification's section "Spare cells" gives their grid and the number of clusters at each level.
+
+Each spare is named ``spare_<row>_<column>_<cell>``. The row and column number its cluster on the
+level's grid, rows from the south and columns from the west within a row, and ``<cell>`` is one
+of the 21 names below. The lane's spares belong to ``lnk_lane``, so each of the eight lane
+instances holds the same set, and the top's netlist, in which the lane is a black box, shows only
+the top's own.
+
+Every input of a cluster is on the cluster's tie net ``spare_<row>_<column>_tie``, which the
+cluster's ``tielo`` cell drives low and which connects nothing outside the cluster. No spare input
+is on a supply net. Every other output is open and is left out of the netlist's pin lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 26 20
+
+   * - Cells
+     - Master
+     - Inputs on the tie net
+     - Output
+   * - ``sffa``, ``sffb``
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``CLK``, ``D``, ``SE``, ``SI``
+     - ``QN``, open
+   * - ``inva``, ``invb``, ``invc``, ``invd``
+     - ``INVx1_ASAP7_75t_R``
+     - ``A``
+     - ``Y``, open
+   * - ``nand2a``, ``nand2b``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - ``A``, ``B``
+     - ``Y``, open
+   * - ``nor2a``, ``nor2b``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - ``A``, ``B``
+     - ``Y``, open
+   * - ``nand3``
+     - ``NAND3xp33_ASAP7_75t_R``
+     - ``A``, ``B``, ``C``
+     - ``Y``, open
+   * - ``nor3``
+     - ``NOR3xp33_ASAP7_75t_R``
+     - ``A``, ``B``, ``C``
+     - ``Y``, open
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_R``
+     - ``A``, ``B``
+     - ``Y``, open
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_R``
+     - ``A``, ``B``
+     - ``Y``, open
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - ``A1``, ``A2``, ``B``
+     - ``Y``, open
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - ``A1``, ``A2``, ``B1``, ``B2``
+     - ``Y``, open
+   * - ``aoi21``
+     - ``AOI21xp5_ASAP7_75t_R``
+     - ``A1``, ``A2``, ``B``
+     - ``Y``, open
+   * - ``oai21``
+     - ``OAI21xp5_ASAP7_75t_R``
+     - ``A1``, ``A2``, ``B``
+     - ``Y``, open
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - ``A``, ``B``
+     - ``Y``, open
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - ``A``
+     - ``Y``, open
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 
+     - ``L``, drives the tie net
+
+A cluster therefore has 46 inputs on its tie net. A spare register's clock stays low, so its
+state is unknown from power-up and is never read. The scan chains, their lengths and the
+``scan_in`` and ``scan_out`` bits are those of the design's own flops alone.

@@ -1,12 +1,176 @@
 Kuldiga-LNK releases
 ====================
 
-Each release is named by its commit; the repository holds no tags. Release 1.2 is commit
-80c2fc4, release 1.1 commit f19258e and release 1.0 commit 29e4464. Each was built and signed
-off by one ``make signoff`` from a clean checkout of its commit with an empty build folder, gave
-SIGNOFF PASS at every level under the sign-off command's release bars, passed the project's own
-checks, and left ``signoff/pending`` empty. The run records "Release 1.2 run", "Release 1.1 run"
-and "Release run" (release 1.0) give the verdict lines, checks and hand-off manifests.
+Each release is named by its commit; the repository holds no tags. Release 1.3 is commit
+4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and release 1.0 commit 29e4464.
+Releases 1.0 to 1.2 were each built and signed off by one ``make signoff`` from a clean checkout
+of their commit with an empty build folder, gave SIGNOFF PASS at every level under the sign-off
+command's release bars, passed the project's own checks, and left ``signoff/pending`` empty. The run records "Release 1.2 run", "Release 1.1 run" and "Release run" (release 1.0) give
+the verdict lines, checks and hand-off manifests. Release 1.3's release run is one ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 4747350 from a clean checkout, with the sign-off runs
+signoff-lane-12 and signoff-top-10, the project's checks flat-12 and compare-7, and the hand-off
+release-1.3. Its run record is "Release 1.3 run". [[release run: the verdict lines of
+signoff-lane-12 and signoff-top-10, and whether the project's checks passed]]
+
+Rebuilding a release
+--------------------
+
+Check out the release's commit into a clean folder, link ``build/`` to an empty folder and run
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff HANDOFF_RUN=NAME``. Each commit
+builds what its release holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Release
+     - Commit
+     - What ``make signoff`` builds and signs off
+   * - 1.3
+     - 4747350
+     - Both levels with their spare cells, from the RTL that holds ``INSTANCE_BLOCK``, the
+       sign-off of the lane and the top, and the project's checks.
+   * - 1.2
+     - 80c2fc4
+     - Both levels as release 1.1, the functional ECO on the routed top, and the sign-off of the
+       lane, the frozen top and the patched top. ``make handoff`` there copies the patched top's
+       views in place of the top's, as the release did with ``make handoff HANDOFF_RUN=release-1.2
+       HANDOFF_COMMIT=80c2fc4``.
+   * - 1.1
+     - f19258e
+     - Both levels.
+   * - 1.0
+     - 29e4464
+     - Both levels, with ``FLOW_THREADS=8`` added to ``make signoff`` (see "Rebuilding release
+       1.0").
+
+From release 1.3 on, the main line rebuilds no earlier release. Its RTL holds ``INSTANCE_BLOCK``,
+both layouts hold spare cells, and the ECO's patches, flow and sign-off configuration are gone,
+so releases 1.0 to 1.2 are rebuilt from their own commits alone.
+
+Release 1.3
+-----------
+
+What changed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 builds the ``INSTANCE_BLOCK`` register into the base design and adds spare cells at
+both levels, so that the next logic change can be made in metal alone. The ports, registers,
+constraints and limits are release 1.2's.
+
+* ``INSTANCE_BLOCK`` is in the base (commit 53dbb01). ``rtl/`` and ``tb/`` hold release 1.1's
+  files with release 1.2's patches applied, the reference model holds the windows and the block,
+  and the top bench runs the six block runs beside its twelve (``make bench-top`` runs all
+  eighteen). The top is built from this RTL by the ordinary flow, and nothing is patched. The
+  specification's E3 row and the design review record (DR-15 to DR-17) were brought up to date
+  with it.
+* Both levels carry spare cells (commit 12b7259). A cluster holds 21 cells, two scan registers,
+  18 gates and a tie-low cell, in 2.0995 um2. The clusters stand on a grid designed from each
+  floorplan, are placed, tied and locked before global placement, and belong to no chain or clock
+  tree. The first layouts hold 8 clusters in the lane and 80 at the top, and so do the final
+  layouts of release 1.3 (run flat-11). The spare check (``make spare-check``, run by ``make
+  signoff``) measures their area and reach on the final layouts and holds them to their placed
+  layouts. The specification's section "Spare cells", the interface document and the
+  integration notes ("Changes in metal alone") describe them, and the run record "Spare cells at
+  both levels" gives the grid, the figures and the timing against release 1.1.
+* Three areas of the top that hold no logic lose their rows (commit 12b7259): the east end beyond
+  a 14 um channel east of the last SRAM, the strip beside lane 7, and the west between the 6.48 um
+  column beside the pins and the west logic. The spare grid need not reach them, which takes the
+  top from 101 clusters to 80. The outline, the pins and the places of the lanes and SRAMs are
+  release 1.2's.
+* The ECO machinery leaves the main line: the patches and terms in ``eco/instance_block``, the
+  ECO's flow, picture and comparison scripts, its design and sign-off configurations, the reroute
+  check and the ECO's steps in ``tools/``. They stay in commit 80c2fc4, from which release 1.2 is
+  rebuilt. ``make signoff`` builds and signs off the two levels alone, writes the top's views from
+  its sign-off extraction, and runs the project's checks, the spare check among them.
+* ``make release-hashes`` compares a build with release 1.3's final DEFs and views in place of
+  release 1.1's. ``runs/release_1_3.sha256`` lists both levels' final DEFs and their LEF and
+  Liberty views (the GDS streams carry their date and are left out), written by
+  ``checks/release_hashes.py`` from the build of runs signoff-lane-11 and signoff-top-9.
+
+Runs behind the figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts that the recorded runs measured were built from commit 020d5af, whose layout files
+are those of commit 4747350. Their figures stand in ``runs/signoff.csv``, against which the
+release bars compare (the top's endpoint and exception counts there stay those of release 1.1's
+recorded run), and they are the release 1.3 figures of the README, the specification and the
+integration notes. The release run builds the same sources again from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Commit
+     - What it gave
+   * - signoff-lane-11
+     - 020d5af
+     - the lane's whole sign-off, recorded: ``SIGNOFF PASS lnk_lane: 27 passed; not
+       applicable: frozen, macros, antenna, rebuilt, levels, faults, record``
+   * - signoff-top-9
+     - 020d5af
+     - the top's bench, placement, size, slack and routing checks, recorded, and its power in a
+       second ``--only power`` run with the lane's run beside it, all passed. The other checks of
+       the top were not run here.
+   * - flat-11
+     - 020d5af
+     - flat timing of the top with all eight lane placements on the netlists and extraction of
+       those runs, the per-lane sheet, the cell mix, the scan shift simulation of every chain,
+       the four-state simulation, the PHY-side pin order, the repeater count of both levels and
+       the spare check, all PASS
+   * - compare-6
+     - 020d5af
+     - the top's abstract against flat timing: 42 port figures at 2 corners, largest difference
+       3.2 ps, none over 5.0 ps
+   * - signoff-lane-12
+     - 4747350
+     - [[release run: the lane's sign-off with the release bars and its verdict line]]
+   * - signoff-top-10
+     - 4747350
+     - [[release run: the top's sign-off with the release bars and its verdict line]]
+   * - flat-12
+     - 4747350
+     - [[release run: flat timing and the project's checks, and the release hashes against
+       runs/release_1_3.sha256]]
+   * - compare-7
+     - 4747350
+     - [[release run: the top's abstract against flat timing]]
+   * - release-1.3
+     - 4747350
+     - [[release run: the hand-off views and their manifest]]
+
+Views of the release 1.3 run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+[[release run: release 1.3 hand-off manifest, with the make handoff line and each file against release 1.2's]]
+
+Open items and weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit 4747350 ``signoff/pending`` holds one row, ``lnk_top:design:bench/runs``: the top
+bench's eighteen runs against the twelve that the design check allows (``18 runs (at most
+12)``), listed as a fault of the command, whose bench check runs and passes all eighteen. The
+top's sign-off therefore cannot give SIGNOFF PASS while the row stands, and the release bars
+allow nothing open ([[release run: the top's verdict in signoff-top-10]]). The lane's
+repeaters off its clock tree rose to 1,818 (run flat-11), 11 under the target of 1,829 and 148
+over release 1.1's 1,670. The spares have these weaknesses:
+
+* The spare check measures a straight Manhattan distance from a cell's centre to the centre of a
+  cluster's bounding box, across any SRAM or lane between them, so a wire to a cluster within
+  reach can be longer than the reach.
+* Nothing checks that the grid stays regular. The check measures area, reach, ties and the match
+  with the placed layout.
+* The NAND2, NOR2, NAND3, NOR3, AOI21, OAI21 and XOR2 are xp sizes, the kit's smallest drives, so
+  a spare that drives a long wire needs the cluster's BUFx4.
+* A spare register can only be clocked from a ``core_clk`` leaf within its reach.
+* The top's spares take 1.61% of its design cells in the final layout of release 1.3 (run
+  flat-11), and took 1.76% at placement in the first layout, about 0.24% under the 2% and room
+  for ten more clusters.
+* No change has been made with the spares yet, so the 15 um reach in the control band has not
+  been shown to close timing on the address check.
+
+Only the ``func`` and ``shift`` modes are signed off; capture at speed is not.
 
 Release 1.2
 -----------
@@ -21,8 +185,8 @@ register, the first request that sees a write and the case of a write and a requ
 
 The change came after hand-off, so it is a functional ECO on release 1.1's routed top:
 
-* The frozen RTL, testbench, constraints and flow are those of release 1.1, and ``make`` still
-  rebuilds release 1.1: ``make release-hashes`` finds both levels' final DEFs and views equal to
+* The frozen RTL, testbench, constraints and flow are those of release 1.1, and ``make`` in
+  commit 80c2fc4 still rebuilds release 1.1: ``make release-hashes`` finds both levels' final DEFs and views equal to
   that release's (``runs/release_1_1.sha256``).
 * ``eco/instance_block`` holds the RTL, reference model and bench patches and the ECO's terms.
   ``make eco`` applies the patches to a copy, synthesizes the patched RTL with the frozen script,
@@ -35,15 +199,6 @@ The change came after hand-off, so it is a functional ECO on release 1.1's route
   flat timing (see "Top abstract against flat timing"). The lane's views are unchanged.
 * The bench patch adds six runs on the new register, and extends ``window_edges`` and
   ``workload`` (the latter took 0x00A for an unused address).
-
-How to rebuild each release
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Check out the release's commit into a clean folder, link ``build/`` to an empty folder and run
-``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff HANDOFF_RUN=NAME``. For release
-1.2 this builds both frozen levels, patches the top and signs off all three configurations. For
-release 1.1 (commit f19258e) it builds and signs off both levels. Release 1.0 needs
-``FLOW_THREADS=8`` as well, as below.
 
 Runs behind the figures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

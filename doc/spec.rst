@@ -1193,50 +1193,64 @@ adds about 19,000 cells, mostly repair buffers on the long wires of a die 689 um
 port is therefore about 8 x 12,100 + 64,000, or 160,800 placed standard cells and 20 SRAMs,
 against the 177,000 estimated. No logic is added to reach a size.
 
-The final netlists of release 1.2 (sign-off runs signoff-lane-10 and signoff-eco-4, taps and fill left out)
-hold more than the placed designs above, since the clock trees and the repairs after placement
-add cells. Release 1.2's top holds release 1.1's cells less 2, plus the 64 cells of the
-``INSTANCE_BLOCK`` register and its term in the address check:
+The final netlists hold more than the placed designs above, since the clock trees and the
+repairs after placement add cells. Taps, fill and spare cells are left out of the counts below.
+Release 1.2's figures come from sign-off runs signoff-lane-10 and signoff-eco-4. Its top held
+release 1.1's cells less 2, plus the 64 cells of the ``INSTANCE_BLOCK`` register and its term in
+the address check, patched into the routed top. Release 1.3 builds both levels again from RTL that holds the
+register, around the spare cells. Its figures come from the final netlists of runs
+signoff-lane-11 and signoff-top-9, counted in run flat-11 (cell mix, spare check and repeater
+count):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Quantity
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Lane cells
      - 14,190
      - 13,442
      - 13,442
+     - 13,488
    * - Lane cell area
      - 2,936.2 um2
      - 2,879.2 um2
      - 2,879.2 um2
+     - 2,885.3 um2
    * - Top cells, lanes and SRAMs excluded
      - 85,994
      - 62,933
      - 62,995
+     - 62,915
    * - Top cell area
      - 12,754.2 um2
      - 10,449.8 um2
      - 10,457.0 um2
+     - 10,413.6 um2
    * - Whole port, standard cells
      - 199,514 (8 x 14,190 + 85,994)
      - 170,469 (8 x 13,442 + 62,933)
      - 170,531 (8 x 13,442 + 62,995)
+     - 170,819 (8 x 13,488 + 62,915)
    * - Top repeaters off the clock trees
      - 34,980
      - 14,174
      - 14,174
+     - 14,091
    * - Lane repeaters off its clock tree
      - 2,439
      - 1,670
      - 1,670
+     - 1,818
 
-The whole port now lies below the 177,000 estimated; the top alone stays at 3.7 times its
-estimate, for the flops and inverters above and for 14,174 repeaters, 5,969 of them hold cells.
+The whole port now lies below the 177,000 estimated. The top alone stays at 3.7 times its
+estimate, for the flops and inverters above and for 14,091 repeaters, 5,777 of them hold cells.
+Release 1.3's spares add 168 cells (16.80 um2) to each lane and 1,680 cells (167.96 um2) to the
+top, 3,024 cells and 302.3 um2 over the port.
 
 Lane
 ~~~~
@@ -1288,6 +1302,13 @@ each end, and the west end holds the ring, scan and reset entry and the top's ri
 ``core_clk`` enters at the middle of the north edge. The top routes on M2 to M7, so its wires
 pass over the lanes on M6 and M7.
 
+Three areas of the top hold no logic, and from release 1.3 their rows are taken out, so that no
+cell, tap or spare can stand there. They are the east end beyond a 14 um channel east of the last
+SRAM's halo (x from 583.794 um), the strip beside lane 7 between the buffer strip and the control
+band, and the west between the 6.48 um column of cells beside the pins and the west logic. The west
+logic stands beside lane 0, from x = 66 um to the lane row's halo and from y = 78 um to 142 um, and
+holds the ring node and the reset and ring clock cells.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1307,6 +1328,367 @@ thin M5 pins with the M6 straps, and at a 10.8 um M6 pitch the drop at the lanes
 Scan outputs are ANDed with ``scan_mode`` at the top's pins. A far lane's chain crosses the die
 to the west edge, and it carries nothing that the functional mode uses, so the gate holds the
 pins at 0 in ``func`` and takes those wires out of its timing.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both levels carry spare cells, so that a logic change after tape-out can be
+made in the metal layers alone. The spares stand in clusters of 21 cells on a grid over every
+area where standard cells sit. They are placed, tied and locked before global placement, so that
+placement and repair work around them, and they keep their places and connections to the final
+database. They are counted apart from the design's cells in every size figure of this
+specification.
+
+The mix of a cluster follows from the one logic change made so far, release 1.2's
+``INSTANCE_BLOCK`` register, which is part of the RTL from release 1.3 on. That change took 8
+registers and 56 gates: 25 inverters, two AND5, one AND4, two AND2, eight AO32, eight AO21, seven
+AO22, two OR2 and one AOI21. Built from spare cells, a wide AND is NAND gates into a NOR2
+(AND5 as a NAND3 and a NAND2, AND4 as two NAND2), and an AO32 is a NAND3 and a NAND2 into a NAND2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 44 20
+
+   * - Spare cell
+     - In a cluster
+     - Release 1.2's change built from spares
+     - Clusters needed
+   * - Register
+     - 2
+     - 8
+     - 4
+   * - Inverter
+     - 4
+     - 25
+     - 7
+   * - NAND2
+     - 2
+     - 20 (4 in the AND5 and AND4, 16 in the AO32)
+     - 10
+   * - NOR2
+     - 2
+     - 3 (AND5 and AND4)
+     - 2
+   * - NAND3
+     - 1
+     - 10 (2 in the AND5, 8 in the AO32)
+     - 10
+   * - AND2, OR2
+     - 1 each
+     - 2 each
+     - 2
+   * - AO21
+     - 1
+     - 8
+     - 8
+   * - AO22
+     - 1
+     - 7
+     - 7
+   * - AOI21
+     - 1
+     - 1
+     - 1
+   * - NOR3, OAI21, XOR2, BUFx4
+     - 1 each
+     - none
+     - 
+   * - Tie-low
+     - 1
+     - 
+     - 
+
+Ten clusters therefore hold the whole change, a number set by the NAND2 and NAND3 of its AO32
+terms, and the control band above lanes 0 and 1, where the address check sits, holds twelve. The
+NAND3 and NOR3 give a three-input term in one stage, which a change on the one-cycle address check
+needs (below). The OAI21 is the dual of the AOI21, and the XOR2 gives a compare or parity term,
+which NAND2 gates build only in three stages. The BUFx4 drives a long wire, and the tie-low cell
+holds every input of the cluster.
+
+Every gate is a regular-threshold cell of the smallest footprint of its kind, with the strongest
+drive that this footprint offers, so that the clusters stay within their share of the area. The
+NAND2, NOR2, NAND3, NOR3, AOI21, OAI21 and XOR2 are therefore xp sizes, the kit's smallest
+drives. They suit a short wire and few loads, and a spare that must drive a long wire drives it
+through the cluster's BUFx4. The registers are SDFHx1, the scan flop of every chain, so that a
+spare register can join a chain like any other flop. Sizes are those of the kit's
+regular-threshold LEF, and every cell is one row (0.27 um) tall:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Cells of a cluster
+     - Master
+     - Width (um)
+     - Area (um2)
+   * - ``sffa``, ``sffb``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1.350
+     - 0.3645 each
+   * - ``inva`` to ``invd``
+     - ``INVx1_ASAP7_75t_R``
+     - 0.162
+     - 0.0437 each
+   * - ``nand2a``, ``nand2b``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 0.216
+     - 0.0583 each
+   * - ``nor2a``, ``nor2b``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 0.216
+     - 0.0583 each
+   * - ``nand3``, ``nor3``
+     - ``NAND3xp33_ASAP7_75t_R``, ``NOR3xp33_ASAP7_75t_R``
+     - 0.270
+     - 0.0729 each
+   * - ``and2``, ``or2``, ``ao21``
+     - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``, ``AO21x1_ASAP7_75t_R``
+     - 0.324
+     - 0.0875 each
+   * - ``ao22``, ``xor2``
+     - ``AO22x1_ASAP7_75t_R``, ``XOR2xp5_ASAP7_75t_R``
+     - 0.486
+     - 0.1312 each
+   * - ``aoi21``, ``oai21``
+     - ``AOI21xp5_ASAP7_75t_R``, ``OAI21xp5_ASAP7_75t_R``
+     - 0.270
+     - 0.0729 each
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 0.378
+     - 0.1021
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 0.162
+     - 0.0437
+   * - Cluster, 21 cells
+     - 
+     - 7.776 (144 sites)
+     - 2.0995
+
+A cluster is placed as two halves, 3.942 um and 3.834 um wide, in two neighbouring rows, each
+centred within 2 um of its grid point. Every input of the cluster, 46 in all, is on the net of its
+own tie-low cell, never on a rail, so that a change frees one input by cutting its connection in
+metal. The other outputs are left open. A spare register's clock, scan enable and scan input are
+tied low too, so it draws no clock power and belongs to no clock tree or chain.
+
+Budgets
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Budget
+     - Limit
+     - Measured as
+   * - Spare area
+     - 2%
+     - Spare cell area over the area of the level's design cells in the layout measured, with
+       spares, taps, fill and macros not counted.
+   * - Reach
+     - 30 um
+     - From the centre of every placed design cell to the centre of the bounding box of the
+       nearest complete cluster, as a straight Manhattan distance across any macro between them.
+   * - Reach in the control band
+     - 15 um
+     - The same, for every design cell in the control band above lanes 0 and 1 (x from 116.64 um
+       to 224.316 um, y from 105.03 um to 124.2 um, between the lanes' and the SRAMs' halos).
+
+At 2.0995 um2 a cluster, 2% allows 27 clusters in a lane of 2,885 um2 of design cells and 90 at a
+top of 9,533.5 um2 (the first layouts below). The band's tighter reach protects the address check,
+which decides in exactly one core cycle and sits in that band with the top's registers. The
+smallest spare that adds a term, an OR2x2, takes about 26 ps at SS, and about 66 ps with the 60 um
+detour of a 30 um reach (10 fF), against 20.7 ps of slack on the top's worst path in release 1.1
+(DR-16 of the design review record). That path ran from the fabric input into the staging FIFO.
+The address check itself, which release 1.2's change entered, read +62.9 ps at SS at its queue
+write in release 1.1 (run signoff-top-7) and reads +78.7 ps in release 1.3 (run signoff-top-9),
+so the 66 ps of a detoured stage would take nearly all of it. The 15 um reach halves that detour,
+and a NAND3 or NOR3 lets a change fold its term into a gate of the path rather than add a stage.
+
+Grid
+^^^^
+
+The grid aims 1 um short of each reach (29 um and 14 um), because a cluster's cells stand on the
+rows and sites next to its grid point, not on it. It is designed region by region. A region is a
+rectangle of rows between the lane row, the SRAMs with their 1.08 um halos and the keep-outs. Its
+points stand in straight lines along the region or across it, whichever needs fewer points, and
+every other line is shifted by half a pitch. For each number of lines, at the region's edges or
+centred in it, the pitch is the largest at which every 1 um sample of the region lies within the
+reach of a point, found by bisection, and the layout with the fewest points is kept. For a single
+line along the middle of a region of depth d this comes to a pitch of 2 (29 um - d/2), which gives
+the pin column, the buffer strip, the rest of the control band and the north band their pitches.
+Each point is then moved to the nearest place where a cluster may stand (0.3 um from the core edge
+and the obstacles at the top, 2 um in the lane, where the six port register rows under the PHY
+pins also stay free of spares). A point that the others make redundant is dropped, and a hole that
+the moves left gets a point of its own. Clusters are numbered by grid row from the south and by
+column from the west within a row.
+
+The lane's core is one region of 47.628 by 97.47 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 12 12 10 10
+
+   * - Region
+     - Extent (um)
+     - Lines
+     - Pitch (um)
+     - Points
+     - Clusters
+   * - Core
+     - 47.628 x 97.47
+     - 4 rows
+     - 51.0
+     - 6
+     - 8
+
+Its four rows stand at the bottom and top of the core and at its thirds, and alternately hold one
+point in the middle and two at the edges. Moving them off the edges and the port register rows
+left two holes at the west edge, and two more clusters close them.
+
+The top has 19 regions, 13 of them channels of the SRAM row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 12 12 10 10
+
+   * - Region
+     - Extent (um)
+     - Lines
+     - Pitch (um)
+     - Points
+     - Clusters
+   * - Pin column
+     - x 1.08 to 7.56
+     - 1 column
+     - 51.5
+     - 5
+     - 5
+   * - West logic
+     - x 66.0 to 115.56, y 78.0 to 142.0
+     - 3 rows
+     - 52.3
+     - 4
+     - 4
+   * - Buffer strip under the lanes
+     - y 1.08 to 3.24
+     - 1 row
+     - 55.9
+     - 9
+     - 9
+   * - Control band above lanes 0 and 1 (reach 15 um)
+     - x 116.64 to 224.316, y 105.03 to 124.2
+     - 7 columns
+     - 20.2
+     - 10
+     - 12
+   * - Rest of the control band
+     - x 224.316 to 572.724
+     - 1 row
+     - 38.9
+     - 9
+     - 9
+   * - North band
+     - y 210.36 to 228.42
+     - 1 row
+     - 40.0
+     - 12
+     - 12
+   * - SRAM pin channels (8) and the gaps at both ends of the row (2)
+     - 5.84 and about 2.95 wide, y 124.2 to 210.36
+     - 2 rows
+     - 
+     - 2 each
+     - 20
+   * - Channels between columns (3)
+     - 11.856 wide
+     - 1 column
+     - 46.2
+     - 2 each
+     - 6
+   * - East channel past the last SRAM
+     - x 572.724 to 583.794, y 105.03 to 228.42
+     - 
+     - 
+     - 
+     - 3
+   * - Whole top
+     - 
+     - 
+     - 
+     - 75
+     - 80
+
+In the control band above lanes 0 and 1 the columns stand 17.9 um apart and alternately hold one
+point at mid-height and two at the band's edges. In each narrow channel two points, one in each
+row at y = 145.7 um and 188.8 um, reach the whole 86 um of its height, so the pitch does not
+matter there. The grid's regions end at the lane row's east halo, and the holes in the east channel
+beyond them get three clusters. Before the rows of the empty areas were taken out, the grid had to
+reach them too and needed 101 clusters at the top, 212.05 um2 and about 2.2% of its placed design
+cells, over the budget. The whole port carries 144 clusters (8 in each lane and 80 at the top),
+3,024 spare cells and 302.3 um2.
+
+Measured figures
+^^^^^^^^^^^^^^^^
+
+The project's spare check measures the budgets above on the final layout of each level, and holds
+its spares to the masters, places and connections that they had at placement. The first layouts
+with spares (commit 12b7259) were measured with the lane routed and the top through detailed
+placement. Release 1.3 is measured on the final layouts of runs signoff-lane-11 and
+signoff-top-9, in run flat-11, and every spare there is unchanged since placement. The run
+record "Spare cells at both levels" gives the check's lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 16 16 16
+
+   * - Figure
+     - Limit
+     - Lane, first layout (routed)
+     - Lane, release 1.3
+     - Top, first layout (placed)
+     - Top, release 1.3
+   * - Clusters
+     - 
+     - 8
+     - 8
+     - 80
+     - 80
+   * - Spare cells
+     - 
+     - 168
+     - 168
+     - 1,680
+     - 1,680
+   * - Spare area
+     - 
+     - 16.80 um2
+     - 16.80 um2
+     - 167.96 um2
+     - 167.96 um2
+   * - Share of the design cells
+     - 2%
+     - 0.58% of 2,885.0 um2
+     - 0.58% of 2,885.3 um2
+     - 1.76% of 9,533.5 um2
+     - 1.61% of 10,413.6 um2
+   * - Worst reach
+     - 30 um
+     - 28.43 um
+     - 28.43 um
+     - 29.24 um
+     - 29.27 um
+   * - Worst reach in the control band
+     - 15 um
+     - 
+     - 
+     - 13.91 um
+     - 13.85 um
+
+The top's spares leave about 0.24% of headroom under the 2% at placement, room for ten more
+clusters. The clock trees and the repair after placement add design cells, so the share at the
+final layout is lower, 1.61% in release 1.3.
 
 Protocol models
 ---------------

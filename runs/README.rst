@@ -6,12 +6,17 @@ functional mode, hold is the worst hold over both corners and modes, all with 5%
 (setup) or 8 ps (hold) of uncertainty. Placement rows carry placement parasitics; routed rows
 carry the flow's extraction; sign-off rows carry the command's own extraction. The record of each
 run that decided something is named in the last column by its title. The folder excerpts holds
-the verdict lines of the whole sign-off runs and of the recorded run signoff-top-6, copied from
-their logs, and ``signoff.csv`` is written by the sign-off command's ``--record`` option, in runs
-signoff-lane-8 and signoff-top-6 since release 1.1 (signoff-lane-5 and signoff-top-4 for release
-1.0), and signoff-eco-1 for the patched top of release 1.2. ``release_1_1.sha256`` lists the
-SHA-256 of release 1.1's final DEFs and views, written by sha256sum from that release's build, and
-``manifest_release_1_1.csv`` is release 1.1's hand-off manifest as ``flow/handoff.py`` wrote it.
+the verdict lines of the whole sign-off runs, copied from their logs, and ``signoff.csv`` is
+written by the sign-off command's ``--record`` option: for release 1.3 the lane's rows by run
+signoff-lane-11 and the top's by the recorded checks of signoff-top-9 (bench, placement, slack,
+size, routing and power), its endpoint and exception counts standing from release 1.1's recorded
+run signoff-top-6; the rows of ``lnk_top_eco`` are release 1.2's (signoff-eco-1).
+``release_1_3.sha256`` lists the SHA-256 of release 1.3's final DEFs and views, written by
+``checks/release_hashes.py`` from the build of signoff-lane-11 and signoff-top-9, and
+``release_1_1.sha256`` and ``manifest_release_1_1.csv`` are release 1.1's, and
+``manifest_release_1_2.csv`` is release 1.2's hand-off manifest, each as its release's hand-off
+(``flow/handoff.py``) wrote it. The spare runs were built in scratch copies of the build folder and judged by the sign-off
+command's checks named in their row (``--only``).
 Runs before commit 874cb71 used the clock tree and routing stages as they stood before that commit
 landed them.
 
@@ -789,3 +794,113 @@ landed them.
      -
      -
      - Release 1.2 run
+   * - spares-lane-1
+     - 12b7259
+     - lane routed with 8 spare clusters; structure, crossings, equivalence, RTL, electrical, constrained and slack checks PASS, no spare listed
+     - +29.3
+     - 0
+     - +6.7 (FF, scan hop)
+     -
+     -
+     - 2,902
+     - Spare cells at both levels
+   * - spares-lane-2
+     - 12b7259 with a hold margin of 8 ps at the tree
+     - lane routed; slack and electrical PASS
+     - +25.7
+     - 0
+     - +4.7 (FF, shift)
+     -
+     -
+     -
+     - Spare cells at both levels
+   * - spares-lane-3
+     - 12b7259 with a routed hold floor of 10 ps
+     - lane routed; slack and electrical PASS
+     - +17.3
+     - 0
+     - +12.0
+     -
+     -
+     -
+     - Spare cells at both levels
+   * - spares-lane-4
+     - as spares-lane-3, setup kept at 19 ps in hold repair
+     - lane routed; the same layout as spares-lane-3
+     - +17.3
+     - 0
+     - +12.0
+     -
+     -
+     -
+     - Spare cells at both levels
+   * - spares-lane-5
+     - 12b7259 with a routed hold floor of 8 ps
+     - lane routed; slack and electrical PASS
+     - +22.3
+     - 0
+     - +11.5
+     -
+     -
+     -
+     - Spare cells at both levels
+   * - spares-lane-6
+     - 95eff73
+     - lane routed, four scan inputs with a delay cell each; slack and electrical PASS
+     - +29.3
+     - 0
+     - +8.2
+     -
+     -
+     - 2,902
+     - Spare cells at both levels
+   * - spares-top-1
+     - 12b7259
+     - top routed on spares-lane-1 with 80 spare clusters; structure, crossings, equivalence, RTL, electrical and slack checks PASS, no spare listed
+     - +18.9
+     - 0
+     - +10.3
+     -
+     -
+     -
+     - Spare cells at both levels
+   * - spares-top-2
+     - 95eff73 with the routed repair at 25 ps
+     - top routed on spares-lane-6; slack PASS, electrical FAIL (scan_en slew, 18 pins up to 418 ps)
+     - +31.8
+     - 0
+     - +10.9
+     -
+     -
+     -
+     - Spare cells at both levels
+   * - spares-top-3
+     - 95eff73 with the routed repair at 23 ps, and at 25 ps without the layer step
+     - two tops, both the same as spares-top-2
+     - +31.8
+     - 0
+     - +10.9
+     -
+     -
+     -
+     - Spare cells at both levels
+   * - spares-top-4
+     - 95eff73
+     - top routed on spares-lane-6 with the routed repair at 20 ps; slack PASS, electrical FAIL as spares-top-2
+     - +31.8
+     - 0
+     - +10.9
+     -
+     -
+     -
+     - Spare cells at both levels
+   * - spares-top-5
+     - 61c359d
+     - top routed, three scan enable buffers sized up after the routed repair; slack and electrical PASS
+     - +32.3
+     - 0
+     - +10.9
+     -
+     -
+     -
+     - Spare cells at both levels
