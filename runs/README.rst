@@ -904,3 +904,43 @@ landed them.
      -
      -
      - Spare cells at both levels
+   * - signoff-lane-11
+     - 020d5af
+     - lane sign-off, whole, with ``--record``: SIGNOFF PASS, 27 checks
+     - +29.3
+     - 0
+     - +8.2
+     -
+     - 0
+     - 2,902.1 (16.8 spares)
+     - Spare cells at both levels
+   * - signoff-top-9
+     - 020d5af
+     - top sign-off, bench, placement, slack, size, routing and power with ``--record`` (power with signoff-lane-11 beside it)
+     - +32.3
+     - 0
+     - +10.9
+     -
+     -
+     - 10,581.6 (168.0 spares)
+     - Spare cells at both levels
+   * - flat-11
+     - 020d5af
+     - project checks on signoff-lane-11 and signoff-top-9: flat timing, sheet, cell mix, scan shift, four-state, pin order, repeaters, spare check PASS
+     - +32.5 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     -
+     -
+     -
+     - Spare cells at both levels
+   * - compare-6
+     - 020d5af
+     - top abstract from the sign-off extraction against flat timing, 0 of 84 figures over 5 ps, worst 3.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Spare cells at both levels
