@@ -276,8 +276,7 @@ at a 5.4 um pitch and M7 straps at a 10.8 um pitch (0.288 um wide), and its own 
 SRAMs' M4 supply strips with M5 straps. The M7 straps are the top's supply pins, which the chip
 grid must feed. Static IR drop is shared out as 1% of 0.63 V inside a lane and 2% in the top,
 3% per rail in all, with 3 mW assumed for each of the 20 SRAMs. Sign-off measured 0.37% (2.61 mV)
-in the lane (run signoff-lane-11) and [[release run: top static IR drop, % and mV, run
-signoff-top-10]] in the top, on their workloads' power (estimates, since the SRAM power is
+in the lane (run signoff-lane-11) and 1.29% (9.05 mV, run signoff-top-10) in the top, on their workloads' power (estimates, since the SRAM power is
 assumed). The chip grid adds its own drop to these.
 
 At the workload activity of each level's sign-off power check (TT), one lane draws 7.98 mW (run

@@ -9,8 +9,9 @@ command's release bars, passed the project's own checks, and left ``signoff/pend
 the verdict lines, checks and hand-off manifests. Release 1.3's release run is one ``make signoff
 SIGNOFF_FLAGS=--release`` of commit 4747350 from a clean checkout, with the sign-off runs
 signoff-lane-12 and signoff-top-10, the project's checks flat-12 and compare-7, and the hand-off
-release-1.3. Its run record is "Release 1.3 run". [[release run: the verdict lines of
-signoff-lane-12 and signoff-top-10, and whether the project's checks passed]]
+release-1.3. Its run record is "Release 1.3 run". It gave SIGNOFF PASS at the lane (28
+checks) and SIGNOFF FAIL at the top on its design check alone (29 passed), which refuses the
+top's bench of eighteen runs, and every project check passed.
 
 Rebuilding a release
 --------------------
@@ -125,25 +126,33 @@ integration notes. The release run builds the same sources again from a clean ch
        3.2 ps, none over 5.0 ps
    * - signoff-lane-12
      - 4747350
-     - [[release run: the lane's sign-off with the release bars and its verdict line]]
+     - the lane's sign-off with the release bars: ``SIGNOFF PASS lnk_lane: 28 passed``, the
+       record check 20 of 20 within 2%
    * - signoff-top-10
      - 4747350
-     - [[release run: the top's sign-off with the release bars and its verdict line]]
+     - the top's sign-off with the release bars: ``SIGNOFF FAIL lnk_top (not signed off): 29
+       passed; failed: design``, the design check's ``bench/runs: 18 runs (at most 12)``; the
+       record check 24 of 24 within 2%
    * - flat-12
      - 4747350
-     - [[release run: flat timing and the project's checks, and the release hashes against
-       runs/release_1_3.sha256]]
+     - the project's checks, all PASS, with figures byte for byte those of flat-11, and the
+       release hashes: 10 files equal to ``runs/release_1_3.sha256``
    * - compare-7
      - 4747350
-     - [[release run: the top's abstract against flat timing]]
+     - the top's abstract against flat timing: 42 port figures at 2 corners, largest
+       difference 3.2 ps, none over 5.0 ps
    * - release-1.3
      - 4747350
-     - [[release run: the hand-off views and their manifest]]
+     - ``make handoff HANDOFF_RUN=release-1.3 HANDOFF_COMMIT=4747350`` against release 1.2's
+       manifest: 20 views, ``runs/manifest_release_1_3.csv``
 
 Views of the release 1.3 run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-[[release run: release 1.3 hand-off manifest, with the make handoff line and each file against release 1.2's]]
+The hand-off copied 20 views, listed with their sizes and SHA-256 in ``runs/manifest_release_1_3.csv``
+and in the run record "Release 1.3 run". Against release 1.2's manifest, both LEF views, both
+constraint sets and the pin order are the same, and the GDS, Liberty views, netlists, SPEF and
+per-lane sheet of both levels have changed with the rebuilt layouts.
 
 Open items and weaknesses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +161,7 @@ At commit 4747350 ``signoff/pending`` holds one row, ``lnk_top:design:bench/runs
 bench's eighteen runs against the twelve that the design check allows (``18 runs (at most
 12)``), listed as a fault of the command, whose bench check runs and passes all eighteen. The
 top's sign-off therefore cannot give SIGNOFF PASS while the row stands, and the release bars
-allow nothing open ([[release run: the top's verdict in signoff-top-10]]). The lane's
+allow nothing open (signoff-top-10 gave SIGNOFF FAIL on that check alone). The lane's
 repeaters off its clock tree rose to 1,818 (run flat-11), 11 under the target of 1,829 and 148
 over release 1.1's 1,670. The spares have these weaknesses:
 

@@ -944,3 +944,53 @@ landed them.
      -
      -
      - Spare cells at both levels
+   * - signoff-lane-12
+     - 4747350
+     - lane sign-off with the release bars, in the release run: SIGNOFF PASS, 28 checks, record 20 of 20
+     - +29.3
+     - 0
+     - +8.2
+     -
+     - 0
+     - 2,902.1 (16.8 spares)
+     - Release 1.3 run
+   * - signoff-top-10
+     - 4747350
+     - top sign-off with the release bars, in the release run: 29 passed, design FAIL (18 bench runs, at most 12), record 24 of 24
+     - +32.3
+     - 0
+     - +10.9
+     -
+     - 0
+     - 10,581.6 (168.0 spares)
+     - Release 1.3 run
+   * - flat-12
+     - 4747350
+     - the project's checks in the release run, all PASS, the same figures as flat-11; release hashes equal
+     - +32.5 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     -
+     -
+     -
+     - Release 1.3 run
+   * - compare-7
+     - 4747350
+     - top abstract against flat timing, 0 of 84 figures over 5 ps, worst 3.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3 run
+   * - release-1.3
+     - 4747350
+     - hand-off views with the manifest against release 1.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3 run

@@ -9,13 +9,19 @@ lanes. The port is built in ASAP7 for a 1.125 GHz core clock (888.8 ps at SS, 0.
 two levels: the lane partition `lnk_lane`, hardened once and placed eight times, and the top
 level `lnk_top` with the flit logic and 20 `fakeram_256x128` SRAMs.
 
-**Release 1.3** is commit @@RELEASE_COMMIT@@. It is the base for changes after tape-out. The
+**Release 1.3** is commit 4747350. It is the base for changes after tape-out. The
 `INSTANCE_BLOCK` register (ring address 0x00A), which release 1.2 added as a functional ECO, is
 now part of the RTL, the reference model and the top bench, and both levels are rebuilt from the
 sources. Both levels carry spare cells for changes made in metal alone: clusters of 21 cells (two
 scan registers, 18 gates and a tie-low cell) on a grid designed from each floorplan, placed and
 locked before global placement, every input on the cluster's own tie net and every output open
-(run record "Spare cells at both levels"). @@RELEASE_SUMMARY@@
+(run record "Spare cells at both levels"). One `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, with an empty build folder, built both levels from the sources to GDS,
+gave SIGNOFF PASS at the lane (28 checks, run signoff-lane-12) and passed every project check
+(flat-12, compare-7). At the top every check passed but one (29 of 30, run signoff-top-10): the
+sign-off command's design check allows a bench twelve runs at most, and the top's bench now has
+eighteen, so the top is **not signed off** under the release bars. The item is listed as a fault of
+the command (see Status).
 
 **Release 1.2** is commit 80c2fc4 (runs signoff-lane-10, signoff-top-8, signoff-eco-4 and
 flat-eco-2), **release 1.1** commit f19258e and **release 1.0** commit 29e4464. The repository
@@ -27,13 +33,15 @@ each one from its own commit.
 ![Spare clusters of the top, highlighted in green](doc/images/lnk_top_spares.png)
 
 The pictures in `doc/images` are written by `make images` (`flow/picture.tcl`,
-`flow/spare_picture.tcl`) from the routed layouts of release 1.3 (@@PICTURE_RUN@@). The second
+`flow/spare_picture.tcl`) from the routed layouts of release 1.3 (the build of the recorded runs signoff-lane-11 and signoff-top-9, whose final DEFs the release run rebuilt byte for byte). The second
 shows the top's 80 spare clusters in green over the lanes, the SRAMs and the logic bands, with
 the wires hidden.
 
 ## Targets and results
 
-Release 1.3 figures come from @@FIGURE_RUNS@@. Release 1.2 figures come from its release run of
+Release 1.3 figures come from the release run of commit 4747350 (signoff-lane-12, signoff-top-10,
+flat-12) and the recorded runs on the same layouts (signoff-lane-11, signoff-top-9, flat-11), whose
+final DEFs, views and check figures the release run rebuilt byte for byte. Release 1.2 figures come from its release run of
 commit 80c2fc4. `runs/README.rst` lists every run with its commit.
 
 | Target (specification) | Limit | Release 1.2 | Release 1.3 | Run (1.3) |
@@ -54,7 +62,7 @@ commit 80c2fc4. `runs/README.rst` lists every run with its commit.
 | Lane utilization at the floorplan | 58% | 57.6% (62.6% as built) | 57.6% (62.7% as built, spares 0.36% besides) | flat-11 (cell mix) |
 | Channels between lanes | <= 12 um | 8.1 um | 8.1 um | flat-11 (cell mix) |
 | Static IR drop, lane | <= 1% | 0.31% (2.2 mV) | 0.37% (2.6 mV) | signoff-lane-11 |
-| Static IR drop, top | <= 2% | 1.29% (9.0 mV) | @@TOP_IR@@ | @@TOP_RUN@@ |
+| Static IR drop, top | <= 2% | 1.29% (9.0 mV) | 1.29% (9.05 mV) | signoff-top-10 |
 | Lane outline | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | the same | signoff-lane-11 |
 | Top outline | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | the same | signoff-top-9 |
 | PHY-side pin order | as the PHY | equal to release 1.1's CSV | equal to release 1.2's CSV (`doc/pin_order.rst`) | flat-11 (pin order) |
@@ -63,7 +71,7 @@ commit 80c2fc4. `runs/README.rst` lists every run with its commit.
 | Address check | one core cycle | one cycle, the block bit one more term beside the window compare | the same, from the RTL | synthesis of the top |
 | Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all 18 runs of the patched bench | 6 in all 18 runs of the top bench | `make bench-top` |
 | Recovery after a lane soft reset | <= 5,120 cycles | 4,060 at the worst phase | 4,060 | bench reset_lane |
-| Mutants caught, lane / top | 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 / 30 of 30, 20 of 20 | lane 30 of 30, 20 of 20 / top @@TOP_MUTANTS@@ | signoff-lane-11 / @@TOP_RUN@@ |
+| Mutants caught, lane / top | 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 / 30 of 30, 20 of 20 | lane 30 of 30, 20 of 20 / top 30 of 30, 20 of 20 over all 18 runs | signoff-lane-11 / signoff-top-10 |
 | Scan shift through every chain | every chain flushed | 24 chains pass | 2 lane chains and 24 top chains pass, no spare in a chain | flat-11 (scan shift) |
 | Whole-port power at the workload's activity (TT) | within 1% of release 1.2 | 219.17 mW | 219.25 mW (+0.04%) | signoff-top-9 |
 | Cells, spares not counted | about 177,000 placed and 20 SRAMs | 170,531 (8 x 13,442 + 62,995) | 170,819 (8 x 13,488 + 62,915) | flat-11 (cell mix) |
@@ -116,7 +124,10 @@ estimate.
 ## Status
 
 Release 1.3's layouts are built by the committed flow from the sources alone, and the lane is
-signed off: its whole recorded run signoff-lane-11 gave SIGNOFF PASS (27 checks). @@RELEASE_STATUS@@
+signed off: its whole recorded run signoff-lane-11 gave SIGNOFF PASS (27 checks). The release run of commit 4747350 rebuilt both levels to
+the same final DEFs and views (`make release-hashes`), gave SIGNOFF PASS at the lane under the
+release bars, and at the top passed 29 checks and failed the design check alone, on the bench's
+eighteen runs; every project check passed. The top is therefore not signed off.
 The run records "Spare cells at both levels" and "Release 1.3 run" give the grid, the attempts
 that closed the lane's hold and the top's setup, the verdict lines and the hand-off manifest, and
 `runs/excerpts/` holds the verdict lines of every whole sign-off run.
@@ -146,7 +157,9 @@ Closed:
 - CI (`.ci/run`, `make ci`) runs the sign-off command's lock, design, bench, coverage and mutant
   checks of both levels, the top bench with its receive latency monitors, the lane through
   placement with its equivalence, floorplan and spare checks, early sign-off of both levels and
-  every self-test. @@CI_LINE@@
+  every self-test. It passed end to end from a fresh clone of commit
+  ae9c980 with an empty HOME in 10.3 minutes (617 s) on an otherwise idle machine; the commits
+  after it change documents alone. The top's design check is OPEN there, on its 'tool:' row.
 
 Open items in `signoff/pending`:
 
@@ -186,6 +199,9 @@ Weaknesses found and not yet mended:
 - The bench cannot tell a block boundary that is one edge late on both set and clear from a
   ring request whose synchronizer resolved late, since the interface allows the access edge one
   edge of play and gives no latency from the PHY pins to E3.
+- The top bench's eighteen runs take about 42 s together in the sign-off command's bench, over
+  the 40 s that design.json gives them, which the command notes as slowing gate-level simulation
+  and mutants.
 - The receive latency monitors bind into the lanes and SRAMs, which the sign-off command's bench
   may not do, so they run in the project's bench only; the sign-off bench runs carry an RTL
   assertion that covers the pipeline from the input registers to the write command.
