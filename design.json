@@ -159,21 +159,10 @@
    "+test=workload",
    "+test=ppm_plus",
    "+test=ppm_minus",
-   "+test=reset_core",
-   "+test=reset_ring",
-   "+test=reset_lane",
-   "+test=reset_partner",
-   "+test=stall_instance",
+   "+test=resets",
+   "+test=recovery",
    "+test=window_edges",
-   "+test=corrupt",
-   "+test=init_loss",
-   "+test=bank_conflict",
-   "+test=block_traffic",
-   "+test=block_edge",
-   "+test=block_window",
-   "+test=block_reset_core",
-   "+test=block_reset_ring",
-   "+test=block_readback"
+   "+test=instances"
   ]
  },
  "spec": "doc/spec.rst",

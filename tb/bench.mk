@@ -104,9 +104,7 @@ TOP_BENCH_SOURCES = tb/lnk_top_bench_pkg.sv \
   tb/lnk_top_rx_latency.sv \
   tb/lnk_top_tb.sv
 
-TOP_BENCH_RUNS = workload ppm_plus ppm_minus reset_core reset_ring reset_lane reset_partner \
-  stall_instance window_edges corrupt init_loss bank_conflict \
-  block_traffic block_edge block_window block_reset_core block_reset_ring block_readback
+TOP_BENCH_RUNS = workload ppm_plus ppm_minus resets recovery window_edges instances
 
 .PHONY: bench-top bench-top-build
 
@@ -119,7 +117,8 @@ $(TOP_BENCH_BIN): $(TOP_RTL) $(TOP_BENCH_SOURCES) tb/bench.mk
 	  $(TOP_RTL) $(ASAP7_CELL_MODELS) $(TOP_BENCH_SOURCES) > $(TOP_BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(TOP_BENCH_DIR)/build.log; exit 1; }
 
-# Runs pass as the lane bench's do; the figures of each run are printed under it
+# Runs pass as the lane bench's do. Under each run come its scenarios' results, their receive
+# latency and the run's figures.
 bench-top: $(TOP_BENCH_BIN)
 	@failed=0; \
 	for run in $(TOP_BENCH_RUNS); do \
@@ -136,6 +135,9 @@ bench-top: $(TOP_BENCH_BIN)
 	    grep -m 5 -e ERROR -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log | sed 's/^/    /'; \
 	    failed=1; \
 	  fi; \
+	  grep -E '^bench: scenario [a-z_]+ (PASS|FAIL)' $$log | sed 's/^bench: scenario /    /'; \
+	  grep -E '^bench: scenario [a-z_]+: [0-9]+ flits timed' $$log | \
+	    sed -E 's/^bench: scenario ([a-z_]+): ([0-9]+) flits timed.*at most ([0-9]+) cycles/    \1 receive latency at most \3 cycles over \2 flits/'; \
 	  grep '^FIGURE' $$log | sed 's/^/    /'; \
 	done; \
 	exit $$failed

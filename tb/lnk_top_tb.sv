@@ -42,6 +42,10 @@ module lnk_top_tb;
   logic [23:0] scan_out;
 
   string test_name;
+  string scenario = "";
+  string results [$];
+  int clear_id = 0;
+  int run_max_rx_cycles = 0;
   real period_ns;
   int core_reset_cycles = 0;
   int ring_reset_cycles = 0;
@@ -273,7 +277,7 @@ module lnk_top_tb;
     end
     link_up_last = fab_link_up;
     if (errors >= error_limit) begin
-      $display("bench: stopped after %0d errors", errors);
+      $display("bench: stopped after %0d errors, in scenario %s", errors, scenario);
       $display("BENCH FAIL");
       $finish;
     end
@@ -326,21 +330,37 @@ module lnk_top_tb;
     end
   end
 
-  // Stop a run that hangs
+  // Stop a scenario that hangs
+  localparam int SCENARIO_LIMIT = 45000;
+  longint scenario_start = 0;
+
   initial begin
-    int limit;
     wait (clocks_configured);
-    limit = 45000;
-    #(limit * period_ns);
-    $display("bench: watchdog expired at cycle %0d", core_cycle);
-    $display("BENCH FAIL");
-    $finish;
+    forever begin
+      #(1000 * period_ns);
+      if (core_cycle - scenario_start > longint'(SCENARIO_LIMIT)) begin
+        $display("bench: watchdog expired in scenario %s at cycle %0d", scenario, core_cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
   end
 
   // Helpers
 
   task automatic cycles(input int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  // Let the scenario's traffic run for a number of cycles from its start. On a running link the
+  // counter clears of the scenario must have landed first.
+  task automatic warm_up(input int count);
+    while (ring_done_id < clear_id) begin
+      @(posedge ring_clk);
+    end
+    while (core_cycle < traffic_start + longint'(count)) begin
+      @(posedge core_clk);
+    end
   endtask
 
   // Read every transmit FIFO dry with eight extra tx_clk pulses in one low phase. At most
@@ -471,8 +491,11 @@ module lnk_top_tb;
     wait_link_up("bring-up");
   endtask
 
+  longint traffic_start = 0;
+
   task automatic start_traffic(input bit [QUEUES-1:0] ingress, input bit [QUEUES-1:0] partner,
                                input bit [QUEUES-1:0] requests);
+    traffic_start = core_cycle;
     ingress_queues = ingress;
     partner_queues = partner;
     partner_request_queues = requests;
@@ -561,12 +584,10 @@ module lnk_top_tb;
   task automatic finish_run();
     $display("FIGURE cycles %0d", core_cycle);
 `ifdef LNK_RX_LATENCY_MONITOR
-    if (rx_sram_flits == 0) begin
-      fail("no flit reached a queue SRAM, so the receive latency went unmeasured");
-    end else begin
-      $display("bench: %0d flits timed from the lane take to the queue SRAM write", rx_sram_flits);
-      $display("FIGURE rx_sram_cycles_max %0d", rx_sram_cycles_max);
+    if (rx_sram_cycles_max > run_max_rx_cycles) begin
+      run_max_rx_cycles = rx_sram_cycles_max;
     end
+    $display("FIGURE rx_sram_cycles_max %0d", run_max_rx_cycles);
 `endif
     $display("bench: partner sent %0d, accepted %0d, bad flits %0d, stale flits %0d, replays %0d; fabric in %0d, out %0d",
              partner_sent, partner_accepted, partner_bad_flits, partner_stale_flits, partner_replays, fabric_in_flits,
@@ -577,6 +598,9 @@ module lnk_top_tb;
              partner_port_resets, partner_repeats_seen, partner_corrupted_sent, partner_corrupted_received);
     $display("bench: partner alignments %0d, alignment errors %0d, lock losses %0d, marker errors %p",
              partner_alignments, partner_alignment_errors, partner_lock_losses, partner_marker_errors);
+    foreach (results[i]) begin
+      $display("bench: result %s", results[i]);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -602,7 +626,7 @@ module lnk_top_tb;
     fork
       begin
         cycles(WARM_UP);
-        measure(window, test_name);
+        measure(window, scenario);
       end
       begin
         cycles(WARM_UP / 2);
@@ -632,7 +656,7 @@ module lnk_top_tb;
     ring(RING_CHECK, 0, REG_DESKEW_RETRIES, 0, 32'hFFFF, "deskew retries since reset", 1'b0);
 
     // Unused addresses read 0, also after a write
-    if (test_name == "workload") begin
+    if (scenario == "workload") begin
       ring(RING_WRITE, 0, 10'h00B, 32'hFFFF_FFFF, '1, "", 1'b0);
       ring(RING_CHECK, 0, 10'h00B, 0, '1, "unused address 0x00B after a write", 1'b0);
       ring(RING_CHECK, 0, 10'h0FF, 0, '1, "unused address 0x0FF", 1'b0);
@@ -647,7 +671,7 @@ module lnk_top_tb;
 
   task automatic run_reset_core();
     int id;
-    cycles(800);
+    warm_up(800);
 
     // Fill one partner queue and hold flits in the port's queues
     partner_drain_stall[STALLED_QUEUE] = 1'b1;
@@ -744,7 +768,7 @@ module lnk_top_tb;
   endtask
 
   task automatic run_reset_ring();
-    cycles(WARM_UP);
+    warm_up(WARM_UP);
     fork
       measure(2048, "ring reset window");
       begin
@@ -800,7 +824,10 @@ module lnk_top_tb;
     longint phase;
     bit found;
 
-    // Soft reset of lane 3 in mid-traffic
+    // Soft reset of lane 3 in mid-traffic. Both writes are posted just after a ring_clk edge, so
+    // that the master starts each one at the next edge and both take the same time.
+    @(posedge ring_clk);
+    #0.5;
     write_start = core_cycle;
     ring(RING_WRITE, LANE + 1, REG_LANE_CONTROL, 32'h3, '1, "", 1'b0);
     write_cycles = core_cycle - write_start;
@@ -808,10 +835,14 @@ module lnk_top_tb;
     cycles(200);
     ring(RING_CHECK, LANE + 1, REG_LANE_STATUS, 32'h2, 32'h3, "lane 3 status in soft reset", 1'b0);
 
-    // Time the release write to end at the offset
-    while ((core_cycle + write_cycles - partner_marker_cycle) % longint'(MARKER_INTERVAL) != longint'(offset)) begin
-      @(posedge core_clk);
-    end
+    // Time the release write to end at the offset. A frame starts only at a ring_clk edge, 5.6
+    // core cycles apart, so the first edge that ends it at the offset or up to five cycles later
+    // is taken.
+    do begin
+      @(posedge ring_clk);
+      #0.5;
+      phase = (core_cycle + write_cycles - partner_marker_cycle) % longint'(MARKER_INTERVAL);
+    end while (phase < longint'(offset) || phase > longint'(offset + 5));
     ring(RING_WRITE, LANE + 1, REG_LANE_CONTROL, 32'h1, '1, "", 1'b0);
     release_cycle = core_cycle;
     phase = (core_cycle - partner_marker_cycle) % longint'(MARKER_INTERVAL);
@@ -819,7 +850,7 @@ module lnk_top_tb;
 
     // The worst phase lies a few cycles past a step in the recovery time, so a release that
     // drifts early would test the easy side of it
-    if (phase < longint'(offset) || phase > longint'(offset + 4)) begin
+    if (phase < longint'(offset) || phase > longint'(offset + 6)) begin
       fail($sformatf("soft reset released %0d cycles after a marker, meant for %0d", phase, offset));
     end
     ring(RING_READ, LANE + 1, REG_LANE_STATUS, 0, '1, "", 1'b1);
@@ -854,7 +885,7 @@ module lnk_top_tb;
   // The worst release phase is just after a marker has passed the lane: the lane misses it
   // and locks at the next one, a whole period later. A release later in the period follows.
   task automatic run_reset_lane();
-    cycles(800);
+    warm_up(800);
     skew_before = partner_marker_time[LANE] - partner_marker_time[0];
     recovery_worst = 0;
     lane_reset_at(170);
@@ -1177,7 +1208,7 @@ module lnk_top_tb;
     int replays_before;
     longint start;
     logic [9:0] partner_seq_start;
-    cycles(1000);
+    warm_up(1000);
 
     // A corrupted flit just ahead of one with a credit return
     $display("bench: corrupting a port flit ahead of a credit return, cycle %0d", core_cycle);
@@ -1538,7 +1569,7 @@ module lnk_top_tb;
     longint flits_before;
     longint flits_after;
     real in_rate;
-    cycles(WARM_UP);
+    warm_up(WARM_UP);
 
     // Four instances, then the same traffic with instance 4 blocked
     start = queue_flits(UNBLOCKED_SET);
@@ -1585,7 +1616,7 @@ module lnk_top_tb;
   // Instance 1 sends a request in every partner slot, over its four queues, while its bit is
   // set and cleared twice at two ring phases
   task automatic run_block_edge();
-    cycles(400);
+    warm_up(400);
     for (int pass = 0; pass < 2; pass++) begin
       write_block(8'h02);
       cycles(200 + 37 * pass);
@@ -1682,7 +1713,7 @@ module lnk_top_tb;
 
   task automatic run_block_reset_core();
     int id;
-    cycles(400);
+    warm_up(400);
     write_block(8'h12);
     cycles(400);
     void'(ring_post(RING_NONZERO, 0, REG_ADDR_DROPS, 0, 32'hFFFF, "ADDR_DROPS before the core reset", 1'b0));
@@ -1757,7 +1788,7 @@ module lnk_top_tb;
   // Ring reset with instances 1 and 4 blocked; INSTANCE_BLOCK keeps its value
   task automatic run_block_reset_ring();
     int around;
-    cycles(400);
+    warm_up(400);
     write_block(8'h12);
     cycles(300);
 
@@ -1833,15 +1864,21 @@ module lnk_top_tb;
   endtask
 
   task automatic run_block_readback();
-    cycles(200);
-    ring(RING_CHECK, 0, REG_INSTANCE_BLOCK, 0, '1, "INSTANCE_BLOCK after reset", 1'b0);
+    logic [31:0] queue_lost_start;
+    warm_up(200);
+    ring(RING_CHECK, 0, REG_INSTANCE_BLOCK, 0, '1, "INSTANCE_BLOCK at the start", 1'b0);
+
+    // QUEUE_LOST keeps the count of the last core reset until a reset clears it
+    ring(RING_READ, 0, REG_QUEUE_LOST, 0, '1, "", 1'b0);
+    queue_lost_start = ring_last_data;
+    $display("bench: QUEUE_LOST %0d at the start", queue_lost_start);
     block_readback(32'hFFFF_FFFF);
     block_readback(32'hFFFF_FF5A);
     block_readback(32'h8000_01A5);
 
     // The write leaves its neighbours alone
     ring(RING_CHECK, 0, REG_LINK_CONTROL, 32'h1, '1, "LINK_CONTROL beside INSTANCE_BLOCK", 1'b0);
-    ring(RING_CHECK, 0, REG_QUEUE_LOST, 0, '1, "QUEUE_LOST beside INSTANCE_BLOCK", 1'b0);
+    ring(RING_CHECK, 0, REG_QUEUE_LOST, queue_lost_start, '1, "QUEUE_LOST beside INSTANCE_BLOCK", 1'b0);
     ring(RING_CHECK, 0, 10'h00B, 0, '1, "unused address 0x00B beside INSTANCE_BLOCK", 1'b0);
     ring(RING_CHECK, 0, window_address(1, 0, 0), window_low[1][0][31:0], '1, "window 1 base beside INSTANCE_BLOCK", 1'b0);
     ring(RING_CHECK, 0, window_address(4, 0, 3), {6'b0, window_high[4][0][57:32]}, '1,
@@ -1863,47 +1900,102 @@ module lnk_top_tb;
     $assertoff;
   end
 
-  // Main sequence
-  initial begin
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    link_up_last = 1'b0;
-    wait (clocks_configured);
+  // Scenarios of each run. The first starts from a fresh reset of every domain and of the
+  // partner; the others start on the running link that the one before leaves behind.
+  function automatic void plan_run(input string run, output string plan [$]);
+    case (run)
+      "resets": plan = '{"reset_partner", "reset_ring", "reset_core"};
+      "recovery": plan = '{"init_loss", "corrupt", "reset_lane"};
+      "instances": plan = '{"bank_conflict", "stall_instance", "block_traffic", "block_edge", "block_window",
+                            "block_reset_ring", "block_reset_core", "block_readback"};
+      default: plan = '{run};
+    endcase
+  endfunction
 
-    for (int i = 0; i < 8; i++) begin
-      window_set[i][0] = 1'b0;
-      window_set[i][1] = 1'b0;
+  // Scenarios whose stimulus or checks begin at the reset itself
+  function automatic bit needs_reset(input string name);
+    return name inside {"workload", "ppm_plus", "ppm_minus", "reset_partner", "window_edges", "init_loss",
+                        "bank_conflict"};
+  endfunction
+
+  function automatic bit known_scenario(input string name);
+    return name inside {"workload", "ppm_plus", "ppm_minus", "reset_core", "reset_ring", "reset_lane",
+                        "reset_partner", "stall_instance", "window_edges", "corrupt", "init_loss", "bank_conflict",
+                        "block_traffic", "block_edge", "block_window", "block_reset_core", "block_reset_ring",
+                        "block_readback"};
+  endfunction
+
+  // Forget what the scenario before left in the bench: its scoreboard leftovers, which the drain
+  // has already counted, its tracked requests and its event counts
+  task automatic clear_bench_state();
+    for (int q = 0; q < queue_count; q++) begin
+      to_fabric[q].delete();
+      to_partner[q].delete();
+      fabric_out_by_queue[q] = 0;
     end
+    directed_queue.delete();
+    directed_granule.delete();
+    tracked.delete();
+    tracked_index.delete();
+    block_accesses.delete();
+    tracked_lossy_until = -1;
+    lost_to_fabric = 0;
+    lost_to_partner = 0;
+    block_open_dropped = 0;
+    link_up_rises = 0;
+    link_up_falls = 0;
+    expected_drops = 0;
+    port_outstanding_max = 0;
+    partner_directed_drops = 0;
+    partner_blocked_drops = 0;
+    rx_sram_cycles_max = 0;
+    rx_sram_flits = 0;
+  endtask
 
-    // Hold the partner in reset until just after the port's core reset ends; the runs at
-    // +/-200 ppm also take the largest stated lane-to-lane skew
-    partner_reset_request = 150;
-    partner_lane_skew = test_name == "ppm_plus" || test_name == "ppm_minus";
-    begin
-      logic [511:0] seed;
-      for (int i = 0; i < 16; i++) begin
-        seed[32 * i +: 32] = $urandom();
+  // Clear the port's counters that a scenario checks for an exact count or for any count at all,
+  // so that the scenario before cannot supply them. A write of any value clears a counter.
+  task automatic clear_counters(input string name);
+    clear_id = ring_next_id;
+    if (name == "corrupt") begin
+      clear_id = ring_post(RING_WRITE, 0, REG_CRC_ERRORS, 0, '1, "", 1'b0);
+      clear_id = ring_post(RING_WRITE, 0, REG_REPLAYS, 0, '1, "", 1'b0);
+      clear_id = ring_post(RING_WRITE, 0, REG_NAKS_SENT, 0, '1, "", 1'b0);
+      for (int k = 4; k < 8; k++) begin
+        clear_id = ring_post(RING_WRITE, k + 1, REG_MARKER_ERRORS, 0, '1, "", 1'b0);
       end
-      if (self_check(seed) != 0) begin
-        fail("bench CRC or scrambler disagrees with the serial definition");
-      end
+    end
+    if (name.substr(0, 5) == "block_") begin
+      clear_id = ring_post(RING_WRITE, 0, REG_ADDR_DROPS, 0, '1, "", 1'b0);
+    end
+  endtask
+
+  task automatic run_scenario(input string name, input bit fresh);
+    int errors_before;
+    errors_before = errors;
+    scenario = name;
+    scenario_start = core_cycle;
+    $display("bench: scenario %s starts %s, cycle %0d", name, fresh ? "from reset" : "on the running link", core_cycle);
+    if (!fresh && needs_reset(name)) begin
+      fail($sformatf("scenario %s must start from reset", name));
+    end
+    if (!fresh) begin
+      clear_bench_state();
+      clear_counters(name);
     end
 
-    // Traffic of each run
-    if (test_name == "reset_partner" || test_name == "init_loss") begin
-      partner_corrupt_init = test_name == "init_loss" ? 1 : 0;
-      partner_corrupt_port_init = test_name == "init_loss" ? 1 : 0;
+    // Settings that act from the bring-up
+    if (fresh) begin
+      partner_corrupt_init = name == "init_loss" ? 1 : 0;
+      partner_corrupt_port_init = name == "init_loss" ? 1 : 0;
+      egress_hold_grants = name == "window_edges" || name == "bank_conflict";
     end
-    if (test_name == "stall_instance") begin
+    if (name == "stall_instance") begin
       egress_stall = 32'hF << (4 * STALLED_INSTANCE);
-    end
-    if (test_name == "window_edges" || test_name == "bank_conflict") begin
-      egress_hold_grants = 1'b1;
     end
 
     // Grow each group of lanes first while the link runs. Lane 5 is grown alone in the
-    // partner reset run.
-    if (test_name == "window_edges") begin
+    // partner reset scenario.
+    if (name == "window_edges") begin
       fork
         begin
           // A netlist starts from random state, so wait for the link only once reset has acted
@@ -1916,7 +2008,7 @@ module lnk_top_tb;
     end
 
     // Transmit underflows for the lane counters, long before the port's first marker
-    if (test_name == "reset_partner") begin
+    if (name == "reset_partner") begin
       fork
         begin
           cycles(300);
@@ -1924,31 +2016,34 @@ module lnk_top_tb;
         end
       join_none
     end
-    // Requests of the instances whose INSTANCE_BLOCK bit a run changes
-    case (test_name)
+
+    // Requests of the instances whose INSTANCE_BLOCK bit a scenario changes
+    case (name)
       "block_traffic", "block_reset_core", "block_reset_ring": track_instances = 8'h5A;
       "block_edge": track_instances = 8'h02;
       "block_window": track_instances = 8'h1A;
       default: track_instances = 8'h00;
     endcase
 
-    bring_up(test_name != "window_edges");
-    if (test_name == "block_edge") begin
+    if (fresh) begin
+      bring_up(name != "window_edges");
+    end
+    if (name == "block_edge") begin
       start_traffic(INGRESS_SET, 32'hF << 4, 32'hF << 4);
-    end else if (test_name == "block_window") begin
+    end else if (name == "block_window") begin
       start_traffic(INGRESS_SET, '0, '0);
-    end else if (test_name == "block_readback") begin
+    end else if (name == "block_readback") begin
       start_traffic(INGRESS_SET, PARTNER_SET, '0);
-    end else if (test_name == "stall_instance") begin
+    end else if (name == "stall_instance") begin
       start_traffic(INGRESS_SET, (32'hF << (4 * STALLED_INSTANCE)) | (32'h1 << 7) | (32'h1 << 17) | (32'h1 << 24),
                     PARTNER_REQUESTS);
-    end else if (test_name == "window_edges") begin
+    end else if (name == "window_edges") begin
       start_traffic(INGRESS_SET, '0, '0);
     end else begin
       start_traffic(INGRESS_SET, PARTNER_SET, PARTNER_REQUESTS);
     end
 
-    case (test_name)
+    case (name)
       "workload": run_workload(4096, 1'b0);
       "ppm_plus": run_workload(4096, 1'b1);
       "ppm_minus": run_workload(4096, 1'b1);
@@ -1967,12 +2062,12 @@ module lnk_top_tb;
       "block_reset_core": run_block_reset_core();
       "block_reset_ring": run_block_reset_ring();
       "block_readback": run_block_readback();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown scenario %s", name));
     endcase
 
     quiesce();
 
-    case (test_name)
+    case (name)
       "workload": after_workload();
       "ppm_plus": after_workload();
       "ppm_minus": after_workload();
@@ -2000,7 +2095,7 @@ module lnk_top_tb;
     for (int k = 0; k < 8; k++) begin
       if (partner_restarts[k] == 0) begin
         fail($sformatf("lane %0d: no transmit restart seen, so its idle words went unchecked", k));
-      end else begin
+      end else if (fresh) begin
         $display("bench: lane %0d transmit restarts %0d, fewest idle words %0d", k, partner_restarts[k],
                  partner_restart_idle_min[k]);
       end
@@ -2010,7 +2105,80 @@ module lnk_top_tb;
     while (ring_requests.size() > 0) begin
       @(posedge ring_clk);
     end
+
+`ifdef LNK_RX_LATENCY_MONITOR
+    if (rx_sram_flits == 0) begin
+      fail($sformatf("%s: no flit reached a queue SRAM, so the receive latency went unmeasured", name));
+    end else begin
+      $display("bench: scenario %s: %0d flits timed from the lane take to the queue SRAM write, at most %0d cycles",
+               name, rx_sram_flits, rx_sram_cycles_max);
+      if (rx_sram_cycles_max > run_max_rx_cycles) begin
+        run_max_rx_cycles = rx_sram_cycles_max;
+      end
+    end
+    rx_sram_cycles_max = 0;
+    rx_sram_flits = 0;
+`endif
+    results.push_back($sformatf("%s %s", name, errors == errors_before ? "PASS" : "FAIL"));
+    $display("bench: scenario %s %s, %0d errors, cycles %0d to %0d", name, errors == errors_before ? "PASS" : "FAIL",
+             errors - errors_before, scenario_start, core_cycle);
+  endtask
+
+  // Keep the design's assertions off until the resets have acted. From a random start state
+  // a reset synchronizer can read released for some cycles while the state behind it is
+  // still random, so no check is valid before then.
+  initial begin
+    $assertoff;
+  end
+
+  // Main sequence
+  initial begin
+    string plan [$];
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    link_up_last = 1'b0;
+    wait (clocks_configured);
+
+    for (int i = 0; i < 8; i++) begin
+      window_set[i][0] = 1'b0;
+      window_set[i][1] = 1'b0;
+    end
+
+    // Hold the partner in reset until just after the port's core reset ends; the runs at
+    // +/-200 ppm also take the largest stated lane-to-lane skew
+    partner_reset_request = 150;
+    partner_lane_skew = test_name == "ppm_plus" || test_name == "ppm_minus";
+    begin
+      logic [511:0] seed;
+      for (int i = 0; i < 16; i++) begin
+        seed[32 * i +: 32] = $urandom();
+      end
+      if (self_check(seed) != 0) begin
+        fail("bench CRC or scrambler disagrees with the serial definition");
+      end
+    end
+
+    plan_run(test_name, plan);
+    foreach (plan[i]) begin
+      if (!known_scenario(plan[i])) begin
+        fail($sformatf("unknown run or scenario %s", plan[i]));
+        finish_run();
+      end
+    end
+    $display("bench: run %s, scenarios %s", test_name, plan_text(plan));
+    foreach (plan[i]) begin
+      run_scenario(plan[i], i == 0);
+    end
     finish_run();
   end
+
+  function automatic string plan_text(input string plan [$]);
+    string text;
+    text = "";
+    foreach (plan[i]) begin
+      text = {text, i == 0 ? "" : ", ", plan[i]};
+    end
+    return text;
+  endfunction
 
 endmodule
