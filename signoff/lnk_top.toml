@@ -100,3 +100,8 @@ reason = "the ring request is held stable from before its request toggle until t
 scheme = "qualified"
 from = ["u_ring_node.core_read_data", "u_ring_node.core_served"]
 reason = "the register answer is held stable from before the acknowledge toggle until the next request"
+
+# A combined run fails on a fault that only its last scenario can see
+[[fault]]
+patch = "tests/cases/faults/instance_block_bit7.patch"
+fails = "bench:run/test=instances"
