@@ -1690,6 +1690,193 @@ The top's spares leave about 0.24% of headroom under the 2% at placement, room f
 clusters. The clock trees and the repair after placement add design cells, so the share at the
 final layout is lower, 1.61% in release 1.3.
 
+Verification
+------------
+
+The top-level testbench surrounds the port with models of its neighbours. A link partner model
+runs the link layer of this specification behind the assumed PHY and channel latency, a fabric
+model on each side sends and takes flits under the credit rules, a ring master reaches the
+registers, and a scoreboard follows every flit from its sender to the fabric or the partner. The
+eighteen scenarios are grouped into seven runs, which you select with the plusarg
+``+test=NAME`` (``workload``, ``ppm_plus``, ``ppm_minus``, ``resets``, ``recovery``,
+``window_edges`` or ``instances``). They are grouped because the sign-off command allows a
+testbench at most twelve runs, which together must finish within 40 seconds, as gate-level
+simulation and mutation testing repeat them many times. A run also accepts the name of a single
+scenario, which then runs alone from reset, so that you can debug it by itself.
+
+The first scenario of every run starts from a fresh reset of the core and ring domains and of the
+partner model. The testbench then writes window 0 of instances 1 and 4, or both windows of every
+instance for ``window_edges``, and waits for ``fab_link_up``. Every later scenario starts on the
+running link that the scenario before it leaves, with the traffic drained, every flit delivered,
+every credit home and the link up. Seven scenarios need the reset itself and therefore start their
+runs. The table gives the reason for each, and such a scenario fails when it is placed later in a
+run. Before a scenario on a running link, the testbench forgets the scoreboard leftovers and event
+counts of the scenario before it. It also writes the port counters that the scenario checks for an
+exact or a nonzero count, because a write of any value clears a counter. These are
+``CRC_ERRORS``, ``REPLAYS``, ``NAKS_SENT`` and the ``MARKER_ERRORS`` of lanes 4 to 7 before
+``corrupt``, and ``ADDR_DROPS`` before every ``block_*`` scenario. The other counters count on
+from the reset, so a check that expects one of them to be zero covers the whole run up to that
+point. A scenario on a running link also starts with no instance blocked, so where the scenario
+before left an ``INSTANCE_BLOCK`` bit set, the testbench clears the register before any new
+request is built.
+
+Each scenario prints a line when it starts and another with its own result, PASS or FAIL with its
+error count. The run ends with BENCH FAIL if any scenario failed, and with BENCH PASS otherwise.
+Each scenario has its own watchdog of 45,000 core cycles. Gate-level simulation starts each run,
+not each scenario, from random register and memory states, and once from all ones. Only the first
+scenario of a run starts from that random state, and the later ones start from the state that the
+scenario before them left. The receive latency monitors, which ``make bench-top`` builds in, time
+every flit from its take at the lanes to its queue SRAM write, fail any flit that takes more than
+six cycles, and report the largest latency of every scenario.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 11 27 47
+
+   * - Scenario
+     - Run
+     - Start state
+     - Checks
+   * - ``workload``
+     - ``workload``
+     - Fresh reset. The workload is a run of its own, whose activity gives the power figures,
+       and its counters must read 0 from the reset.
+     - Four instances each way for 4,096 cycles after a warm-up of 1,024, at least 999 flits per
+       thousand cycles on each fabric link. ``CRC_ERRORS``, ``SEQ_ERRORS``, ``REPLAYS``,
+       ``ADDR_DROPS`` and ``DESKEW_RETRIES`` read 0, ``LINK_STATUS`` reads up, RUN and locked,
+       and unused addresses read 0, also after a write. The partner receives no bad flit and the
+       link never falls.
+   * - ``ppm_plus``
+     - ``ppm_plus``
+     - Fresh reset, needed because the partner runs 200 ppm fast with up to 4 words of lane skew
+       from power-up.
+     - The throughput and counter checks of ``workload``, and ``RX_OVERFLOWS`` and
+       ``RX_UNDERFLOWS`` read 0 on every lane.
+   * - ``ppm_minus``
+     - ``ppm_minus``
+     - Fresh reset, needed because the partner runs 200 ppm slow with up to 4 words of lane skew
+       from power-up.
+     - As ``ppm_plus``.
+   * - ``reset_partner``
+     - ``resets``
+     - Fresh reset, needed because every lane must count the four transmit clock bursts sent
+       before the port's first marker.
+     - With one partner queue full and no fabric credit left for it, the partner resets in
+       mid-traffic. ``fab_link_up`` falls and rises, and the queue gets traffic again. Grown
+       channels make ``DESKEW_RETRIES`` count, lane 2 stays in reset while its receive clock is
+       stopped, and every lane reads four ``TX_UNDERFLOWS`` and four ``MARKER_ERRORS`` (lane 2
+       only those before its soft reset). ``REPLAY_DISCARDED`` covers the flits lost to the
+       partner.
+   * - ``reset_ring``
+     - ``resets``
+     - Running link after ``reset_partner``.
+     - At least 999 flits per thousand cycles each way over 2,048 cycles across a ring reset that
+       catches a frame in flight. The first frame after the release is served or times out, never
+       half done, and the windows and ``LANE_CONTROL`` keep their values.
+   * - ``reset_core``
+     - ``resets``
+     - Running link after ``reset_ring``.
+     - Core reset in mid-traffic with a partner queue full, flits held in the port and every
+       receive clock stopped. Ring accesses during it are refused, and a fabric flit without
+       credit and an egress credit pulse at the release are ignored. Window 7 reads its reset
+       value, every lane reads ``in_reset``, ``QUEUE_LOST`` is nonzero and bounds the flits lost
+       to the fabric, and a ring reset alone clears it.
+   * - ``init_loss``
+     - ``recovery``
+     - Fresh reset, needed because the first init flit of each side is lost at the bring-up.
+     - Three init repeats in RUN are ignored, with ``REPLAY_DISCARDED`` 0. The link returns after
+       a partner link restart and after ``link_enable`` is cleared and set, each time with the
+       first init flit of one or both sides lost. ``REPLAY_DISCARDED`` covers the flits lost to
+       the partner.
+   * - ``corrupt``
+     - ``recovery``
+     - Running link after ``init_loss``.
+     - Corrupted flits, NAKs and markers, a lost NAK recovered by each side's replay timer, 256
+       flits outstanding across a sequence wrap, and an acknowledgement out of range. Lanes 5 to
+       7 read one marker error and lane 4 none, ``CRC_ERRORS`` and ``NAKS_SENT`` are nonzero,
+       ``REPLAYS`` is at least 3, and the link neither falls nor loses a flit.
+   * - ``reset_lane``
+     - ``recovery``
+     - Running link after ``corrupt``.
+     - Lane 3 is soft reset twice in mid-traffic, its release timed through the ring to 170 and
+       1,900 cycles after a marker. A frame can start only at a ``ring_clk`` edge, 5.6 core cycles
+       apart, so the release lands 0 to 6 cycles after that phase. A new flit must reach the
+       fabric within two marker periods and 1,024 cycles. The other lanes count no FIFO overflow,
+       lane 3's transmit latency moves by at most one word, and the link neither falls nor loses a
+       flit.
+   * - ``window_edges``
+     - ``window_edges``
+     - Fresh reset with both windows of every instance written, needed because the window words
+       left at their reset values are not written.
+     - Requests at both bounds of every window and one granule beyond each, while the fabric
+       grants no egress credit. Dropped requests return their credits at once, and
+       ``ADDR_DROPS`` matches them. Channels grown by 24 words make every lane count
+       ``RX_OVERFLOWS``, and ``DESKEW_RETRIES`` reads 2. An instance 5 request is dropped while
+       its ``INSTANCE_BLOCK`` bit is set and passes once it is cleared.
+   * - ``bank_conflict``
+     - ``instances``
+     - Fresh reset, needed because the queue heads must be at slot 0 and the windows of the other
+       instances empty.
+     - Requests of the six instances without windows are dropped and counted in
+       ``ADDR_DROPS``. Four queues fill while the fabric grants no credit, and after it resumes
+       each fabric link carries at least 999 flits per thousand cycles over 2,048 cycles.
+   * - ``stall_instance``
+     - ``instances``
+     - Running link after ``bank_conflict``.
+     - Instance 2 is stalled at the fabric until it holds its 128 flits. The other three
+       instances then carry at least 999 flits per thousand cycles each way, and no credit of a
+       stalled queue returns. A window word write reaches that register alone.
+   * - ``block_traffic``
+     - ``instances``
+     - Running link after ``stall_instance``.
+     - Instance 4 is blocked in full traffic. The three other instances lose at most one flit
+       per 2,048 cycles, the fabric input keeps 999 flits per thousand cycles, instance 4's
+       requests change outcome only after the write's access edge, and ``ADDR_DROPS`` equals its
+       drops.
+   * - ``block_edge``
+     - ``instances``
+     - Running link after ``block_traffic``, whose block of instance 4 is cleared first.
+     - Instance 1 sends a request in every slot while its bit is set and cleared twice. Each
+       change of outcome falls between requests built one cycle apart, no earlier than the edge
+       after the access edge. Each run of drops matches the time between its access edges, and
+       ``ADDR_DROPS`` equals the drops.
+   * - ``block_window``
+     - ``instances``
+     - Running link after ``block_edge``.
+     - With instance 1 blocked, its request inside its window, a request of an instance without
+       windows and one outside instance 4's window are dropped, while a request inside instance
+       4's window and the responses of instance 1 pass. Flits queued before the block still
+       arrive, and ``ADDR_DROPS`` reads 3.
+   * - ``block_reset_ring``
+     - ``instances``
+     - Running link after ``block_window``.
+     - Ring reset with instances 1 and 4 blocked and a frame in flight. ``INSTANCE_BLOCK`` keeps
+       its value, also in the first frame after the release, the requests around the release
+       are dropped, ``ADDR_DROPS`` equals the drops, and the link neither falls nor loses a flit.
+   * - ``block_reset_core``
+     - ``instances``
+     - Running link after ``block_reset_ring``.
+     - Core reset with instances 1 and 4 blocked. A write of ``INSTANCE_BLOCK`` during it is
+       refused and the first access after it reads 0. Once the windows are written again, the
+       first request, one of instance 4, passes. ``ADDR_DROPS`` is nonzero before the reset and
+       counts only the later drops after it.
+   * - ``block_readback``
+     - ``instances``
+     - Running link after ``block_reset_core``, whose core reset left its count in
+       ``QUEUE_LOST``.
+     - ``INSTANCE_BLOCK`` reads 0 at the start, and four writes read back their low eight bits
+       while responses flow. ``LINK_CONTROL``, the windows and an unused address keep their
+       values, ``QUEUE_LOST`` keeps the value read at the start, and ``ADDR_DROPS`` stays 0.
+
+Besides its own checks, every scenario runs those that the testbench makes throughout. No fabric
+transfer may be offered while ``fab_link_up`` is low, and ``fab_link_up`` must stay low during a
+core reset and ``ring_out_valid`` during a ring reset. Every flit must reach the fabric or the
+partner in order within its queue and with the content that was sent. The partner model checks
+the acknowledgement range, the 256-flit window, the 32-slot limit of each queue and every credit
+return, and that a flit sent again carries the same content. At the end of each scenario the
+traffic is drained, every credit must be back with nothing outstanding, and every lane must have
+shown at least one transmit restart behind idle words.
+
 Protocol models
 ---------------
 

@@ -777,6 +777,9 @@ module lnk_top_tb;
           begin
             ring(RING_READ, 8, REG_LANE_CONTROL, 0, '1, "", 1'b1);
             $display("bench: frame caught by the ring reset returned status %0d", ring_last_status);
+            if (ring_last_status != RING_TIMEOUT) begin
+              fail("the frame in flight at the ring reset was not lost");
+            end
           end
           begin
             repeat (6) @(posedge ring_clk);
@@ -1244,10 +1247,11 @@ module lnk_top_tb;
       if (k != 5) begin
         void'(ring_post(RING_CHECK, k + 1, REG_MARKER_ERRORS, k == 4 ? 0 : 1, 32'hFFFF,
                         $sformatf("lane %0d marker errors", k), 1'b0));
-        void'(ring_post(RING_CHECK, k + 1, REG_LANE_CONTROL, 32'h1, 32'h3, $sformatf("lane %0d control", k), 1'b0));
         void'(ring_post(RING_WRITE, k + 1, REG_MARKER_ERRORS, 32'hFFFF_FFFF, '1, "", 1'b0));
         void'(ring_post(RING_CHECK, k + 1, REG_MARKER_ERRORS, 0, 32'hFFFF,
                         $sformatf("lane %0d marker errors after a write", k), 1'b0));
+        void'(ring_post(RING_CHECK, k + 1, REG_LANE_CONTROL, 32'h1, 32'h3,
+                        $sformatf("lane %0d control after the write", k), 1'b0));
       end
     end
 
@@ -1646,6 +1650,7 @@ module lnk_top_tb;
   task automatic run_block_window();
     logic [57:0] covered;
     covered = window_low[1][0] + 58'h40;
+    warm_up(0);
 
     // Hold flits of instance 1 in the port: the stalled fabric takes eight of queue 6
     egress_stall[HELD_QUEUE] = 1'b1;
@@ -1797,6 +1802,9 @@ module lnk_top_tb;
       begin
         ring(RING_READ, 8, REG_LANE_CONTROL, 0, '1, "", 1'b1);
         $display("bench: frame caught by the ring reset returned status %0d", ring_last_status);
+        if (ring_last_status != RING_TIMEOUT) begin
+          fail("the frame in flight at the ring reset was not lost");
+        end
       end
       begin
         repeat (6) @(posedge ring_clk);
@@ -1980,6 +1988,13 @@ module lnk_top_tb;
     end
     if (!fresh) begin
       clear_bench_state();
+
+      // Start with no instance blocked, before any request is built
+      if (instance_block != 8'h00) begin
+        ring(RING_WRITE, 0, REG_INSTANCE_BLOCK, 0, '1, "", 1'b0);
+        instance_block = 8'h00;
+        $display("bench: INSTANCE_BLOCK cleared, cycle %0d", core_cycle);
+      end
       clear_counters(name);
     end
 
@@ -2123,13 +2138,6 @@ module lnk_top_tb;
     $display("bench: scenario %s %s, %0d errors, cycles %0d to %0d", name, errors == errors_before ? "PASS" : "FAIL",
              errors - errors_before, scenario_start, core_cycle);
   endtask
-
-  // Keep the design's assertions off until the resets have acted. From a random start state
-  // a reset synchronizer can read released for some cycles while the state behind it is
-  // still random, so no check is valid before then.
-  initial begin
-    $assertoff;
-  end
 
   // Main sequence
   initial begin
