@@ -1238,7 +1238,8 @@ module lnk_top_tb;
     cycles(500);
 
     // Check the marker errors of lanes 4, 6 and 7. A write of all ones clears them and
-    // leaves the lane's control register alone.
+    // leaves the lane's control register alone. The control register is read just before the
+    // write too, so that a write that took the address of the frame before would change it.
     while (partner_corrupt_markers != '0) begin
       @(posedge core_clk);
     end
@@ -1247,6 +1248,8 @@ module lnk_top_tb;
       if (k != 5) begin
         void'(ring_post(RING_CHECK, k + 1, REG_MARKER_ERRORS, k == 4 ? 0 : 1, 32'hFFFF,
                         $sformatf("lane %0d marker errors", k), 1'b0));
+        void'(ring_post(RING_CHECK, k + 1, REG_LANE_CONTROL, 32'h1, 32'h3,
+                        $sformatf("lane %0d control before the write", k), 1'b0));
         void'(ring_post(RING_WRITE, k + 1, REG_MARKER_ERRORS, 32'hFFFF_FFFF, '1, "", 1'b0));
         void'(ring_post(RING_CHECK, k + 1, REG_MARKER_ERRORS, 0, 32'hFFFF,
                         $sformatf("lane %0d marker errors after a write", k), 1'b0));
