@@ -1793,8 +1793,9 @@ six cycles, and report the largest latency of every scenario.
      - Running link after ``init_loss``.
      - Corrupted flits, NAKs and markers, a lost NAK recovered by each side's replay timer, 256
        flits outstanding across a sequence wrap, and an acknowledgement out of range. Lanes 5 to
-       7 read one marker error and lane 4 none, ``CRC_ERRORS`` and ``NAKS_SENT`` are nonzero,
-       ``REPLAYS`` is at least 3, and the link neither falls nor loses a flit.
+       7 read one marker error and lane 4 none, and a write clears them and leaves
+       ``LANE_CONTROL``, read before and after it, alone. ``CRC_ERRORS`` and ``NAKS_SENT`` are
+       nonzero, ``REPLAYS`` is at least 3, and the link neither falls nor loses a flit.
    * - ``reset_lane``
      - ``recovery``
      - Running link after ``corrupt``.

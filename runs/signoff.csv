@@ -21,7 +21,7 @@ lnk_top,bench_blocked_fabric_in_flits_per_kcycle,1000
 lnk_top,bench_cycles,10381
 lnk_top,bench_fabric_in_flits_per_kcycle,1000
 lnk_top,bench_fabric_out_flits_per_kcycle,999.5
-lnk_top,bench_lane_reset_recovery_cycles,4060
+lnk_top,bench_lane_reset_recovery_cycles,4057
 lnk_top,bench_port_outstanding_max,256
 lnk_top,bench_unblocked_out_flits_per_kcycle,749.5
 lnk_top,bench_window_end_ns,6625.1
@@ -37,7 +37,7 @@ lnk_top,period_ns,0.8888
 lnk_top,power_mw,219.245
 lnk_top,setup_slack_ns,0.032265
 lnk_top,synth_cells,47420
-lnk_top,timed_endpoints,70564
+lnk_top,timed_endpoints,70546
 lnk_top,wire_length_um,998753
 lnk_top_eco,bench_cycles,10381
 lnk_top_eco,bench_fabric_in_flits_per_kcycle,1000
