@@ -7,10 +7,13 @@ functional mode, hold is the worst hold over both corners and modes, all with 5%
 carry the flow's extraction; sign-off rows carry the command's own extraction. The record of each
 run that decided something is named in the last column by its title. The folder excerpts holds
 the verdict lines of the whole sign-off runs, copied from their logs, and ``signoff.csv`` is
-written by the sign-off command's ``--record`` option: for release 1.3 the lane's rows by run
-signoff-lane-11 and the top's by the recorded checks of signoff-top-9 (bench, placement, slack,
-size, routing and power), its endpoint and exception counts standing from release 1.1's recorded
-run signoff-top-6; the rows of ``lnk_top_eco`` are release 1.2's (signoff-eco-1).
+written by the sign-off command's ``--record`` option: for release 1.3.1 the lane's rows by run
+signoff-lane-11 and the top's by the whole recorded run signoff-top-12, every check renewed; the
+rows of ``lnk_top_eco`` are release 1.2's (signoff-eco-1). Release 1.3 had the top's rows from
+the recorded checks of signoff-top-9, with its endpoint and exception counts from release 1.1's
+signoff-top-6. Release 1.3.1's recorded runs of the top ran in a scratch copy of release 1.3's
+release build, whose layout stages the flow found up to date.
+``manifest_release_1_3_1.csv`` is release 1.3.1's hand-off manifest, marked against release 1.3's.
 ``release_1_3.sha256`` lists the SHA-256 of release 1.3's final DEFs and views, written by
 ``checks/release_hashes.py`` from the build of signoff-lane-11 and signoff-top-9, and
 ``release_1_1.sha256`` and ``manifest_release_1_1.csv`` are release 1.1's, and
@@ -994,3 +997,83 @@ landed them.
      -
      -
      - Release 1.3 run
+   * - bench-top-131
+     - 22a6996
+     - ``make bench-top``: 7 runs of 18 scenarios PASS, 160,889 cycles, every scenario's receive latency at most 6 cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top bench in seven runs
+   * - signoff-top-11
+     - cda805a
+     - top sign-off, recorded, on release 1.3's build: passed up to drc, mutant 107 survived (19 of 20 control), stopped by hand after 27 minutes
+     - +32.3
+     - 0
+     - +10.9
+     -
+     - 0
+     - 10,581.6 (168.0 spares)
+     - Top bench in seven runs
+   * - signoff-top-12
+     - 22a6996
+     - top sign-off, recorded, on release 1.3's build: SIGNOFF PASS, 30 checks, 30 of 30 and 20 of 20 mutants, bench 29.7 s
+     - +32.3
+     - 0
+     - +10.9
+     -
+     - 0
+     - 10,581.6 (168.0 spares)
+     - Top bench in seven runs
+   * - signoff-lane-13
+     - ff9a75f
+     - lane sign-off with the release bars, in the release run: SIGNOFF PASS, 28 checks, record 20 of 20
+     - +29.3
+     - 0
+     - +8.2
+     -
+     - 0
+     - 2,902.1 (16.8 spares)
+     - Release 1.3.1 run
+   * - signoff-top-13
+     - ff9a75f
+     - top sign-off with the release bars, in the release run: SIGNOFF PASS, 31 checks, record 24 of 24, bench 32.6 s
+     - +32.3
+     - 0
+     - +10.9
+     -
+     - 0
+     - 10,581.6 (168.0 spares)
+     - Release 1.3.1 run
+   * - flat-13
+     - ff9a75f
+     - the project's checks in the release run, all PASS, the same figures as flat-12; release hashes equal
+     - +32.5 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     -
+     -
+     -
+     - Release 1.3.1 run
+   * - compare-8
+     - ff9a75f
+     - top abstract against flat timing, 0 of 84 figures over 5 ps, worst 3.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3.1 run
+   * - release-1.3.1
+     - ff9a75f
+     - hand-off views with the manifest against release 1.3: 16 the same, GDS and SPEF changed in their dates alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3.1 run
