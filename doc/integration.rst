@@ -4,7 +4,9 @@ Kuldiga-LNK integration notes
 Kuldiga-LNK is one instance-isolating link port. The accelerator places twelve of them, each
 between one eight-lane PHY on its south edge and the fabric on its north edge. You receive it as
 two hardened levels, the lane ``lnk_lane``, which the top places eight times, and the top
-``lnk_top``, with the views listed at the end of these notes. Figures come from release 1.3,
+``lnk_top``, with the views listed at the end of these notes. Release 1.3.1, the release that
+these notes go with, changes only the top's testbench and signs off release 1.3's layouts at both
+levels, and its hand-off views are byte for byte release 1.3's. Figures come from release 1.3,
 whose layouts the flow builds from the RTL with the ``INSTANCE_BLOCK`` register and with spare
 cells at both levels for changes made in metal alone, as the section "Changes in metal alone"
 describes. The layouts measured were built from commit 020d5af, whose layout files are those of

@@ -1,17 +1,19 @@
 Kuldiga-LNK releases
 ====================
 
-Each release is named by its commit; the repository holds no tags. Release 1.3 is commit
-4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and release 1.0 commit 29e4464.
-Releases 1.0 to 1.2 were each built and signed off by one ``make signoff`` from a clean checkout
-of their commit with an empty build folder, gave SIGNOFF PASS at every level under the sign-off
-command's release bars, passed the project's own checks, and left ``signoff/pending`` empty. The run records "Release 1.2 run", "Release 1.1 run" and "Release run" (release 1.0) give
-the verdict lines, checks and hand-off manifests. Release 1.3's release run is one ``make signoff
-SIGNOFF_FLAGS=--release`` of commit 4747350 from a clean checkout, with the sign-off runs
-signoff-lane-12 and signoff-top-10, the project's checks flat-12 and compare-7, and the hand-off
-release-1.3. Its run record is "Release 1.3 run". It gave SIGNOFF PASS at the lane (28
-checks) and SIGNOFF FAIL at the top on its design check alone (29 passed), which refuses the
-top's bench of eighteen runs, and every project check passed.
+Each release is named by its commit; the repository holds no tags. Release 1.3.1 is commit
+ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
+release 1.0 commit 29e4464. Releases 1.0 to 1.2 and release 1.3.1 were each built and signed off
+by one ``make signoff`` from a clean checkout of their commit with an empty build folder, gave
+SIGNOFF PASS at every level under the sign-off command's release bars, passed the project's own
+checks, and left ``signoff/pending`` empty. The run records "Release 1.3.1 run", "Release 1.2
+run", "Release 1.1 run" and "Release run" (release 1.0) give the verdict lines, checks and
+hand-off manifests. Release 1.3's release run is one ``make signoff SIGNOFF_FLAGS=--release`` of
+commit 4747350 from a clean checkout, with the sign-off runs signoff-lane-12 and signoff-top-10,
+the project's checks flat-12 and compare-7, and the hand-off release-1.3. Its run record is
+"Release 1.3 run". It gave SIGNOFF PASS at the lane (28 checks) and SIGNOFF FAIL at the top on its
+design check alone (29 passed), which refuses the top's bench of eighteen runs, and every project
+check passed. Release 1.3.1 signs off release 1.3's layouts with the top bench in seven runs.
 
 Rebuilding a release
 --------------------
@@ -27,6 +29,10 @@ builds what its release holds:
    * - Release
      - Commit
      - What ``make signoff`` builds and signs off
+   * - 1.3.1
+     - ff9a75f
+     - Release 1.3's layouts, byte for byte, the sign-off of the lane and the top with the top
+       bench in seven runs, and the project's checks.
    * - 1.3
      - 4747350
      - Both levels with their spare cells, from the RTL that holds ``INSTANCE_BLOCK``, the
@@ -48,6 +54,85 @@ builds what its release holds:
 From release 1.3 on, the main line rebuilds no earlier release. Its RTL holds ``INSTANCE_BLOCK``,
 both layouts hold spare cells, and the ECO's patches, flow and sign-off configuration are gone,
 so releases 1.0 to 1.2 are rebuilt from their own commits alone.
+
+Release 1.3.1
+-------------
+
+What changed from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 changes the top's bench alone. The RTL, the constraints, the flow, the limits and
+both layouts are release 1.3's, and ``make release-hashes`` finds both levels' final DEFs and
+views equal to ``runs/release_1_3.sha256`` in the release run.
+
+* The top bench runs its eighteen scenarios in seven runs (commit 94e4af1). ``workload``,
+  ``ppm_plus``, ``ppm_minus`` and ``window_edges`` stay runs of their own. ``resets``,
+  ``recovery`` and ``instances`` start with the scenario that needs a fresh reset and go on with
+  the others on the running link. Each scenario prints its start and its result, and a run fails
+  if any of its scenarios fails. The design check's limit of twelve runs holds, the runs take
+  under 40 s together, and the pending row of release 1.3 is gone. The specification's section
+  "Verification" gives every scenario with its run, its start state and its checks.
+* Where a running link showed that a scenario assumed a fresh one, the bench was mended:
+  ``reset_lane`` chooses its release on ``ring_clk`` edges, ``block_readback`` compares
+  ``QUEUE_LOST`` with its own start, and a scenario starts with no instance blocked. Two checks
+  were added and one made to see what it names (commits cda805a and 22a6996). The run record
+  "Top bench in seven runs" gives each change.
+* The sign-off command's fault check plants a fault that only the last scenario of run
+  ``instances`` sees, and requires that run to fail (commit 9c405c2).
+
+Runs behind the figures of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1's recorded run of the top ran on a scratch copy of release 1.3's release build,
+whose layout stages the flow found up to date, and wrote the top's figures in
+``runs/signoff.csv``. The release run then built both levels again from a clean checkout of
+commit ff9a75f and found them equal to release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Commit
+     - What it gave
+   * - signoff-top-11
+     - cda805a
+     - the top's whole sign-off, recorded, stopped after 27 minutes once mutant 107 had survived
+       (19 of 20 control mutants); every check up to ``drc`` had passed
+   * - signoff-top-12
+     - 22a6996
+     - the top's whole sign-off, recorded: ``SIGNOFF PASS lnk_top: 30 passed``, the bench's seven
+       runs in 29.7 s, 30 of 30 and 20 of 20 mutants, 98.7% of lines and 97.4% of branches
+   * - signoff-lane-13
+     - ff9a75f
+     - the lane's sign-off with the release bars: ``SIGNOFF PASS lnk_lane: 28 passed``, the record
+       check 20 of 20 equal
+   * - signoff-top-13
+     - ff9a75f
+     - the top's sign-off with the release bars: ``SIGNOFF PASS lnk_top: 31 passed``, the fault
+       check among them, the record check 24 of 24 equal
+   * - flat-13
+     - ff9a75f
+     - the project's checks, all PASS, with figures byte for byte those of flat-12, and the
+       release hashes: 10 files equal to ``runs/release_1_3.sha256``
+   * - compare-8
+     - ff9a75f
+     - the top's abstract against flat timing: 42 port figures at 2 corners, largest difference
+       3.2 ps, none over 5.0 ps
+   * - release-1.3.1
+     - ff9a75f
+     - ``make handoff HANDOFF_RUN=release-1.3.1 HANDOFF_COMMIT=ff9a75f`` against release 1.3's
+       manifest: 20 views, ``runs/manifest_release_1_3_1.csv``; 16 the same, and the GDS and SPEF
+       of both levels different only in the date that each carries
+
+Open items and weaknesses of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. Release 1.3's weaknesses below stand, as its layouts do, but for its
+open row, which is gone. The bench's time is a sum of seven simulations side by side that varies
+by up to a fifth between repeats (27.9 to 34.6 s idle), gate-level simulation starts each run and
+not each scenario from random states, and no scenario shows that a write clears lane 5's marker
+errors. The run record "Top bench in seven runs" lists them.
 
 Release 1.3
 -----------

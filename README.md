@@ -9,72 +9,85 @@ lanes. The port is built in ASAP7 for a 1.125 GHz core clock (888.8 ps at SS, 0.
 two levels: the lane partition `lnk_lane`, hardened once and placed eight times, and the top
 level `lnk_top` with the flit logic and 20 `fakeram_256x128` SRAMs.
 
+**Release 1.3.1** is commit ff9a75f. It signs off release 1.3's layouts, byte for byte, with the
+top's bench restructured to the sign-off command's rules for a bench: twelve runs at most, and all
+runs together under 40 s. The eighteen scenarios of release 1.3, each with every check it had,
+now run in seven runs, four of one scenario and three that share one bring-up among three to
+eight scenarios (the specification's section "Verification", run record "Top bench in seven
+runs"). One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with an
+empty build folder, built both levels from the sources to GDS and gave **SIGNOFF PASS at the lane
+and at the top** (runs signoff-lane-13 and signoff-top-13), with every project check passing (flat-13, compare-8)
+and both levels' final DEFs and views equal to release 1.3's (`make release-hashes`).
+`signoff/pending` is empty. The top's figures in `runs/signoff.csv` come from the recorded run
+signoff-top-12 of this bench on these layouts.
+
 **Release 1.3** is commit 4747350. It is the base for changes after tape-out. The
 `INSTANCE_BLOCK` register (ring address 0x00A), which release 1.2 added as a functional ECO, is
-now part of the RTL, the reference model and the top bench, and both levels are rebuilt from the
+part of the RTL, the reference model and the top bench, and both levels are rebuilt from the
 sources. Both levels carry spare cells for changes made in metal alone: clusters of 21 cells (two
 scan registers, 18 gates and a tie-low cell) on a grid designed from each floorplan, placed and
 locked before global placement, every input on the cluster's own tie net and every output open
-(run record "Spare cells at both levels"). One `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit, with an empty build folder, built both levels from the sources to GDS,
-gave SIGNOFF PASS at the lane (28 checks, run signoff-lane-12) and passed every project check
-(flat-12, compare-7). At the top every check passed but one (29 of 30, run signoff-top-10): the
-sign-off command's design check allows a bench twelve runs at most, and the top's bench now has
-eighteen, so the top is **not signed off** under the release bars. The item is listed as a fault of
-the command (see Status).
+(run record "Spare cells at both levels"). Its release run (signoff-lane-12, signoff-top-10,
+flat-12, compare-7) gave SIGNOFF PASS at the lane, and at the top every check passed but the
+design check, which refused the bench's eighteen runs, so release 1.3's top was not signed off.
 
 **Release 1.2** is commit 80c2fc4 (runs signoff-lane-10, signoff-top-8, signoff-eco-4 and
 flat-eco-2), **release 1.1** commit f19258e and **release 1.0** commit 29e4464. The repository
 holds no tags: each release is named by its commit, and `doc/release.rst` says how to rebuild
 each one from its own commit.
 
-![Top level, routed, release 1.3](doc/images/lnk_top.png)
+![Top level, routed, release 1.3 and 1.3.1](doc/images/lnk_top.png)
 
 ![Spare clusters of the top, highlighted in green](doc/images/lnk_top_spares.png)
 
 The pictures in `doc/images` are written by `make images` (`flow/picture.tcl`,
-`flow/spare_picture.tcl`) from the routed layouts of release 1.3 (the build of the recorded runs signoff-lane-11 and signoff-top-9, whose final DEFs the release run rebuilt byte for byte). The second
+`flow/spare_picture.tcl`) from the routed layouts of release 1.3 (the build of the recorded runs
+signoff-lane-11 and signoff-top-9, whose final DEFs the release runs of releases 1.3 and 1.3.1
+rebuilt byte for byte). The second
 shows the top's 80 spare clusters in green over the lanes, the SRAMs and the logic bands, with
 the wires hidden.
 
 ## Targets and results
 
-Release 1.3 figures come from the release run of commit 4747350 (signoff-lane-12, signoff-top-10,
+Release 1.3.1's layouts are release 1.3's, byte for byte, so every layout figure stands; "the
+same" in its column means that the figure stands unchanged, and the release run (signoff-lane-13, signoff-top-13, flat-13, compare-8)
+reproduced the checks behind it. Release 1.3 figures come from the release run of commit 4747350 (signoff-lane-12, signoff-top-10,
 flat-12) and the recorded runs on the same layouts (signoff-lane-11, signoff-top-9, flat-11), whose
 final DEFs, views and check figures the release run rebuilt byte for byte. Release 1.2 figures come from its release run of
 commit 80c2fc4. `runs/README.rst` lists every run with its commit.
 
-| Target (specification) | Limit | Release 1.2 | Release 1.3 | Run (1.3) |
-|---|---|---|---|---|
-| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps uncertainty | >= 0, no lower than release 1.1's +27.1 ps | +27.1 ps | +29.3 ps | signoff-lane-11 |
-| Hold at SS and FF, lane, both modes, 8 ps uncertainty | >= 0, no lower than +7.3 ps | +7.3 ps (FF) | +8.2 ps (FF) | signoff-lane-11 |
-| Setup at SS, top, both modes | >= 0, no lower than +20.7 ps | +23.2 ps | +32.3 ps | signoff-top-9 |
-| Hold, top, both modes, all corners | >= 0, no lower than +10.2 ps | +10.2 ps (FF) | +10.9 ps (FF) | signoff-top-9 |
-| Setup and hold over all eight lane placements, both modes | >= 0, no lower than +8.1 / +7.3 ps | setup +27.1 ps in the lanes and +8.7 ps at the top's `core_clk` flops; hold +7.3 ps at FF | setup +29.3 ps in the lanes and +32.5 ps at the top's `core_clk` flops; hold +8.6 ps at FF | flat-11 |
-| `core_clk` insertion to every flop and SRAM | <= 590 ps | 396.2 ps SS, 263.2 ps FF | 400.4 ps SS, 262.6 ps FF | flat-11 |
-| `core_clk` skew over both levels | <= 100 ps | 68.8 ps SS, 53.8 ps FF | 64.1 ps SS, 43.9 ps FF | flat-11 |
-| `rx_fclk` insertion | <= 250 ps | 236.5 ps SS, 144.3 ps FF | 229.9 ps SS, 137.4 ps FF | flat-11 |
-| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.9 ps SS, 3.2 ps FF | 2.7 ps SS, 2.8 ps FF | flat-11 |
-| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 31.3 ps SS, 16.5 ps FF | 29.6 ps SS, 17.0 ps FF | flat-11 |
-| Gray pointer delay from launch | <= 400 ps | 298.9 ps SS, 138.6 ps FF | 327.3 ps SS, 150.8 ps FF | flat-11 |
-| Gray pointer bit skew | <= 80 ps | 32.6 ps SS, 13.1 ps FF | 32.7 ps SS, 13.1 ps FF | flat-11 |
-| SLVT share of cells | <= 32% | 1.8% (3,068 of 170,531) | 1.7% (2,867 of 170,819), spares not counted | flat-11 (cell mix) |
-| Lane utilization at the floorplan | 58% | 57.6% (62.6% as built) | 57.6% (62.7% as built, spares 0.36% besides) | flat-11 (cell mix) |
-| Channels between lanes | <= 12 um | 8.1 um | 8.1 um | flat-11 (cell mix) |
-| Static IR drop, lane | <= 1% | 0.31% (2.2 mV) | 0.37% (2.6 mV) | signoff-lane-11 |
-| Static IR drop, top | <= 2% | 1.29% (9.0 mV) | 1.29% (9.05 mV) | signoff-top-10 |
-| Lane outline | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | the same | signoff-lane-11 |
-| Top outline | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | the same | signoff-top-9 |
-| PHY-side pin order | as the PHY | equal to release 1.1's CSV | equal to release 1.2's CSV (`doc/pin_order.rst`) | flat-11 (pin order) |
-| Fabric out, four instances active | >= 999 flits per 1000 cycles | 999.5 (999.3 at -200 ppm) | 999.5 (999.3 at -200 ppm) | bench workload, ppm_minus |
-| Fabric in, four instances active | >= 999 flits per 1000 cycles | 1000 | 1000 | bench workload |
-| Address check | one core cycle | one cycle, the block bit one more term beside the window compare | the same, from the RTL | synthesis of the top |
-| Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all 18 runs of the patched bench | 6 in all 18 runs of the top bench | `make bench-top` |
-| Recovery after a lane soft reset | <= 5,120 cycles | 4,060 at the worst phase | 4,060 | bench reset_lane |
-| Mutants caught, lane / top | 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 / 30 of 30, 20 of 20 | lane 30 of 30, 20 of 20 / top 30 of 30, 20 of 20 over all 18 runs | signoff-lane-11 / signoff-top-10 |
-| Scan shift through every chain | every chain flushed | 24 chains pass | 2 lane chains and 24 top chains pass, no spare in a chain | flat-11 (scan shift) |
-| Whole-port power at the workload's activity (TT) | within 1% of release 1.2 | 219.17 mW | 219.25 mW (+0.04%) | signoff-top-9 |
-| Cells, spares not counted | about 177,000 placed and 20 SRAMs | 170,531 (8 x 13,442 + 62,995) | 170,819 (8 x 13,488 + 62,915) | flat-11 (cell mix) |
+| Target (specification) | Limit | Release 1.2 | Release 1.3 | Release 1.3.1 | Run (1.3) |
+|---|---|---|---|---|---|
+| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps uncertainty | >= 0, no lower than release 1.1's +27.1 ps | +27.1 ps | +29.3 ps | the same | signoff-lane-11 |
+| Hold at SS and FF, lane, both modes, 8 ps uncertainty | >= 0, no lower than +7.3 ps | +7.3 ps (FF) | +8.2 ps (FF) | the same | signoff-lane-11 |
+| Setup at SS, top, both modes | >= 0, no lower than +20.7 ps | +23.2 ps | +32.3 ps | the same, signoff-top-12 | signoff-top-9 |
+| Hold, top, both modes, all corners | >= 0, no lower than +10.2 ps | +10.2 ps (FF) | +10.9 ps (FF) | the same, signoff-top-12 | signoff-top-9 |
+| Setup and hold over all eight lane placements, both modes | >= 0, no lower than +8.1 / +7.3 ps | setup +27.1 ps in the lanes and +8.7 ps at the top's `core_clk` flops; hold +7.3 ps at FF | setup +29.3 ps in the lanes and +32.5 ps at the top's `core_clk` flops; hold +8.6 ps at FF | the same | flat-11 |
+| `core_clk` insertion to every flop and SRAM | <= 590 ps | 396.2 ps SS, 263.2 ps FF | 400.4 ps SS, 262.6 ps FF | the same | flat-11 |
+| `core_clk` skew over both levels | <= 100 ps | 68.8 ps SS, 53.8 ps FF | 64.1 ps SS, 43.9 ps FF | the same | flat-11 |
+| `rx_fclk` insertion | <= 250 ps | 236.5 ps SS, 144.3 ps FF | 229.9 ps SS, 137.4 ps FF | the same | flat-11 |
+| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.9 ps SS, 3.2 ps FF | 2.7 ps SS, 2.8 ps FF | the same | flat-11 |
+| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 31.3 ps SS, 16.5 ps FF | 29.6 ps SS, 17.0 ps FF | the same | flat-11 |
+| Gray pointer delay from launch | <= 400 ps | 298.9 ps SS, 138.6 ps FF | 327.3 ps SS, 150.8 ps FF | the same | flat-11 |
+| Gray pointer bit skew | <= 80 ps | 32.6 ps SS, 13.1 ps FF | 32.7 ps SS, 13.1 ps FF | the same | flat-11 |
+| SLVT share of cells | <= 32% | 1.8% (3,068 of 170,531) | 1.7% (2,867 of 170,819), spares not counted | the same | flat-11 (cell mix) |
+| Lane utilization at the floorplan | 58% | 57.6% (62.6% as built) | 57.6% (62.7% as built, spares 0.36% besides) | the same | flat-11 (cell mix) |
+| Channels between lanes | <= 12 um | 8.1 um | 8.1 um | the same | flat-11 (cell mix) |
+| Static IR drop, lane | <= 1% | 0.31% (2.2 mV) | 0.37% (2.6 mV) | the same | signoff-lane-11 |
+| Static IR drop, top | <= 2% | 1.29% (9.0 mV) | 1.29% (9.05 mV) | the same | signoff-top-10 |
+| Lane outline | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | the same | the same | signoff-lane-11 |
+| Top outline | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | the same | the same | signoff-top-9 |
+| PHY-side pin order | as the PHY | equal to release 1.1's CSV | equal to release 1.2's CSV (`doc/pin_order.rst`) | the same | flat-11 (pin order) |
+| Fabric out, four instances active | >= 999 flits per 1000 cycles | 999.5 (999.3 at -200 ppm) | 999.5 (999.3 at -200 ppm) | the same | bench workload, ppm_minus |
+| Fabric in, four instances active | >= 999 flits per 1000 cycles | 1000 | 1000 | the same | bench workload |
+| Address check | one core cycle | one cycle, the block bit one more term beside the window compare | the same, from the RTL | the same | synthesis of the top |
+| Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all 18 runs of the patched bench | 6 in all 18 runs of the top bench | 6 in all 18 scenarios of the 7 runs | `make bench-top` |
+| Recovery after a lane soft reset | <= 5,120 cycles | 4,060 at the worst phase | 4,060 | 4,057, released 174 cycles after a marker (4,060 at 171 in release 1.3), signoff-top-12 | bench reset_lane |
+| Mutants caught, lane / top | 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 / 30 of 30, 20 of 20 | lane 30 of 30, 20 of 20 / top 30 of 30, 20 of 20 over all 18 runs | lane the same / top 30 of 30, 20 of 20 over the 7 runs, signoff-top-12 | signoff-lane-11 / signoff-top-10 |
+| Top bench, runs and their time together | at most 12 runs, under 40 s | 12 runs (the patched top's bench 18) | 18 runs, 42.3 s | 7 runs of the 18 scenarios, 29.7 s | signoff-top-10 / signoff-top-12 |
+| Scan shift through every chain | every chain flushed | 24 chains pass | 2 lane chains and 24 top chains pass, no spare in a chain | the same | flat-11 (scan shift) |
+| Whole-port power at the workload's activity (TT) | within 1% of release 1.2 | 219.17 mW | 219.25 mW (+0.04%) | the same, signoff-top-12 | signoff-top-9 |
+| Cells, spares not counted | about 177,000 placed and 20 SRAMs | 170,531 (8 x 13,442 + 62,995) | 170,819 (8 x 13,488 + 62,915) | the same | flat-11 (cell mix) |
 
 ### Spare cells
 
@@ -123,20 +136,35 @@ estimate.
 
 ## Status
 
-Release 1.3's layouts are built by the committed flow from the sources alone, and the lane is
-signed off: its whole recorded run signoff-lane-11 gave SIGNOFF PASS (27 checks). The release run of commit 4747350 rebuilt both levels to
-the same final DEFs and views (`make release-hashes`), gave SIGNOFF PASS at the lane under the
-release bars, and at the top passed 29 checks and failed the design check alone, on the bench's
-eighteen runs; every project check passed. The top is therefore not signed off.
-The run records "Spare cells at both levels" and "Release 1.3 run" give the grid, the attempts
-that closed the lane's hold and the top's setup, the verdict lines and the hand-off manifest, and
-`runs/excerpts/` holds the verdict lines of every whole sign-off run.
+Release 1.3.1 is signed off at both levels. Its release run of commit ff9a75f rebuilt both
+levels to release 1.3's final DEFs and views (`make release-hashes`), gave SIGNOFF PASS at the
+lane (28 checks, signoff-lane-13) and at the top (31 checks, signoff-top-13) under the release bars, and
+every project check passed (flat-13, compare-8). The run records "Top bench in seven runs" and
+"Release 1.3.1 run" give the bench's grouping, the changes inside its scenarios, the times, the
+verdict lines and the hand-off manifest; "Spare cells at both levels" and "Release 1.3 run" give
+release 1.3's layouts. `runs/excerpts/` holds the verdict lines of every whole sign-off run.
 
 Closed:
 
+- The top's bench within the sign-off command's rules: seven runs of the eighteen scenarios,
+  each scenario from a fresh reset or on the running link that the one before leaves, with its
+  own start and result lines, and every check of release 1.3 kept (specification, section
+  "Verification"). The runs took 32.6 s together in signoff-top-13's bench check, and 27.9 to 34.6 s in three runs of the bench check alone on
+  an otherwise idle machine (release 1.3: 42.3 s in 18 runs). The sign-off command's fault check
+  plants an `INSTANCE_BLOCK` readback fault that only `block_readback`, the last of run
+  `instances`' eight scenarios, can see, and that run fails on it. Coverage is 98.7% of lines
+  and 97.4% of branches (release 1.3: 98.6% and 97.2%), and the mutants 30 of 30 and 20 of
+  20; mutant 107, which survived the first recorded run, got a better test in `corrupt`.
+- Release 1.3's layouts signed off unchanged: the release run's final DEFs and views equal
+  `runs/release_1_3.sha256`, the project's checks wrote the same files as release 1.3's run, and
+  the hand-off manifest `runs/manifest_release_1_3_1.csv` marks 16 of the 20 views the same as
+  release 1.3's. The two GDS streams and the two SPEF files differ only in the date that each
+  carries (`strmcmp` finds the streams equal, and the SPEF files differ in their `*DATE` line
+  alone). `runs/signoff.csv` holds the top's figures from signoff-top-12, every check renewed,
+  the endpoint and exception counts included (70,546 timed endpoints, 14 exceptions).
 - `INSTANCE_BLOCK` in the base: `rtl/` and `tb/` hold release 1.1's files with release 1.2's
   patches applied (the lock compares them byte for byte), the reference model holds the windows
-  and the block, and the top's own bench runs the six block runs after its twelve. The
+  and the block, and the top's own bench runs the six block scenarios in its run `instances`. The
   specification's E3 row says that link acceptance ignores the address check (DR-15), and the
   review record covers DR-15 to DR-17.
 - Spare cells at both levels, 8 clusters in the lane and 80 at the top, within the specification's
@@ -157,18 +185,9 @@ Closed:
 - CI (`.ci/run`, `make ci`) runs the sign-off command's lock, design, bench, coverage and mutant
   checks of both levels, the top bench with its receive latency monitors, the lane through
   placement with its equivalence, floorplan and spare checks, early sign-off of both levels and
-  every self-test. It passed end to end from a fresh clone of commit
-  ae9c980 with an empty HOME in 10.3 minutes (617 s) on an otherwise idle machine; the commits
-  after it change documents alone. The top's design check is OPEN there, on its 'tool:' row.
+  every self-test. CITEXT
 
-Open items in `signoff/pending`:
-
-- `lnk_top:design:bench/runs`, a 'tool:' row. The sign-off command's design check allows a bench
-  twelve runs at most, and the top's bench has eighteen. Its bench, gate-level simulation,
-  coverage and mutant checks run all eighteen (the bench check passes 39 of 39 items), and `make
-  bench-top` runs them with the receive latency monitors. Because of this row the top's verdict is
-  SIGNOFF OPEN, not PASS, and the release bars, under which nothing may be open, do not pass at
-  the top. The row stays until the command takes eighteen runs.
+Open items: none. `signoff/pending` is empty at both levels.
 
 Weaknesses found and not yet mended:
 
@@ -199,9 +218,14 @@ Weaknesses found and not yet mended:
 - The bench cannot tell a block boundary that is one edge late on both set and clear from a
   ring request whose synchronizer resolved late, since the interface allows the access edge one
   edge of play and gives no latency from the PHY pins to E3.
-- The top bench's eighteen runs take about 42 s together in the sign-off command's bench, over
-  the 40 s that design.json gives them, which the command notes as slowing gate-level simulation
-  and mutants.
+- The top bench's time is the sum of its seven runs, simulated side by side, and single
+  measurements on this machine vary by up to a fifth between repeats (run record "Top bench in
+  seven runs"). Most of the rest is the ring's one frame at a time and the waits for markers that
+  the specification sets, so little is left to share.
+- Gate-level simulation starts each run, not each scenario, from random states, so only the first
+  scenario of a run is seen to start from them.
+- Bench checks that remain partial: `corrupt` and `reset_partner` show that a write clears the
+  marker errors on every lane but lane 5.
 - The receive latency monitors bind into the lanes and SRAMs, which the sign-off command's bench
   may not do, so they run in the project's bench only; the sign-off bench runs carry an RTL
   assertion that covers the pipeline from the input registers to the write command.
@@ -214,8 +238,8 @@ Weaknesses found and not yet mended:
 
 | Command | What it does |
 |---|---|
-| `make sim` | both benches in the simulator (lane: 11 runs, top: 18 runs with the receive latency monitors) |
-| `make bench-top` | the top bench alone, all 18 runs |
+| `make sim` | both benches in the simulator (lane: 11 runs, top: 7 runs of 18 scenarios with the receive latency monitors) |
+| `make bench-top` | the top bench alone, all 7 runs, with each scenario's result and receive latency |
 | `make model` | the protocol models (Murphi, outside CI, about 2.5 minutes) |
 | `make backend-lnk_lane`, `make backend-lnk_top` | one level from the RTL to GDS under `build/`, the lane with its views |
 | `make views-lnk_top` | the top's LEF and Liberty views, from its sign-off extraction |
