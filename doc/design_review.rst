@@ -7,8 +7,9 @@ part in it, and a second review later worked further cases through it. The spare
 below is a finding, with the case that shows it, the fix now in the specification or the reason
 for none, the test or run that covers it, and where that test stands. No requirement was eased.
 
-Runs named ``lane_*`` belong to the lane testbench, and the other run names to the top
-testbench. Flat timing with the per-lane sheet, the scan shift simulation, the four-state check
+Runs named ``lane_*`` belong to the lane testbench, and the other names to scenarios of the top
+testbench, which the specification's section "Verification" places in the top testbench's runs.
+Flat timing with the per-lane sheet, the scan shift simulation, the four-state check
 and the spare check are the project's own checks, and the protocol models are described in the
 specification.
 

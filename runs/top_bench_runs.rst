@@ -52,9 +52,10 @@ Before a scenario on a running link the bench forgets the scoreboard's leftovers
 of the scenario before has already counted, and the event counts. It writes the port counters that
 the scenario checks for an exact or a nonzero count (``CRC_ERRORS``, ``REPLAYS``, ``NAKS_SENT``
 and the marker errors of lanes 4 to 7 before ``corrupt``, ``ADDR_DROPS`` before every block
-scenario), and clears ``INSTANCE_BLOCK`` where the scenario before left a bit set. These writes
-run during the scenario's own warm-up, which counts from the start of its traffic. Counters that a
-scenario expects at zero are not cleared, so that check covers the whole run up to it. Each
+scenario). These writes run during the scenario's own warm-up, which counts from the start of
+its traffic. Where the scenario before left an ``INSTANCE_BLOCK`` bit set, the bench clears the
+register before the traffic starts. Other counters that a scenario expects at zero are not
+cleared, so that check covers the whole run up to it. Each
 scenario prints a line as it starts and one with its own result, has its own watchdog of 45,000
 core cycles, and the run ends with BENCH FAIL if any scenario failed. A run also accepts one
 scenario's name and runs it alone from reset, as release 1.3 did.
@@ -64,7 +65,7 @@ From run ``instances`` as the sign-off command's bench check ran it:
 .. code-block:: text
 
    bench: run instances, scenarios bank_conflict, stall_instance, block_traffic, block_edge, block_window, block_reset_ring, block_reset_core, block_readback
-   bench: scenario bank_conflict starts from reset, cycle 0
+   bench: scenario bank_conflict starts          from reset, cycle 0
    bench: scenario bank_conflict PASS, 0 errors, cycles 0 to 5363
    bench: scenario stall_instance starts on the running link, cycle 5363
    ...
@@ -75,7 +76,7 @@ Changes inside scenarios
 ------------------------
 
 No scenario's traffic was shortened. Four scenarios changed where a running link showed that their
-bench code assumed a fresh one, and two checks were added:
+bench code assumed a fresh one, two gained a check, and one check was rearranged:
 
 * ``reset_lane`` times its soft reset releases through the ring. A frame starts only at a
   ``ring_clk`` edge, 5.6 core cycles apart, and release 1.3 stepped on core edges, so the release

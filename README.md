@@ -185,7 +185,9 @@ Closed:
 - CI (`.ci/run`, `make ci`) runs the sign-off command's lock, design, bench, coverage and mutant
   checks of both levels, the top bench with its receive latency monitors, the lane through
   placement with its equivalence, floorplan and spare checks, early sign-off of both levels and
-  every self-test. CITEXT
+  every self-test. It passed end to end from a fresh clone of commit 9dd0d84 with an empty HOME in
+  9.9 minutes (594 s) on an otherwise idle machine, the top's design check now passing there; the
+  commits after it change documents alone.
 
 Open items: none. `signoff/pending` is empty at both levels.
 
