@@ -180,7 +180,7 @@ Closed:
   of flat timing at every port figure (compare-6, 0 of 84 over 5 ps).
 - `runs/release_1_3.sha256` holds the SHA-256 of both levels' final DEFs and views, and `make
   release-hashes` checks a rebuild against it.
-- The ECO machinery of release 1.2 has left the main line, which rebuilds only release 1.3;
+- The ECO machinery of release 1.2 has left the main line, which rebuilds only release 1.3's layouts;
   `doc/release.rst` says how to rebuild releases 1.2, 1.1 and 1.0 from their commits.
 - CI (`.ci/run`, `make ci`) runs the sign-off command's lock, design, bench, coverage and mutant
   checks of both levels, the top bench with its receive latency monitors, the lane through
