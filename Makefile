@@ -19,6 +19,10 @@ include flow/backend.mk
 include tb/bench.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
+-include flow/eco_layout.mk
+-include checks/eco_checks.mk
+-include tb/eco_bench.mk
 -include checks/scan.mk
 -include tools/sim.mk
 -include formal/model.mk

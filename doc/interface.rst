@@ -550,6 +550,13 @@ Top registers
      - 0
      - Bit i 1 blocks every request of GPU instance i at the address check, whatever its windows
        hold. Reset by the core reset only, as the other control registers.
+   * - 0x00B
+     - ``ADDR_DROP_INSTANCES``
+     - [7:0] dropped
+     - 0
+     - Bit i is set when the address check drops a request of GPU instance i, for either cause.
+       It stays set until 1 is written to it, and a write of 0 leaves it as it is. Reset by the
+       core reset only, like ``ADDR_DROPS``. From release 1.4.
    * - 0x100 + 8i + 4w
      - ``WINDOW_BASE_LOW``
      - [31:0]
@@ -590,6 +597,25 @@ that instance is reset or has faulted. One write sets or clears all eight bits a
 decision edge. A write therefore takes effect for exactly the requests decided after its access
 edge c. A request decided at edge c itself gets the old value, and the first request to get the
 new value is the one decided at edge c+1.
+
+``ADDR_DROP_INSTANCES`` tells you which instances had requests dropped, for either cause
+(outside both windows of the instance, or blocked by ``INSTANCE_BLOCK``). The instance of a
+request is bits 4:2 of its queue number. If the check drops a request at edge D, bit i of the
+instance is set at edge D+1, one edge before ``ADDR_DROPS`` counts the drop at D+2. A write
+takes effect at its access edge c and clears exactly the bits written as 1. Bits written as 0
+are left as they are, and bits 31:8 are ignored on a write and read as 0. When a drop sets a bit
+at the access edge c of a write that clears it, the bit stays set, so no drop goes unseen. A bit
+set at edge c-1 or earlier is cleared by that write, and one set at c+1 or later is not. A read
+returns the register as it stood before its access edge, so a bit set at the access edge itself
+is not in the value read.
+
+To clear the flags, read the register and write back exactly the bits that you have just read.
+A drop that comes after the read then stays flagged. If the ring times out on that write, read
+the register again before you write again. A repeated write of the first value would clear a
+drop that came after the first read, without it being seen.
+
+The core reset clears every bit, and a request dropped in the first cycle after the reset ends
+sets its bit as any other. The ring reset leaves the register as it is.
 
 Requests that meet
 ------------------
@@ -656,6 +682,12 @@ Requests that meet
      - The request decided at the access edge is checked against the old value, and the
        request decided at the next edge against the new one. Each request is either queued or
        dropped and counted, and none is lost or counted twice.
+   * - A write of 1 to a bit of ``ADDR_DROP_INSTANCES`` and a drop of that instance that sets
+       the bit at the write's access edge
+     - The bit stays set. A drop that sets the bit at the edge before the access edge is
+       cleared by the write, and one that sets it at the edge after stays set. Other bits
+       follow their own drops and the bits written. Clear by writing back exactly the bits just
+       read, and after a ring timeout on the write, read again before writing.
    * - A window written while requests arrive
      - A request checked in the cycle of the write may use the old or the new value. A 58-bit
        bound is written in two accesses, so change a window only while its instance sends no
