@@ -51,5 +51,18 @@ ECO_HOOK_lnk_top = $(TOOLS_DIR)/eco_hook.tcl
 # Repair settings of a level, sourced by every stage once its database is open
 REPAIR_HOOK_lnk_top = $(TOOLS_DIR)/repair_hook.tcl
 
+# Two netlists compared register by register, for the functional ECO; the exit status is the
+# checker's own: 0 equal, 1 a difference, anything else no answer
+# $(1) golden netlist, $(2) candidate netlist, $(3) folder, $(4) top module, $(5) Liberty files,
+# $(6) clock ports, $(7) threads
+define run_eco_equiv
+rm -rf $(3); mkdir -p $(3)/in; cp $(1) $(3)/in/golden.v; cp $(2) $(3)/in/candidate.v; \
+sed -e 's|@TOP@|$(4)|' -e "s|@LIBERTY@|$(foreach lib,$(realpath $(5)),'$(lib)',)|" -e 's|,]|]|' \
+  -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(6)))|' -e 's|@THREADS@|$(7)|' \
+  $(TOOLS_DIR)/eco_equiv_job.yaml > $(3)/job.yaml; \
+cd "$$(readlink -f $(3))" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+grep -h "Verdict" eqcheck.out; exit $$status
+endef
+
 # Pictures that highlight cells, which needs the viewer's own window, drawn off screen
 IMAGE_GUI_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(FLOW_THREADS) -no_splash -exit
