@@ -31,42 +31,42 @@ cell eco_set_0 NAND2xp5_ASAP7_75t_R A=net:pair_0 B=net:drop_even Y=net:set_n_0
 cell eco_flag_0 INVx1_ASAP7_75t_R A=net:flag_n_0 Y=net:flag_0
 cell eco_hold_0 OAI21xp5_ASAP7_75t_R A1=net:write_access_n A2=qn:u_ring_node.reg_wdata[0]$_DFFE_PP_ B=net:flag_0 Y=net:hold_n_0
 cell eco_next_0 AOI21xp5_ASAP7_75t_R A1=net:set_n_0 A2=net:hold_n_0 B=qn:regs_rst_n$_DFF_P_ Y=net:flag_next_0
-register u_top_regs.drop_instances[0]$_SDFF_PN0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_0 QN=net:flag_n_0 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
+register u_top_regs.drop_instances[0]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_0 QN=net:flag_n_0 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
 cell eco_set_1 NAND2xp5_ASAP7_75t_R A=net:pair_0 B=net:drop_odd Y=net:set_n_1
 cell eco_flag_1 INVx1_ASAP7_75t_R A=net:flag_n_1 Y=net:flag_1
 cell eco_hold_1 OAI21xp5_ASAP7_75t_R A1=net:write_access_n A2=qn:u_ring_node.reg_wdata[1]$_DFFE_PP_ B=net:flag_1 Y=net:hold_n_1
 cell eco_next_1 AOI21xp5_ASAP7_75t_R A1=net:set_n_1 A2=net:hold_n_1 B=qn:regs_rst_n$_DFF_P_ Y=net:flag_next_1
-register u_top_regs.drop_instances[1]$_SDFF_PN0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_1 QN=net:flag_n_1 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
+register u_top_regs.drop_instances[1]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_1 QN=net:flag_n_1 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
 cell eco_set_2 NAND2xp5_ASAP7_75t_R A=net:pair_1 B=net:drop_even Y=net:set_n_2
 cell eco_flag_2 INVx1_ASAP7_75t_R A=net:flag_n_2 Y=net:flag_2
 cell eco_hold_2 OAI21xp5_ASAP7_75t_R A1=net:write_access_n A2=qn:u_ring_node.reg_wdata[2]$_DFFE_PP_ B=net:flag_2 Y=net:hold_n_2
 cell eco_next_2 AOI21xp5_ASAP7_75t_R A1=net:set_n_2 A2=net:hold_n_2 B=qn:regs_rst_n$_DFF_P_ Y=net:flag_next_2
-register u_top_regs.drop_instances[2]$_SDFF_PN0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_2 QN=net:flag_n_2 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
+register u_top_regs.drop_instances[2]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_2 QN=net:flag_n_2 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
 cell eco_set_3 NAND2xp5_ASAP7_75t_R A=net:pair_1 B=net:drop_odd Y=net:set_n_3
 cell eco_flag_3 INVx1_ASAP7_75t_R A=net:flag_n_3 Y=net:flag_3
 cell eco_hold_3 OAI21xp5_ASAP7_75t_R A1=net:write_access_n A2=qn:u_ring_node.reg_wdata[3]$_DFFE_PP_ B=net:flag_3 Y=net:hold_n_3
 cell eco_next_3 AOI21xp5_ASAP7_75t_R A1=net:set_n_3 A2=net:hold_n_3 B=qn:regs_rst_n$_DFF_P_ Y=net:flag_next_3
-register u_top_regs.drop_instances[3]$_SDFF_PN0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_3 QN=net:flag_n_3 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
+register u_top_regs.drop_instances[3]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_3 QN=net:flag_n_3 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
 cell eco_set_4 NAND2xp5_ASAP7_75t_R A=net:pair_2 B=net:drop_even Y=net:set_n_4
 cell eco_flag_4 INVx1_ASAP7_75t_R A=net:flag_n_4 Y=net:flag_4
 cell eco_hold_4 OAI21xp5_ASAP7_75t_R A1=net:write_access_n A2=qn:u_ring_node.reg_wdata[4]$_DFFE_PP_ B=net:flag_4 Y=net:hold_n_4
 cell eco_next_4 AOI21xp5_ASAP7_75t_R A1=net:set_n_4 A2=net:hold_n_4 B=qn:regs_rst_n$_DFF_P_ Y=net:flag_next_4
-register u_top_regs.drop_instances[4]$_SDFF_PN0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_4 QN=net:flag_n_4 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
+register u_top_regs.drop_instances[4]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_4 QN=net:flag_n_4 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
 cell eco_set_5 NAND2xp5_ASAP7_75t_R A=net:pair_2 B=net:drop_odd Y=net:set_n_5
 cell eco_flag_5 INVx1_ASAP7_75t_R A=net:flag_n_5 Y=net:flag_5
 cell eco_hold_5 OAI21xp5_ASAP7_75t_R A1=net:write_access_n A2=qn:u_ring_node.reg_wdata[5]$_DFFE_PP_ B=net:flag_5 Y=net:hold_n_5
 cell eco_next_5 AOI21xp5_ASAP7_75t_R A1=net:set_n_5 A2=net:hold_n_5 B=qn:regs_rst_n$_DFF_P_ Y=net:flag_next_5
-register u_top_regs.drop_instances[5]$_SDFF_PN0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_5 QN=net:flag_n_5 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
+register u_top_regs.drop_instances[5]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_5 QN=net:flag_n_5 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
 cell eco_set_6 NAND2xp5_ASAP7_75t_R A=net:pair_3 B=net:drop_even Y=net:set_n_6
 cell eco_flag_6 INVx1_ASAP7_75t_R A=net:flag_n_6 Y=net:flag_6
 cell eco_hold_6 OAI21xp5_ASAP7_75t_R A1=net:write_access_n A2=qn:u_ring_node.reg_wdata[6]$_DFFE_PP_ B=net:flag_6 Y=net:hold_n_6
 cell eco_next_6 AOI21xp5_ASAP7_75t_R A1=net:set_n_6 A2=net:hold_n_6 B=qn:regs_rst_n$_DFF_P_ Y=net:flag_next_6
-register u_top_regs.drop_instances[6]$_SDFF_PN0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_6 QN=net:flag_n_6 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
+register u_top_regs.drop_instances[6]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_6 QN=net:flag_n_6 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
 cell eco_set_7 NAND2xp5_ASAP7_75t_R A=net:pair_3 B=net:drop_odd Y=net:set_n_7
 cell eco_flag_7 INVx1_ASAP7_75t_R A=net:flag_n_7 Y=net:flag_7
 cell eco_hold_7 OAI21xp5_ASAP7_75t_R A1=net:write_access_n A2=qn:u_ring_node.reg_wdata[7]$_DFFE_PP_ B=net:flag_7 Y=net:hold_n_7
 cell eco_next_7 AOI21xp5_ASAP7_75t_R A1=net:set_n_7 A2=net:hold_n_7 B=qn:regs_rst_n$_DFF_P_ Y=net:flag_next_7
-register u_top_regs.drop_instances[7]$_SDFF_PN0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_7 QN=net:flag_n_7 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
+register u_top_regs.drop_instances[7]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_7 QN=net:flag_n_7 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
 
 # Add each flag to the read data of its bit
 cell eco_read_0 AO21x1_ASAP7_75t_R A1=net:read_access A2=net:flag_0 B=d:u_top_regs.reg_rdata[0]$_SDFFE_PP0P_ Y=net:read_next_0
