@@ -1,17 +1,19 @@
 Kuldiga-LNK design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who had no
-part in it, and a second review later worked further cases through it. The spare cells and the
-``INSTANCE_BLOCK`` register of release 1.3 were reviewed the same way (DR-15 to DR-17). Each row
-below is a finding, with the case that shows it, the fix now in the specification or the reason
-for none, the test or run that covers it, and where that test stands. No requirement was eased.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in
+it, and a second review later worked further cases through it. The spare cells and the
+``INSTANCE_BLOCK`` register of release 1.3 were reviewed the same way (DR-15 to DR-17), and so was
+release 1.4's ``ADDR_DROP_INSTANCES``, made in metal alone on release 1.3.1's routed top, across
+its operation, limits, mode changes, resets and budgets (DR-18 to DR-22). Each row below is a
+finding, with the case that shows it, the fix now in the specification or the reason for none, the
+test or run that covers it, and where that test stands. No requirement was eased.
 
 Runs named ``lane_*`` belong to the lane testbench, and the other names to scenarios of the top
 testbench, which the specification's section "Verification" places in the top testbench's runs.
 Flat timing with the per-lane sheet, the scan shift simulation, the four-state check
 and the spare check are the project's own checks, and the protocol models are described in the
-specification.
+specification. The clock trace and the start guard belong to release 1.4's ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +246,61 @@ specification.
      - Passes. A write during the reset is refused, the first access after it reads 0, and
        the first request after it, one of the formerly blocked instance 4, is queued once
        the windows are written.
+   * - DR-18
+     - A flag register on a gated leaf of ``core_clk`` misses drops. A single drop of instance 5
+       registered at edge k reaches the flag logic at k+1, when a gated leaf has no edge, so the
+       flag is never set while ``ADDR_DROPS`` counts 1. As reported, the case used the leaves of
+       ``ADDR_DROPS`` and of the read data register, which release 1.3.1 does not gate. The gated
+       leaves beside the register logic are those of the window words' clock gates (87 with their
+       copies), which have an edge only at a write of their word.
+     - high
+     - The flags take an ungated leaf, that of ``rx_addr_drop``, and are linked into the chain
+       between flops of that leaf. The ECO stage traces each new clock pin to the root and fails
+       on a clock gate.
+     - The ECO stage's clock trace (run record "Release 1.4 ECO", section clock), the bench's
+       single isolated drops
+     - Open. Neither has run.
+   * - DR-19
+     - As reported, a rebuilt release 1.3.1 top that differs from the taped-out one in one master
+       or place (after a tool change, or with another size chosen by the scan enable sizing step)
+       passes the frozen check against the rebuild, while the new metal does not fit the wafers.
+     - high as reported, already covered
+     - No change of substance. ``make release-hashes`` already proves the rebuilt final DEF and
+       views equal to release 1.3's by SHA-256, and the GDS streams differ only in their date
+       records. The ECO stage refuses a start that fails that check.
+     - The ECO stage's start guard against the release 1.3 hashes, seen to stop on a start with
+       one cell moved
+     - Open. The guard has not run.
+   * - DR-20
+     - The eight scan enable pins and their wire join a ``scan_en`` branch whose buffers release
+       1.3 sized on the flow's slews, which sign-off reads about twice as high. A branch at 60% of
+       the limit in the flow reads 120% in sign-off and fails, and no driver can be resized.
+     - medium
+     - The slew difference between the flow's and sign-off's extraction is diagnosed first, the
+       ECO stage times on parasitics that agree with sign-off's, and a branch that gains the new
+       pins is held by a spare BUFx4 or by its route.
+     - Run record "Scan enable slew, flow against sign-off", the ECO sign-off's electrical check
+     - Open. Neither has run.
+   * - DR-21
+     - The plan set a flag at the edge that registers the drop (D), while the logic sets it at
+       D+1. A single drop at D and a clearing write at D+1 then leave the bit 0 by the words and 1
+       by the logic. The existing runs meet a clear and a drop on one edge only by chance, so a
+       mutant in which the clear wins survives.
+     - medium
+     - The interface and the specification give the flag edge as D+1, one edge before
+       ``ADDR_DROPS`` counts, with the set winning over a clear on one edge. The bench sends single
+       requests of one blocked instance at -2 to +2 cycles around the access edge of a clearing
+       write, reads the register after each, and covers both on one edge.
+     - The bench's same-edge sequence with its cover point, and the ``[[fault]]`` in which the
+       clear wins
+     - Open for the bench. The reference model's self-test checks the rule at offsets -2 to +2,
+       and fails when the clear wins.
+   * - DR-22
+     - Firmware reads 0x20 and writes 0x20. The write completes, but a ring reset loses the
+       answer, instance 5 is dropped again, and the repeated write clears that drop unseen.
+     - low
+     - The interface says that firmware writes back exactly the bits that it has just read, and
+       after a timed-out write reads the register again before writing.
+     - The interface text, with no test in hardware
+     - Written in the interface. The reference model's self-test shows a repeated write clearing
+       the later drop, and a read again keeping it in view.

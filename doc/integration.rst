@@ -251,6 +251,33 @@ leaves it. The core reset empties the windows as well, so every instance is shut
 write its windows again. If an instance must stay blocked, set its bit before you write its
 windows.
 
+From release 1.4, ``ADDR_DROP_INSTANCES`` (top node, address 0x00B) tells you which instances had
+requests dropped, for either cause, so you can find a misconfigured or faulty instance without
+blocking each in turn. Read it, and clear the flags by writing back exactly the bits that you have
+read. Every instance with a drop is then either in a value that you have read or still flagged.
+If the ring times out on that write, read the register again before you write again, because a
+repeated write of the first value would clear a later drop unseen. The core reset clears the
+flags, and the ring reset leaves them. The interface document gives the edges at which a drop
+sets a flag and a write clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Address
+     - Top register
+     - Use for instance isolation
+   * - 0x006
+     - ``ADDR_DROPS``
+     - Counts every request that the address check drops, for either cause.
+   * - 0x00A
+     - ``INSTANCE_BLOCK``
+     - Bit i 1 drops every request of GPU instance i, whatever its windows hold.
+   * - 0x00B
+     - ``ADDR_DROP_INSTANCES``
+     - Bit i is set by each drop of a request of instance i and cleared by writing 1 to it.
+       From release 1.4.
+
 Scan
 ----
 
@@ -362,6 +389,17 @@ gives the grid and the budgets.
 The lane is one layout placed eight times, so a change in the lane's metal changes all eight
 lanes alike, and the lane's spares serve the lane's own logic only. The top's routing reaches no
 spare inside a lane.
+
+Release 1.4 is the first such change. It adds ``ADDR_DROP_INSTANCES`` to the top in the metal and
+via layers alone, on release 1.3.1's routed top, so the base layers, the outline, the pins and
+both lanes stay as they are. Its terms take 8 spare registers, 57 spare gates and
+one BUFx4 at the top, and slew repair on its long wires takes further spare BUFx4 cells. The run
+record "Release 1.4 ECO" lists every spare used and every spare left, cluster by cluster. In all
+the change uses [PLACEHOLDER: spare cells used at the top, from that run record] of the top's
+1,680 spare cells and leaves [PLACEHOLDER: spare cells left]. The lanes keep all 168 of theirs.
+The eight flags join the top's scan chains, so 152 of its 160 spare registers stay out of them,
+and the chains grow by eight flops in all ([PLACEHOLDER: chains and their lengths, from that run
+record]). Take the chain order and polarity from release 1.4's netlist.
 
 Spare gates
 ~~~~~~~~~~~

@@ -610,9 +610,10 @@ returns the register as it stood before its access edge, so a bit set at the acc
 is not in the value read.
 
 To clear the flags, read the register and write back exactly the bits that you have just read.
-A drop that comes after the read then stays flagged. If the ring times out on that write, read
-the register again before you write again. A repeated write of the first value would clear a
-drop that came after the first read, without it being seen.
+Every instance with a drop is then either in the value that you read or still flagged. If the
+ring times out on that write, read the register again before you write again. A repeated write of
+the first value could clear a drop that came after the first write took effect, without it being
+seen.
 
 The core reset clears every bit, and a request dropped in the first cycle after the reset ends
 sets its bit as any other. The ring reset leaves the register as it is.
@@ -716,9 +717,13 @@ Spare cells
 -----------
 
 From release 1.3 the netlists of both levels contain spare cells for changes made in metal alone.
-They carry no function. No port, register or outcome in this document depends on them, no spare
-register is in a scan chain or on a clock tree, and no spare output drives anything. The
-specification's section "Spare cells" gives their grid and the number of clusters at each level.
+In release 1.3.1 they carry no function, no spare register is in a scan chain or on a clock tree,
+and no spare output drives anything. Release 1.4 builds ``ADDR_DROP_INSTANCES`` from spares of
+the top. Its eight flag registers are spare registers on a ``core_clk`` leaf and in the top's scan
+chains, and its gates are spare gates. Every spare that it does not use stays as placed, with its
+inputs tied and its output open. The specification's section "Spare cells" gives their grid and
+the number of clusters at each level, and its section "Release 1.4 in metal alone" the spares
+that the change takes.
 
 Each spare is named ``spare_<row>_<column>_<cell>``. The row and column number its cluster on the
 level's grid, rows from the south and columns from the west within a row, and ``<cell>`` is one

@@ -626,6 +626,27 @@ decided at E3 from edge c+1 on, and a request decided at edge c itself still see
 The bit enters the outcome as one more term beside the window compare, ahead of the E3
 registers, so the check stays at one cycle and the receive path at six.
 
+From release 1.4, ``ADDR_DROP_INSTANCES`` keeps one flag per instance, set by every drop of that
+instance for either cause. The flags are set from the drop register and its queue number
+(``rx_addr_drop`` and ``rx_addr_drop_queue[4:2]``), which the check already loads at E3 for the
+slot credit of the drop. If the check drops a request at its E3 edge D, the flag of its instance is
+set at edge D+1. ``ADDR_DROPS`` registers the same drop at D+1 and counts it at D+2, so the flag
+comes one edge before the count. A clearing write takes effect at its access edge and clears the
+bits written as 1. When a drop sets a bit at the edge at which a write clears it, the bit ends set.
+Each flag therefore follows
+
+.. code-block:: text
+
+   flag(next) = not core_reset and (drop_of_instance or (flag and not clear))
+
+If you clear the flags by writing back exactly the bits that you have read, every instance with a
+drop is either in a value that you have read or still flagged.
+
+The flags read only registers loaded at E3 or later, and nothing in the receive path reads the
+flags, so the one-cycle check, the six-cycle receive latency and the throughput do not change. The
+read data gains one term on bits 7:0 ahead of the read data register, and the write decode one
+address. The interface document gives the register, its edges and how firmware clears it.
+
 Queues and banks
 ~~~~~~~~~~~~~~~~
 
@@ -982,18 +1003,19 @@ node refuses frames while its core side is in reset.
      - Effect
      - First access after it ends
    * - Core
-     - Everything but the ring nodes and ``QUEUE_LOST``. ``fab_link_up`` falls and the fabric
-       drops its credits. Queue, staging and replay contents are lost, and the queued flits are
-       added to ``QUEUE_LOST``. Configuration registers and counters return to their reset
-       values, so the windows must be written again. The own epoch restarts, and the partner
-       sees a partner reset.
+     - Everything but the ring nodes and ``QUEUE_LOST``. ``fab_link_up`` falls and the fabric drops
+       its credits. Queue, staging and replay contents are lost, and the queued flits are added to
+       ``QUEUE_LOST``. Configuration registers, counters and ``ADDR_DROP_INSTANCES`` return to
+       their reset values, so the windows must be written again. The own epoch restarts, and the
+       partner sees a partner reset.
      - A ring frame is refused (status 2) until the synchronized reset has ended in the ring
        node, then served. The fabric can send after ``fab_link_up`` rises and credits arrive.
    * - Ring
-     - Ring nodes only. The link, the configuration registers and the counters keep running
-       and keep their values, except ``QUEUE_LOST``, which the ring reset clears. A frame in
-       flight is lost and the master times out. A node in reset drives ``ring_out_valid``
-       low. A ring reset never writes a register that the master did not ask to write.
+     - Ring nodes only. The link, the configuration registers, the counters and
+       ``ADDR_DROP_INSTANCES`` keep running and keep their values, except ``QUEUE_LOST``, which the
+       ring reset clears. A frame in flight is lost and the master times out. A node in reset
+       drives ``ring_out_valid`` low. A ring reset never writes a register that the master did not
+       ask to write.
      - Served normally.
    * - Lane (soft reset)
      - That lane, both sides, by the lane reset sequence. The top loses alignment, discards,
@@ -1339,7 +1361,7 @@ placement and repair work around them, and they keep their places and connection
 database. They are counted apart from the design's cells in every size figure of this
 specification.
 
-The mix of a cluster follows from the one logic change made so far, release 1.2's
+The mix of a cluster follows from the one logic change made before release 1.3, release 1.2's
 ``INSTANCE_BLOCK`` register, which is part of the RTL from release 1.3 on. That change took 8
 registers and 56 gates: 25 inverters, two AND5, one AND4, two AND2, eight AO32, eight AO21, seven
 AO22, two OR2 and one AOI21. Built from spare cells, a wide AND is NAND gates into a NOR2
@@ -1689,6 +1711,158 @@ record "Spare cells at both levels" gives the check's lines.
 The top's spares leave about 0.24% of headroom under the 2% at placement, room for ten more
 clusters. The clock trees and the repair after placement add design cells, so the share at the
 final layout is lower, 1.61% in release 1.3.
+
+Release 1.4 in metal alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``ADDR_DROP_INSTANCES`` (ring address 0x00B, under `Address check`_) as a
+change in the metal and via layers alone, made with the top's spare cells as an ECO on release
+1.3.1's routed top. The lanes do not change. The RTL, the testbench and the reference model stay
+as released, so that make still rebuilds release 1.3.1's database, and the ECO stage starts from
+that rebuild. The RTL, model and bench changes are patches in ``eco/drop_flags``, which make
+applies to a copy under ``build/eco/drop_flags``, and the gate-level change is the list of terms
+in ``eco/drop_flags/terms.txt``, written in the masters of the spare clusters alone. The ECO
+stage refuses a start whose final DEF and views differ from the recorded hashes of release 1.3
+(``make release-hashes``), so the base layers are those that were taped out, and the ECO's
+sign-off configuration freezes them. Every cell keeps its place and master, fill included, and
+gates that the change leaves unused stay where they are. Repair can only use spare inverter pairs
+and BUFx4 cells, and nothing can be resized.
+
+Cells
+^^^^^
+
+The terms take eight registers, 57 gates and one BUFx4 from the spares. The access decode of
+0x00B takes 8 gates and the BUFx4, which drives the read access to the eight read terms. The
+instance decode of the drop and ``rx_addr_drop_queue[4:2]`` takes 9 gates, each flag's set, hold
+and next-state terms take 4 (32 in all), and the read term takes one AO21 a bit (8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Spare cell
+     - In a cluster
+     - Release 1.4's terms
+     - Clusters needed
+   * - Register
+     - 2
+     - 8
+     - 4
+   * - Inverter
+     - 4
+     - 12
+     - 3
+   * - NAND2
+     - 2
+     - 8
+     - 4
+   * - NOR2
+     - 2
+     - 6
+     - 3
+   * - NAND3, NOR3
+     - 1 each
+     - 3 each
+     - 3
+   * - AND2
+     - 1
+     - 1
+     - 1
+   * - AO21, AOI21, OAI21
+     - 1 each
+     - 8 each
+     - 8
+   * - BUFx4
+     - 1
+     - 1
+     - 1
+   * - OR2, AO22, XOR2
+     - 1 each
+     - none
+     - 
+
+The AO21, AOI21 and OAI21, one of each for every flag, set the least number of clusters at
+eight. The control band above lanes 0 and 1 holds twelve. The change uses more than eight,
+because its read terms must stand beside the read data register and its flags beside their
+clock leaf (see `Timing and reach`_). The run record "Release 1.4 ECO" lists every spare used
+and every spare left.
+
+Clock and scan
+^^^^^^^^^^^^^^
+
+The flags are eight spare SDFHx1 in four clusters. A flag is set at the edge right after a single
+drop, so its clock must come from a leaf of ``core_clk`` that has an edge in every cycle. The flags
+take the leaf of ``rx_addr_drop`` (``clknet_leaf_82__018743_`` in release 1.3.1), which clocks 36
+flops within x 156 to 165 um and y 110.7 to 116.4 um and reaches the ``core_clk`` root through
+buffers alone. The clusters ``spare_8_1``, ``spare_4_2``, ``spare_9_1`` and ``spare_4_1`` stand 10
+to 21 um from its buffer. The gated leaves near the register logic are those of the window words'
+clock gates (87 with their copies, x 73 to 120 um), which have an edge only at a write of their
+word, so a flag on one of them would miss every drop between two window writes. The ECO stage
+traces each new clock pin to the root and fails on a clock gate. Each flag's ``SE`` joins
+``scan_en``, and each flag is linked into a chain between two flops of the same leaf, so the chain
+needs no lockup latch and grows by eight flops. The ``scan_en`` branch that gains the eight pins is
+judged on parasitics that agree with sign-off's, and is held by a spare BUFx4 or by its route,
+since no driver can be resized.
+
+Timing and reach
+^^^^^^^^^^^^^^^^
+
+Every new path runs from a ``core_clk`` flop to a ``core_clk`` flop and has a full cycle, 888.8
+ps less the 25 ps uncertainty, 863.8 ps, of which the flop's setup at SS takes about 43 ps. The
+sources of the change lie far apart in release 1.3.1 (final DEF of run signoff-top-13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Source
+     - Place (um)
+     - Region
+   * - ``rx_addr_drop``, its clock leaf, ``regs_rst_n``
+     - x 151 to 165, y 110 to 119
+     - control band above lanes 0 and 1
+   * - ``rx_addr_drop_queue[4]``
+     - x 276, y 116
+     - rest of the control band
+   * - ``rx_addr_drop_queue[3:2]``
+     - x 277 to 278, y 211
+     - north band
+   * - Ring node's ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_write``
+     - x 85 to 106, y 91 to 111
+     - west logic
+   * - Read data register ``reg_rdata[7:0]``
+     - x 96 to 110, y 115 to 122
+     - west logic
+
+The figures below are estimates from the SS library with 5% OCV and wire capacitance alone, at
+the 0.17 fF per um of the budgets above (10 fF for 60 um). The ECO stage times the routed change
+on sign-off's parasitics. The longest new logic is the clear, seven stages from the ring node's
+address register through the decode, the write access, and the hold and next-state terms. With
+the write access carried 70 um to the eight hold terms, it arrives after about 420 ps. Queue
+bits 3 and 2 lie about 215 um from the flags' leaf. Across that wire (about 36 fF) a flop's
+output reaches 521 ps of slew against the limit of 320 ps and slows its frozen loads, so each
+such wire is driven by a spare BUFx4 beside its source, as slew repair. The set path then
+arrives after about 380 ps. New loads on ``rx_addr_drop``, whose paths into the credit returns
+have +93.0 ps at SS, are taken from its buffers beside the leaf.
+
+The read term is the only part of the change inside a frozen path's logic. Each bit's AO21 stands
+between the frozen read data logic and the register's ``D`` pin, so that path gains the gate and
+the detour to its cluster and back. The read data register's worst setup at SS is +151.9 ps on bit
+5, +157.4 ps on bit 2 and at least +179.7 ps on the other bits (run signoff-top-13). A cluster has
+one AO21, so the eight terms come from eight clusters, and with the nearest taken for the bits of
+least slack these lie 16 to 42 um from their bits. An AO21x1 with its detour costs about 46 ps at
+10 um, 76 ps at 20 um, 116 ps at 35 um and 147 ps at 50 um, with the later setup that its slew
+brings, so every bit keeps an estimated 58 ps or more. Hold at FF only gains (the worst, on bit 3,
+is +45.4 ps). The read term, not the address check, is therefore the tightest part of the change.
+
+The 15 um reach of the control band above lanes 0 and 1 protects the one-cycle address check,
+which this change does not enter. Of its sources only ``rx_addr_drop``, its leaf and
+``regs_rst_n`` lie in that band, where every cell is within 13.85 um of a cluster. The flags'
+own terms take eight of the band's twelve clusters, within 40 um of the leaf's buffer, and the
+read terms take the eight clusters nearest the read data register, in the west logic and around
+it. The two sets share two clusters, in which they use different masters, and the BUFx4 of the
+two long wires come from clusters beside their sources, so the change spreads over about
+sixteen clusters. Its wires are bounded by the budget above rather than by the reach.
 
 Verification
 ------------
