@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all sim model signoff signoff-lnk_lane signoff-lnk_top ci ci-bench ci-early ci-early-checks ci-flow
+.PHONY: all sim model signoff signoff-lnk_lane signoff-lnk_top signoff-lnk_top_eco ci ci-bench ci-eco ci-early \
+  ci-early-checks ci-flow
 all: sim
 
 # Sign-off of each level, the lane first; each run empties its own folder
@@ -36,9 +37,14 @@ signoff-lnk_lane: backend-lnk_lane
 signoff-lnk_top: backend-lnk_top
 	signoff run signoff/lnk_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lnk_top
 
-# Both levels from the sources to GDS and views, the sign-off runs and the project's own checks
+signoff-lnk_top_eco: eco
+	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)
+
+# Both levels from the sources to GDS and views, the sign-off runs and the project's own checks,
+# then the ECO on the rebuilt top with its own sign-off run, views and checks
 # The lane's sign-off runs beside the top's layout, which needs only the lane's views, so that one
-# sign-off run goes at a time. The top's views follow its sign-off run, whose extraction they read.
+# sign-off run goes at a time. Each top's views follow its sign-off run, whose extraction they read.
+# The release hashes of the frozen levels are checked before the ECO starts from the rebuilt top.
 # Every step runs even when an earlier one fails, and the target fails if any failed.
 SIGNOFF_CHECKS := checks scan-shift xprop pin-order buffer-count spare-check release-hashes abstract-compare
 signoff:
@@ -50,26 +56,33 @@ signoff:
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	for target in eco signoff-lnk_top_eco eco-views eco-checks; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
 	exit $$status
 
-# The release bars at both levels, on the layouts that make signoff built, against the figures
-# that its recorded run wrote into runs/signoff.csv
+# The release bars at both levels and on the ECO'd top, on the layouts that make signoff built,
+# against the figures that its recorded run wrote into runs/signoff.csv
 .PHONY: signoff-release
 signoff-release:
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVEL); do \
 	  signoff run signoff/$$level.toml --release --out $(SIGNOFF_RELEASE_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
 
 # Continuous integration: the sources' checks and benches (the top's also with its receive
-# latency monitors), the lane through global placement with its equivalence, floorplan and spare
-# targets, early sign-off of both levels, and the project's checks on their own bad inputs
+# latency monitors), the ECO's patched design and bench, the lane through global placement with
+# its equivalence, floorplan and spare targets, early sign-off of both levels, and the project's
+# checks on their own bad inputs
 CI_OUT ?= build/ci
 
 ci-bench:
 	signoff run signoff/lnk_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lnk_lane.bench
 	signoff run signoff/lnk_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lnk_top.bench
+
+ci-eco: $(ECO_SOURCES)/patched
+	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench --out $(CI_OUT)/$(ECO_LEVEL).bench
 
 ci-flow: ci-lane-place ci-equiv ci-floorplan ci-spare-check
 
@@ -83,8 +96,8 @@ ci-early-checks: $(BUILD_DIR)/lnk_lane/3_5_place_detail.odb $(BUILD_DIR)/lnk_top
 	signoff run signoff/lnk_top.toml --early $(BUILD_DIR)/lnk_top/1_synth.v --out $(CI_OUT)/lnk_top.early
 
 CI_SELFTESTS := checks-selftest release-hashes-selftest scan-shift-selftest xprop-selftest pin-order-selftest \
-  buffer-count-selftest
-ci: ci-bench bench-top ci-flow ci-early xprop $(CI_SELFTESTS)
+  buffer-count-selftest eco-layers-selftest eco-compare-selftest
+ci: ci-bench bench-top ci-eco ci-flow ci-early xprop $(CI_SELFTESTS)
 
 # Pictures for the README, made from the routed layouts
 .PHONY: images

@@ -152,7 +152,7 @@ SPARE_OPTIONS = python3 -c 'import json, sys; grid = json.load(open(sys.argv[1])
   print("--reach %s" % grid["reach_um"], *("--band %s:%s:%s" % (band["name"], ",".join(map(str, band["box"])), \
   band["reach_um"]) for band in grid["bands"]))'
 
-# $(1) level, $(2) layout, $(3) placed layout or nothing, $(4) figures
+# $(1) level, $(2) layout, $(3) placed layout or nothing, $(4) figures, $(5) more options or nothing
 define spare_check_run
 grid=$(CHECKS_BUILD)/$(1)/spares.json; \
 if [ ! -f $$grid ]; then echo "spare check: FAIL $(1): no spare grid $$grid"; exit 1; fi; \
@@ -163,7 +163,7 @@ for band in $(SPARE_BANDS_$(1)); do \
 done; \
 echo "spare check: $(1), $(2)$(if $(3), against $(3))"; \
 python3 checks/spare_check.py --def $(2) $(if $(3),--start $(3)) --mix $$grid $$options \
-  $(addprefix --lef ,$(SPARE_LEFS_$(1))) --json $(4)
+  $(addprefix --lef ,$(SPARE_LEFS_$(1))) --json $(4) $(5)
 endef
 
 .PHONY: spare-check $(addprefix spare-check-,$(LEVELS)) ci-spare-check

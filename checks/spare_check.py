@@ -312,6 +312,27 @@ def read_mix(path):
     return cells, mix["tie"]
 
 
+def read_used(path):
+    """Names of the spares that a change has put to use: a list, or an object with a "used" list, of names or of
+    objects with a "name"."""
+    with open_text(path) as handle:
+        try:
+            listed = json.load(handle)
+        except json.JSONDecodeError as error:
+            raise CheckError(f"cannot read {path}: {error}")
+    if isinstance(listed, dict):
+        listed = listed.get("used")
+    if not isinstance(listed, list):
+        raise CheckError(f"{path}: no list of used spares")
+    names = [entry.get("name") if isinstance(entry, dict) else entry for entry in listed]
+    if not all(isinstance(name, str) and SPARE_NAME.match(name) for name in names):
+        raise CheckError(f"{path}: an entry is not a spare cell's name")
+    doubled = sorted({name for name in names if names.count(name) > 1})
+    if doubled:
+        raise CheckError(f"{path}: {', '.join(doubled)} listed twice")
+    return set(names)
+
+
 def band_argument(text):
     match = re.fullmatch(r"(\w+):([-\d.]+),([-\d.]+),([-\d.]+),([-\d.]+):([\d.]+)", text)
     if not match:
@@ -436,7 +457,7 @@ def describe(layout, net):
     return f"supply net {net}" if net in layout.special_nets else net
 
 
-def evaluate(layout, macros, mix, tie_key, arguments, start):
+def evaluate(layout, macros, mix, tie_key, arguments, start, used):
     spares, design, unplaced, counts = classify(layout, macros)
     if not spares:
         raise CheckError(f"no spare cells in {layout.path}")
@@ -445,6 +466,21 @@ def evaluate(layout, macros, mix, tie_key, arguments, start):
 
     def judge(item, good, text, details=()):
         items.append((item, good, text, list(details)))
+
+    # List the spares that the change uses, and judge the rest as spares
+    if used is not None:
+        strangers = sorted(used - set(spares))
+        if not used:
+            judge("used", False, "the list of used spares is empty")
+        else:
+            judge("used", not strangers, f"{plural(len(used), 'spare')} listed as used" if not strangers else
+                  f"{plural(len(strangers), 'listed name')} of no spare cell in {layout.path}", strangers)
+        figures["spares_used"] = {name: {"master": spares[name].master,
+                                         "pins": {pin: sorted(layout.pin_nets(name, pin)) for pin in spares[name].macro.pins}}
+                                  for name in sorted(used) if name in spares}
+    used = used or set()
+    idle = {name: spare for name, spare in spares.items() if name not in used}
+    kind = "unused spare" if used else "spare"
 
     # Group spares into clusters
     clusters = collections.defaultdict(dict)
@@ -523,7 +559,7 @@ def evaluate(layout, macros, mix, tie_key, arguments, start):
     # Trace every spare pin
     nets, faults = spare_connections(layout, spares)
     inputs = 0
-    for spare in sorted(spares.values(), key=lambda spare: spare.name):
+    for spare in sorted(idle.values(), key=lambda spare: spare.name):
         for pin in spare.macro.signal_pins("INPUT"):
             found = nets[(spare.name, pin)]
             inputs += 1
@@ -532,13 +568,13 @@ def evaluate(layout, macros, mix, tie_key, arguments, start):
             elif found != [spare.tie_net]:
                 faults.append(f"{spare.name} {pin} on {', '.join(describe(layout, net) for net in found)}, "
                               f"not its own {spare.tie_net}")
-    judge("inputs", not faults, f"{inputs} spare inputs, each on its own tie net" if not faults else
+    judge("inputs", not faults, f"{inputs} {kind} inputs, each on its own tie net" if not faults else
           f"{plural(len(faults), 'fault')} among {inputs} spare inputs", faults)
 
     # Check that outputs are open but for the tie cells
     faults = []
     outputs = 0
-    for spare in sorted(spares.values(), key=lambda spare: spare.name):
+    for spare in sorted(idle.values(), key=lambda spare: spare.name):
         for pin in spare.macro.signal_pins("OUTPUT"):
             found = nets[(spare.name, pin)]
             outputs += 1
@@ -549,7 +585,7 @@ def evaluate(layout, macros, mix, tie_key, arguments, start):
                               f"not only its own {spare.tie_net}")
             elif spare.key != tie_key and found:
                 faults.append(f"{spare.name} {pin} on {', '.join(describe(layout, net) for net in found)}")
-    judge("outputs", not faults, f"{outputs} spare outputs, tie outputs on their own tie nets and the rest open"
+    judge("outputs", not faults, f"{outputs} {kind} outputs, tie outputs on their own tie nets and the rest open"
           if not faults else f"{plural(len(faults), 'fault')} among {outputs} spare outputs", faults)
 
     # Hold every tie net to its own cluster
@@ -570,6 +606,9 @@ def evaluate(layout, macros, mix, tie_key, arguments, start):
                    for pin in spare.macro.signal_pins("OUTPUT")]
         if not drivers or not all(driver in layout.tie_nets[net] for driver in drivers):
             faults.append(f"{net} is not driven by its own tie cell")
+        # A used tie cell gives the change its constant, so design pins may join its net
+        if any(name in used for name, _ in drivers):
+            continue
         for component, pin in layout.tie_nets[net]:
             if (component, pin) not in expected:
                 faults.append(f"{net} also connects {'port ' + pin if component == 'PIN' else component + ' ' + pin}")
@@ -580,7 +619,7 @@ def evaluate(layout, macros, mix, tie_key, arguments, start):
           "and inputs" if not faults else f"{plural(len(faults), 'fault')} on {len(clusters)} tie nets", faults)
 
     # Check the spare flops against the scan chains and clock trees
-    flops = [spare for spare in sorted(spares.values(), key=lambda spare: spare.name) if spare.macro.is_flop()]
+    flops = [spare for spare in sorted(idle.values(), key=lambda spare: spare.name) if spare.macro.is_flop()]
     mix_flops = [key for key, master in mix.items() if master in macros and macros[master].is_flop()]
     faults = []
     for spare in flops:
@@ -591,15 +630,15 @@ def evaluate(layout, macros, mix, tie_key, arguments, start):
         for pin in spare.macro.signal_pins("OUTPUT"):
             if nets[(spare.name, pin)]:
                 faults.append(f"{spare.name} {pin} on {', '.join(nets[(spare.name, pin)])}")
-    faults += [f"{name} in scan chain {chain}" for name, chain in layout.chained]
-    if mix_flops and not flops:
+    faults += [f"{name} in scan chain {chain}" for name, chain in layout.chained if name not in used]
+    if mix_flops and not flops and not used:
         faults.append("no spare flop found")
     flop_inputs = sorted({pin for spare in flops for pin in spare.macro.signal_pins("INPUT")})
     flop_outputs = sorted({pin for spare in flops for pin in spare.macro.signal_pins("OUTPUT")})
     chains = "none in the DEF's scan chains" if layout.has_chains else "the DEF lists no scan chains"
     figures["spare_flops"] = len(flops)
     judge("scan and clock", not faults,
-          f"{len(flops)} spare flops with {listing(flop_inputs)} on their own tie nets and {listing(flop_outputs)} "
+          f"{len(flops)} {kind} flops with {listing(flop_inputs)} on their own tie nets and {listing(flop_outputs)} "
           f"open, {chains}" if not faults else f"{plural(len(faults), 'fault')} on {len(flops)} spare flops", faults)
     figures["spare_inputs"] = inputs
     figures["spare_outputs"] = outputs
@@ -625,13 +664,23 @@ def evaluate(layout, macros, mix, tie_key, arguments, start):
             if placement(before, start.units) != placement(after, layout.units):
                 faults.append(f"{name} was {placement(before, start.units)}, now {placement(after, layout.units)}")
                 continue
-            for pin in spares[name].macro.pins:
-                if start_nets.get((name, pin)) != nets[(name, pin)]:
-                    faults.append(f"{name} {pin} was on {', '.join(start_nets.get((name, pin), [])) or 'no net'}, "
-                                  f"now on {', '.join(nets[(name, pin)]) or 'no net'}")
-        judge("start", not faults, f"{len(spares)} spare cells with the same master, place, orientation, status "
-              f"and connections as in {start.path}" if not faults else
-              f"{plural(len(faults), 'difference')} from {start.path}", faults)
+            rewired = [pin for pin in spares[name].macro.pins if start_nets.get((name, pin)) != nets[(name, pin)]]
+            if name in used:
+                if not rewired:
+                    faults.append(f"{name} is listed as used, but its connections are those of {start.path}")
+                continue
+            for pin in rewired:
+                faults.append(f"{name} {pin} was on {', '.join(start_nets.get((name, pin), [])) or 'no net'}, "
+                              f"now on {', '.join(nets[(name, pin)]) or 'no net'}"
+                              f"{', and it is not listed as used' if used else ''}")
+        if used:
+            text = (f"{len(idle)} unused spare cells with the same master, place, orientation, status and "
+                    f"connections as in {start.path}, and {len(used)} used ones in their places")
+        else:
+            text = (f"{len(spares)} spare cells with the same master, place, orientation, status "
+                    f"and connections as in {start.path}")
+        judge("start", not faults, text if not faults else f"{plural(len(faults), 'difference')} from {start.path}",
+              faults)
 
     return figures, items
 
@@ -645,8 +694,11 @@ def main():
     parser.add_argument("--max-share", type=float, default=0.02, help="spare area over design cell area")
     parser.add_argument("--reach", type=float, default=30.0, help="um, Manhattan, cell centre to cluster centre")
     parser.add_argument("--band", action="append", default=[], type=band_argument, help="NAME:x0,y0,x1,y1:REACH in um")
+    parser.add_argument("--used", type=pathlib.Path, help="spares that a change has put to use, which needs --start")
     parser.add_argument("--json", type=pathlib.Path, help="file for the figures")
     arguments = parser.parse_args()
+    if arguments.used and not arguments.start:
+        parser.error("--used needs --start, the layout that the unused spares must still match")
 
     try:
         mix, tie_key = read_mix(arguments.mix)
@@ -654,9 +706,10 @@ def main():
         unknown = sorted(master for master in mix.values() if master not in macros)
         if unknown:
             raise CheckError(f"no LEF for the mix's {', '.join(unknown)}")
+        used = read_used(arguments.used) if arguments.used else None
         layout = read_def(arguments.layout)
         start = read_def(arguments.start) if arguments.start else None
-        figures, items = evaluate(layout, macros, mix, tie_key, arguments, start)
+        figures, items = evaluate(layout, macros, mix, tie_key, arguments, start, used)
     except CheckError as error:
         if arguments.json:
             arguments.json.parent.mkdir(parents=True, exist_ok=True)
@@ -678,10 +731,15 @@ def main():
                      f"{record['worst_um']:.2f} um, {record['cell']} at ({record['at'][0]:.3f}, {record['at'][1]:.3f})"))
     rows += [("spare inputs", figures["spare_inputs"]), ("spare outputs", figures["spare_outputs"]),
              ("spare flops", figures["spare_flops"])]
+    if "spares_used" in figures:
+        rows.append(("spares used", len(figures["spares_used"])))
     progress("figures")
     width = max(len(label) for label, _ in rows)
     for label, value in rows:
         print(f"  {label:<{width}}  {value}")
+    for name, record in figures.get("spares_used", {}).items():
+        pins = ", ".join(f"{pin} on {' '.join(nets) or 'no net'}" for pin, nets in sorted(record["pins"].items()))
+        print(f"  used: {name} {record['master']}: {pins}")
 
     # Give the verdicts
     for item, good, text, details in items:

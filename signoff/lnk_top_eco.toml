@@ -12,6 +12,38 @@ synth = "build/lnk_top_eco/1_synth.v"
 def = "build/lnk_top_eco/6_final.def"
 gds = "build/lnk_top_eco/6_final.gds"
 
+# Release 1.3.1's routed top as make rebuilds it, which must equal the taped-out one
+[frozen]
+start = "build/lnk_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+# PLACEHOLDER: the metal and via layers whose wiring the ECO leaves unchanged, as checks/eco_layers.py
+# lists them on the start and the patched top
+# layers = []
+# PLACEHOLDER: the eight spare flops that hold the flags, as spares_used.json lists them
+except = ["PLACEHOLDER_spare_r_c_sffa", "PLACEHOLDER_spare_r_c_sffb"]
+reason = "the eight ADDR_DROP_INSTANCES flags are spare scan flops, tied off in the start, that the ECO puts on an ungated core_clk leaf as new sinks of its tree"
+
+# Targets of the ECO: no cell added, removed, resized or moved, and the rerouted nets recorded
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lnk_top.func.sdc"]
@@ -101,3 +133,12 @@ reason = "the ring request is held stable from before its request toggle until t
 scheme = "qualified"
 from = ["u_ring_node.core_read_data", "u_ring_node.core_served"]
 reason = "the register answer is held stable from before the acknowledge toggle until the next request"
+
+# PLACEHOLDER: faults planted in the patched RTL that the bench must catch, each as a patch on the
+# patched copy or a build command on it, with the check or run that it fails:
+# a flag never set, the flag of the wrong instance, a clear that wins over a drop on the same edge,
+# and a flag that the core reset leaves set
+# [[fault]]
+# name = ""
+# build = ""
+# fails = "bench"

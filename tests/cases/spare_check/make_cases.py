@@ -286,9 +286,27 @@ def no_special(text):
     return re.sub(r"^SPECIALNETS .*?^END SPECIALNETS\n", "", text, flags=re.M | re.S)
 
 
-def case(description, expect, change=None, text=None, options=(), missing=()):
+# Put a spare flop and a spare NAND2 of cluster 0 0 to use, as a metal change would
+
+def put_to_use(start, final):
+    final.move_pin("spare_0_0_sffa", "CLK", "clk")
+    final.move_pin("spare_0_0_sffa", "SE", "scan_en")
+    final.move_pin("spare_0_0_sffa", "D", "flag_next")
+    final.move_pin("spare_0_0_sffa", "QN", "flag_n")
+    final.move_pin("spare_0_0_nand2a", "A", "flag_n")
+    final.move_pin("spare_0_0_nand2a", "B", "data_mid")
+    final.move_pin("spare_0_0_nand2a", "Y", "flag_next")
+    final.chain.append("spare_0_0_sffa")
+
+
+def used_and_moved(start, final):
+    put_to_use(start, final)
+    final.component("spare_0_0_nand2a")["x"] += 54
+
+
+def case(description, expect, change=None, text=None, options=(), missing=(), used=None):
     return dict(description=description, expect=expect, change=change, text=text, options=list(options),
-                missing=list(missing))
+                missing=list(missing), used=used)
 
 
 CASES = {
@@ -352,6 +370,19 @@ CASES = {
                             r"FAIL \S*final\.def: no SPECIALNETS section", text=no_special),
     "band_beyond_reach": case("a band over the whole west half at 15 um", r"FAIL coverage west: worst \d+\.\d+ um",
                               options=["--band", "west:0,0,28,28.08:15"]),
+    "used_listed": case("a spare flop and a spare NAND2 put to use, both listed as used", "PASS", put_to_use,
+                        used=["spare_0_0_sffa", "spare_0_0_nand2a"]),
+    "used_unlisted": case("a spare NAND2 put to use but not listed as used",
+                          r"FAIL start: (.|\n)*spare_0_0_nand2a A was on spare_0_0_tie, now on flag_n, "
+                          r"and it is not listed as used", put_to_use, used=["spare_0_0_sffa"]),
+    "used_unchanged": case("an untouched spare inverter listed as used",
+                           r"FAIL start: (.|\n)*spare_0_1_inva is listed as used, but its connections are those of",
+                           put_to_use, used=["spare_0_0_sffa", "spare_0_0_nand2a", "spare_0_1_inva"]),
+    "used_moved": case("a used spare NAND2 moved one site", r"FAIL start: (.|\n)*spare_0_0_nand2a was NAND2x1_ASAP7_75t_R",
+                       used_and_moved, used=["spare_0_0_sffa", "spare_0_0_nand2a"]),
+    "used_stranger": case("a used list that names a cluster the layout lacks",
+                          r"FAIL used: 1 listed name of no spare cell(.|\n)*spare_9_9_inva", put_to_use,
+                          used=["spare_0_0_sffa", "spare_0_0_nand2a", "spare_9_9_inva"]),
     "area_over_share": case("a spare share limit of 1%", r"FAIL area: spares 5\.02 um2, 1\.\d\d% of",
                             options=["--band", BAND, "--max-share", "0.01"]),
 }
@@ -390,6 +421,9 @@ def main():
                 path.write_text(spec["text"](path.read_text()))
 
         options = spec["options"] or ["--band", BAND]
+        if spec["used"] is not None:
+            (folder / "used.json").write_text(json.dumps({"used": [{"name": name} for name in spec["used"]]}, indent=1) + "\n")
+            options += ["--used", str(folder / "used.json")]
         lines = [spec["description"], f"expect: {expect}"]
         lines += [f"option {options[index]} {options[index + 1]}" for index in range(0, len(options), 2)]
         (folder / "case.txt").write_text("\n".join(lines) + "\n")
