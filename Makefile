@@ -44,7 +44,8 @@ signoff-lnk_top_eco: eco
 # then the ECO on the rebuilt top with its own sign-off run, views and checks
 # The lane's sign-off runs beside the top's layout, which needs only the lane's views, so that one
 # sign-off run goes at a time. Each top's views follow its sign-off run, whose extraction they read.
-# The release hashes of the frozen levels are checked before the ECO starts from the rebuilt top.
+# The ECO's layout, which checks the release hashes of its start itself, runs beside the frozen
+# levels' checks, whose log follows once both have ended.
 # Every step runs even when an earlier one fails, and the target fails if any failed.
 SIGNOFF_CHECKS := checks scan-shift xprop pin-order buffer-count spare-check release-hashes abstract-compare
 signoff:
@@ -53,10 +54,16 @@ signoff:
 	$(MAKE) -j2 signoff-lnk_lane backend-lnk_top || status=1; \
 	$(MAKE) signoff-lnk_top || status=1; \
 	$(MAKE) views-lnk_top || status=1; \
-	for target in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
-	for target in eco signoff-lnk_top_eco eco-views eco-checks; do \
+	mkdir -p $(BUILD_DIR)/logs; \
+	( checks_status=0; \
+	  for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; checks_status=1; }; \
+	  done; \
+	  exit $$checks_status ) > $(BUILD_DIR)/logs/signoff_checks.log 2>&1 & checks_pid=$$!; \
+	$(MAKE) --no-print-directory eco || { echo "signoff: eco failed"; status=1; }; \
+	wait $$checks_pid || status=1; \
+	cat $(BUILD_DIR)/logs/signoff_checks.log; \
+	for target in signoff-lnk_top_eco eco-views eco-checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
