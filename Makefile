@@ -24,6 +24,7 @@ include flow/eco.mk
 -include flow/eco_layout.mk
 -include checks/eco_checks.mk
 -include tb/eco_bench.mk
+-include checks/eco_timing.mk
 -include checks/scan.mk
 -include tools/sim.mk
 -include formal/model.mk
@@ -104,7 +105,7 @@ ci-early-checks: $(BUILD_DIR)/lnk_lane/3_5_place_detail.odb $(BUILD_DIR)/lnk_top
 
 CI_SELFTESTS := checks-selftest release-hashes-selftest scan-shift-selftest xprop-selftest pin-order-selftest \
   buffer-count-selftest eco-layers-selftest eco-compare-selftest
-ci: ci-bench bench-top ci-eco ci-flow ci-early xprop $(CI_SELFTESTS)
+ci: ci-bench bench-top ci-eco eco-bench ci-flow ci-early xprop $(CI_SELFTESTS)
 
 # Pictures for the README, made from the routed layouts
 .PHONY: images

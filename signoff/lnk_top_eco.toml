@@ -134,11 +134,23 @@ scheme = "qualified"
 from = ["u_ring_node.core_read_data", "u_ring_node.core_served"]
 reason = "the register answer is held stable from before the acknowledge toggle until the next request"
 
-# PLACEHOLDER: faults planted in the patched RTL that the bench must catch, each as a patch on the
-# patched copy or a build command on it, with the check or run that it fails:
-# a flag never set, the flag of the wrong instance, a clear that wins over a drop on the same edge,
-# and a flag that the core reset leaves set
-# [[fault]]
-# name = ""
-# build = ""
-# fails = "bench"
+# Faults planted in the patched RTL, each of which run instances must catch
+[[fault]]
+name = "flag_never_set"
+build = "sed -i -e 's/(8.d1 << addr_drop_instance)/0/' build/eco/drop_flags/rtl/lnk_top_regs.sv"
+fails = "bench:run/test=instances"
+
+[[fault]]
+name = "flag_of_wrong_instance"
+build = "sed -i -e 's/(8.d1 << addr_drop_instance)/(1 << (addr_drop_instance ^ 1))/' build/eco/drop_flags/rtl/lnk_top_regs.sv"
+fails = "bench:run/test=instances"
+
+[[fault]]
+name = "clear_wins_on_same_edge"
+build = "sed -i -e 's/drop_set | (drop_instances & ~drop_clear);/~(~(drop_set | drop_instances) | drop_clear);/' build/eco/drop_flags/rtl/lnk_top_regs.sv"
+fails = "bench:run/test=instances"
+
+[[fault]]
+name = "flag_kept_by_core_reset"
+build = "sed -i -e 's/drop_instances <= 8.d0;/drop_instances <= drop_instances;/' build/eco/drop_flags/rtl/lnk_top_regs.sv"
+fails = "bench:run/test=instances"
