@@ -104,7 +104,7 @@ ci-early-checks: $(BUILD_DIR)/lnk_lane/3_5_place_detail.odb $(BUILD_DIR)/lnk_top
 	signoff run signoff/lnk_top.toml --early $(BUILD_DIR)/lnk_top/1_synth.v --out $(CI_OUT)/lnk_top.early
 
 CI_SELFTESTS := checks-selftest release-hashes-selftest scan-shift-selftest xprop-selftest pin-order-selftest \
-  buffer-count-selftest eco-layers-selftest eco-compare-selftest
+  buffer-count-selftest eco-layers-selftest eco-compare-selftest eco-timing-agreement-selftest
 ci: ci-bench bench-top ci-eco eco-bench ci-flow ci-early xprop $(CI_SELFTESTS)
 
 # Pictures for the README, made from the routed layouts
