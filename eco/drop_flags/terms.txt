@@ -68,15 +68,21 @@ cell eco_hold_7 OAI21xp5_ASAP7_75t_R A1=net:write_access_n A2=qn:u_ring_node.reg
 cell eco_next_7 AOI21xp5_ASAP7_75t_R A1=net:set_n_7 A2=net:hold_n_7 B=qn:regs_rst_n$_DFF_P_ Y=net:flag_next_7
 register u_top_regs.drop_instances[7]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R D=net:flag_next_7 QN=net:flag_n_7 CLK=clock:u_rx_check.rx_addr_drop$_DFF_P_
 
-# Add each flag to the read data of its bit
+# Add each flag to the read data of its bit, after the frozen read multiplexer
+# The gate stands in that multiplexer's path, so it must lie next to its read data register, and
+# only two clusters lie within 20 um of them: those clusters' AO21, AO22 and OR2 gates take the six
+# bits with the least slack, and the two with the most take AO21 gates further out. An AO22 takes
+# the multiplexer's output on both inputs of its second term, and an OR2 takes an AND2's term.
 cell eco_read_0 AO21x1_ASAP7_75t_R A1=net:read_access A2=net:flag_0 B=d:u_top_regs.reg_rdata[0]$_SDFFE_PP0P_ Y=net:read_next_0
-cell eco_read_1 AO21x1_ASAP7_75t_R A1=net:read_access A2=net:flag_1 B=d:u_top_regs.reg_rdata[1]$_SDFFE_PP0P_ Y=net:read_next_1
+cell eco_read_term_1 AND2x2_ASAP7_75t_R A=net:read_access B=net:flag_1 Y=net:read_term_1
+cell eco_read_1 OR2x2_ASAP7_75t_R A=net:read_term_1 B=d:u_top_regs.reg_rdata[1]$_SDFFE_PP0P_ Y=net:read_next_1
 cell eco_read_2 AO21x1_ASAP7_75t_R A1=net:read_access A2=net:flag_2 B=d:u_top_regs.reg_rdata[2]$_SDFFE_PP0P_ Y=net:read_next_2
 cell eco_read_3 AO21x1_ASAP7_75t_R A1=net:read_access A2=net:flag_3 B=d:u_top_regs.reg_rdata[3]$_SDFFE_PP0P_ Y=net:read_next_3
-cell eco_read_4 AO21x1_ASAP7_75t_R A1=net:read_access A2=net:flag_4 B=d:u_top_regs.reg_rdata[4]$_SDFFE_PP0P_ Y=net:read_next_4
+cell eco_read_4 AO22x1_ASAP7_75t_R A1=net:read_access A2=net:flag_4 B1=d:u_top_regs.reg_rdata[4]$_SDFFE_PP0P_ B2=d:u_top_regs.reg_rdata[4]$_SDFFE_PP0P_ Y=net:read_next_4
 cell eco_read_5 AO21x1_ASAP7_75t_R A1=net:read_access A2=net:flag_5 B=d:u_top_regs.reg_rdata[5]$_SDFFE_PP0P_ Y=net:read_next_5
-cell eco_read_6 AO21x1_ASAP7_75t_R A1=net:read_access A2=net:flag_6 B=d:u_top_regs.reg_rdata[6]$_SDFFE_PP0P_ Y=net:read_next_6
-cell eco_read_7 AO21x1_ASAP7_75t_R A1=net:read_access A2=net:flag_7 B=d:u_top_regs.reg_rdata[7]$_SDFFE_PP0P_ Y=net:read_next_7
+cell eco_read_6 AO22x1_ASAP7_75t_R A1=net:read_access A2=net:flag_6 B1=d:u_top_regs.reg_rdata[6]$_SDFFE_PP0P_ B2=d:u_top_regs.reg_rdata[6]$_SDFFE_PP0P_ Y=net:read_next_6
+cell eco_read_term_7 AND2x2_ASAP7_75t_R A=net:read_access B=net:flag_7 Y=net:read_term_7
+cell eco_read_7 OR2x2_ASAP7_75t_R A=net:read_term_7 B=d:u_top_regs.reg_rdata[7]$_SDFFE_PP0P_ Y=net:read_next_7
 
 # Move each read data bit behind its term
 rewire u_top_regs.reg_rdata[0]$_SDFFE_PP0P_ D net:read_next_0
