@@ -99,7 +99,7 @@ eco-buffer-count:
 eco-reroutes:
 	@mkdir -p $(ECO_CHECKS_DIR)
 	@python3 checks/eco_reroutes.py --start $(ECO_CHECK_START) --final $(ECO_RESULTS)/6_final.def \
-	  --report $(ECO_CHECKS_DIR)/eco_reroutes.tsv
+	  --used $(ECO_USED_SPARES) --report $(ECO_CHECKS_DIR)/eco_reroutes.tsv
 
 # Metal and via layers whose wiring the ECO changed, and those it left as they were
 eco-layers:

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import re
 import sys
 
@@ -70,6 +71,8 @@ def main():
     parser.add_argument("--start", required=True, help="DEF the ECO started from")
     parser.add_argument("--final", required=True, help="DEF the ECO wrote")
     parser.add_argument("--report", required=True, help="file for the list of rerouted nets")
+    parser.add_argument("--used", help="the ECO's used spares (JSON with a cells list of x and y), whose places "
+                        "stand for new cells where the ECO adds none")
     args = parser.parse_args()
 
     progress(f"reading {args.start}")
@@ -78,7 +81,12 @@ def main():
     final, final_cells = read_nets(args.final)
     new_cells = set(final_cells) - set(start_cells)
     new_places = [final_cells[cell] for cell in new_cells if final_cells[cell] and not cell.startswith("ECO_FILL")]
+    if args.used:
+        new_places += [(cell["x"], cell["y"]) for cell in json.load(open(args.used))["cells"]]
+    if not new_places:
+        raise ValueError("no new cell and no used spare to measure rerouted nets from")
 
+    used_names = {cell["spare"] for cell in json.load(open(args.used))["cells"]} if args.used else set()
     rows = []
     for name in sorted(set(start) | set(final)):
         before = start.get(name)
@@ -91,7 +99,7 @@ def main():
             kind, cause = "removed", "patch"
         elif before[0] != after[0]:
             kind, cause = "rerouted", "patch"
-        elif any(cell in new_cells for cell, _ in after[0]):
+        elif any(cell in new_cells or cell in used_names for cell, _ in after[0]):
             kind, cause = "rerouted", "patch"
         else:
             kind, cause = "rerouted", "neighbour"
@@ -114,9 +122,9 @@ def main():
         progress(f"{count} nets {kind}, {'pins changed by the patch' if cause == 'patch' else 'pins unchanged'}")
     untouched = [(name, distance) for name, kind, cause, distance in rows if cause == "neighbour"]
     for name, distance in untouched:
-        progress(f"rerouted with its pins unchanged: {name}, {distance} um from the nearest new cell")
+        progress(f"rerouted with its pins unchanged: {name}, {distance} um from the nearest new cell or used spare")
     if untouched:
-        progress(f"the wiring box of the farthest of them lies {max(float(d) for _, d in untouched):.1f} um from a new cell")
+        progress(f"the wiring box of the farthest of them lies {max(float(d) for _, d in untouched):.1f} um from a new cell or used spare")
     progress(f"{len(rows)} nets differ, {len(untouched)} of them with pins the patch did not change; "
              f"list in {args.report}")
     return 0

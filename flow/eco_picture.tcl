@@ -1,4 +1,4 @@
-# Picture of the ECO'd top with the used spares highlighted over its cells
+# Picture of the ECO'd top's used spares, highlighted over its cells in the part of the die that holds them
 
 source $::env(FLOW_SETTINGS)/kit.tcl
 source $::env(FLOW_SETTINGS)/$::env(FLOW_LEVEL).tcl
@@ -18,17 +18,27 @@ set handle [open $::env(ECO_USED_LIST)]
 set names [split [string trim [read $handle]] \n]
 close $handle
 set count 0
+set xs {}
+set ys {}
 foreach name $names {
-  if {[$block findInst $name] eq "NULL"} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
     error "picture: no used spare $name in $::env(FLOW_DEF)"
   }
   select -type Inst -name $name -highlight 0
+  set box [$inst getBBox]
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
   incr count
 }
 puts "picture: $count used spares highlighted"
-set die [$block getDieArea]
+
+# The part of the die that holds the used spares, with 15 um round it
 set dbu [$block getDbUnitsPerMicron]
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+set margin [expr {15 * $dbu}]
+set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] {expr {double($value) / $dbu}}]
+puts "picture: area [join $area { }] um"
 save_image -area $area -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option [list "Instances/Physical/Fill cell" false] [file normalize $::env(FLOW_IMAGE)]

@@ -16,11 +16,11 @@ gds = "build/lnk_top_eco/6_final.gds"
 [frozen]
 start = "build/lnk_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-# PLACEHOLDER: the metal and via layers whose wiring the ECO leaves unchanged, as checks/eco_layers.py
-# lists them on the start and the patched top
-# layers = []
-# PLACEHOLDER: the eight spare flops that hold the flags, as spares_used.json lists them
-except = ["PLACEHOLDER_spare_r_c_sffa", "PLACEHOLDER_spare_r_c_sffb"]
+# The metal and via layers whose wiring the ECO leaves unchanged, as checks/eco_layers.py lists them
+# on the start and the patched top (make eco-layers)
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+# The eight spare flops that hold the flags, as the ECO stage's spares_used.json lists them
+except = ["spare_4_2_sffa", "spare_4_3_sffa", "spare_4_3_sffb", "spare_6_1_sffb", "spare_8_0_sffb", "spare_8_1_sffb", "spare_9_0_sffa", "spare_9_1_sffa"]
 reason = "the eight ADDR_DROP_INSTANCES flags are spare scan flops, tied off in the start, that the ECO puts on an ungated core_clk leaf as new sinks of its tree"
 
 # Targets of the ECO: no cell added, removed, resized or moved, and the rerouted nets recorded
