@@ -144,6 +144,17 @@ every project check passed (flat-13, compare-8). The run records "Top bench in s
 verdict lines and the hand-off manifest; "Spare cells at both levels" and "Release 1.3 run" give
 release 1.3's layouts. `runs/excerpts/` holds the verdict lines of every whole sign-off run.
 
+Release 1.4 (the `ADDR_DROP_INSTANCES` flags, made in metal alone with the top's spare cells) is
+in progress and not signed off. On the main line, commit 1a8974c's ECO stage (`make eco`, see
+`flow/eco_layout.mk`) lays the patched terms onto 105 spares of release 1.3.1's routed top, whose
+files it first checks against the release hashes; the stage's own timing on sign-off's extraction
+reads +17.4 ps setup at SS and +10.2 ps hold at FF, against the project's limits of +20.7 ps and
++10.2 ps, so setup misses that limit by 3.3 ps by the stage's figure. A first sign-off run of
+`lnk_top_eco` with `--record` passed every check through lvs, frozen and slack among them, but
+had not ended when these lines were written, and its figures are not in `runs/signoff.csv`. The
+release run of release 1.4, its run records, the ECO's project checks (`make eco-checks`), the
+hand-off views and the documents' release 1.4 figures are open.
+
 Closed:
 
 - The top's bench within the sign-off command's rules: seven runs of the eighteen scenarios,
