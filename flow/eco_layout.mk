@@ -98,9 +98,15 @@ eco-layout: $(ECO_RESULTS)/5_5_metal_eco.odb
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
 eco-views: $(ECO_RESULTS)/abstract/lnk_top_ss.lib $(ECO_RESULTS)/abstract/lnk_top_ff.lib $(ECO_RESULTS)/abstract/lnk_top_tt.lib \
   $(ECO_RESULTS)/abstract/lnk_top.lef
-eco-picture: $(ECO_RESULTS)/spares_used.png
+# Rings round the used spares, coloured by use, drawn over the picture
+$(ECO_RESULTS)/spares_used_marked.png: $(ECO_RESULTS)/spares_used.png $(FLOW_DIR)/eco_markers.py
+	@size=$$(identify -format '%w %h' $<) && set -- $$size && \
+	python3 $(FLOW_DIR)/eco_markers.py --boxes $<.boxes --used $(ECO_RESULTS)/spares_used.json --width $$1 --height $$2 \
+	  > $(ECO_RESULTS)/spares_used_markers.txt && \
+	eval convert $< $$(tr '\n' ' ' < $(ECO_RESULTS)/spares_used_markers.txt) $@
+eco-picture: $(ECO_RESULTS)/spares_used_marked.png
 	@mkdir -p doc/images
-	convert $< -resize 1200x doc/images/lnk_top_eco_spares.png
+	convert $< -resize 1600x doc/images/lnk_top_eco_spares.png
 
 # The start check on a copy of the build whose top has one cell moved by one site, which it must refuse
 ECO_START_SELFTEST_DIR = $(CI_OUT)/eco_start_selftest

@@ -18,6 +18,7 @@ set handle [open $::env(ECO_USED_LIST)]
 set names [split [string trim [read $handle]] \n]
 close $handle
 set count 0
+set boxes {}
 set xs {}
 set ys {}
 foreach name $names {
@@ -29,6 +30,7 @@ foreach name $names {
   set box [$inst getBBox]
   lappend xs [$box xMin] [$box xMax]
   lappend ys [$box yMin] [$box yMax]
+  lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   incr count
 }
 puts "picture: $count used spares highlighted"
@@ -39,6 +41,16 @@ set margin [expr {15 * $dbu}]
 set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
   [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] {expr {double($value) / $dbu}}]
 puts "picture: area [join $area { }] um"
+
+# The area and each used spare's box in um, for the markers that make draws over the picture
+set handle [open $::env(FLOW_IMAGE).boxes w]
+puts $handle "area [join $area { }]"
+foreach item $boxes {
+  lassign $item name x0 y0 x1 y1
+  puts $handle [format "%s %.3f %.3f %.3f %.3f" $name [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+close $handle
 save_image -area $area -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option [list "Instances/Physical/Fill cell" false] [file normalize $::env(FLOW_IMAGE)]

@@ -122,9 +122,10 @@ def read_dump(path):
 
 
 class Plan:
-    def __init__(self, patch, dump, scan_flop_map, weak_reach, buffer_reach, clock_weight):
+    def __init__(self, patch, dump, scan_flop_map, weak_reach, buffer_reach, clock_weight, tap_weight=2.0):
         self.spares, self.signals, self.pins, self.sinks, self.enables = dump
         self.weak_reach, self.buffer_reach, self.clock_weight = weak_reach, buffer_reach, clock_weight
+        self.tap_weight = tap_weight
         pairs = scan_flop_map.split()
         twins = dict(zip(pairs[0::2], pairs[1::2]))
         self.cells = {}
@@ -255,7 +256,7 @@ class Plan:
         # A load on a frozen register's output delays that register's own paths
         frozen = self.frozen_driver.get(net)
         if frozen is not None:
-            return 2.0 * min(3.0, max(0.5, 200.0 / max(frozen["slack"], 1.0)))
+            return self.tap_weight * min(3.0, max(0.5, 200.0 / max(frozen["slack"], 1.0)))
         drivers = [name for name in members if any(pin in OUTPUTS and pin_net == net
                                                    for pin, pin_net in self.cells[name]["pins"].items())]
         if drivers and self.cells[drivers[0]]["master"] in STRONG:
@@ -490,6 +491,7 @@ def main():
     parser.add_argument("--weak-reach", type=float, default=60.0, help="um of box length that an x1 gate or a flop may drive")
     parser.add_argument("--buffer-reach", type=float, default=200.0, help="um of box length that a BUFx4 may drive")
     parser.add_argument("--clock-weight", type=float, default=3.0)
+    parser.add_argument("--tap-weight", type=float, default=2.0, help="weight of a new load on a frozen register's output, at 200 ps of slack")
     parser.add_argument("--rounds", type=int, default=8)
     parser.add_argument("--moves", type=int, default=200000, help="moves of each annealing run")
     parser.add_argument("--tcl")
@@ -502,7 +504,7 @@ def main():
     try:
         patch = json.load(open(args.patch))
         plan = Plan(patch, read_dump(args.dump), args.scan_flop_map, args.weak_reach, args.buffer_reach,
-                    args.clock_weight)
+                    args.clock_weight, args.tap_weight)
         plan.assign(args.rounds)
         plan.anneal(1, args.moves)
         plan.buffer()
