@@ -37,7 +37,7 @@ $(ECO_RESULTS)/5_5_metal_eco.odb: $(ECO_RESULTS)/5_5_metal_eco.stamp
 	  || (grep -E '^(Error|eco: FAIL)' $(ECO_RESULTS)/logs/5_5_metal_eco.log; tail -5 $(ECO_RESULTS)/logs/5_5_metal_eco.log; \
 	      echo "flow: $(ECO_LEVEL) 5_5_metal_eco failed"; exit 1)
 	@grep -E '^eco: (start|global_route|detailed_route|all|[0-9]+ spares)' $(ECO_RESULTS)/logs/5_5_metal_eco.log
-	@grep -E '^eco: [0-9]+ scan links' $(ECO_RESULTS)/logs/5_5_metal_eco.log
+	@grep -E '^eco: [0-9]+ inverter pairs for hold' $(ECO_RESULTS)/logs/5_5_metal_eco.log
 $(ECO_RESULTS)/spares_used.json $(ECO_RESULTS)/eco_nets.txt: $(ECO_RESULTS)/5_5_metal_eco.odb
 
 # Final database, netlist and extraction of the ECO'd top, by the frozen top's final stage
@@ -92,6 +92,12 @@ $(ECO_RESULTS)/spares_used.png: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/spares
 	  FLOW_MACRO_LEFS='$(call backend_setting,lnk_top,view_lefs) $(MACRO_LEFS_lnk_top)' \
 	  FLOW_IMAGE=$@ $(IMAGE_GUI_RUN) $(FLOW_DIR)/eco_picture.tcl > $(ECO_RESULTS)/logs/spares_used_picture.log 2>&1 \
 	  || (tail -5 $(ECO_RESULTS)/logs/spares_used_picture.log; echo "flow: $(ECO_LEVEL) picture failed"; exit 1)
+
+# Tables of the used spares and of each cluster's spares left, for the run record
+.PHONY: eco-tables
+eco-tables: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/spares_used.json $(FLOW_DIR)/eco_tables.py
+	python3 $(FLOW_DIR)/eco_tables.py --used $(ECO_RESULTS)/spares_used.json --def $(ECO_RESULTS)/6_final.def \
+	  --used-csv runs/eco_drop_flags_spares.csv --clusters-csv runs/eco_drop_flags_clusters.csv
 
 .PHONY: eco eco-layout eco-views eco-picture eco-start-selftest
 eco-layout: $(ECO_RESULTS)/5_5_metal_eco.odb

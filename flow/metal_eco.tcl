@@ -378,7 +378,8 @@ if {[dict size $hold_links]} {
     dict set touched $name [$block findNet $name]
   }
 }
-puts "eco: [dict size $hold_links] scan links given inverter pairs for hold, $hold_other other endpoints under $hold_target ps"
+set hold_pairs [expr {[info exists count] ? $count : 0}]
+puts "eco: $hold_pairs inverter pairs for hold, of [dict size $hold_links] endpoints chosen for one; $hold_other endpoints under $hold_target ps left"
 
 if {$stop_after eq "grt"} {
   save_stage 5_5_metal_eco_grt
