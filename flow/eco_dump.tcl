@@ -3,7 +3,9 @@
 #   spare NAME MASTER X Y                  every spare cell but the tie cells
 #   signal SIGNAL NET DRIVER PIN X Y SLACK  a frozen signal of the patch, its driver and its worst setup slack (ps)
 #   pin INSTANCE PIN NET X Y               a frozen pin that the patch names
-#   sink NET INSTANCE X Y SI_NET SI_DRIVER  a register on a clock net of the patch, with its scan input
+#   leaf NET DRIVER X Y ARRIVAL            a clock net of the patch or another leaf of its tree, its driver and
+#                                          the latest arrival of its rising edge there at the slow corner (ps)
+#   sink NET INSTANCE X Y SI_NET SI_DRIVER  a register on a clock net of the patch or such a leaf, with its scan input
 #   scan_enable NET INSTANCE PIN X Y       an input of the scan enable tree's nets
 
 proc eco_pin_xy {iterm} {
@@ -116,8 +118,35 @@ for rewire in patch["rewires"]:
     set iterm [$inst findITerm $pin]
     puts $out [join [concat [list pin [$inst getName] $pin [[$iterm getNet] getName]] [eco_pin_xy $iterm]] \t]
   }
-  # The registers of each clock net, with what drives their scan inputs
+  # Every other leaf of the trees of those clock nets, which a new register may take instead
+  set leaves [dict create]
   dict for {name net} $clock_nets {
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> root]} {
+      foreach other [$block getNets] {
+        set other_name [$other getName]
+        if {[string match "clknet_leaf_*_$root" $other_name] && [regexp {^clknet_leaf_[0-9]+_(.+)$} $other_name -> other_root]
+            && $other_root eq $root && ![dict exists $clock_nets $other_name]} {
+          dict set leaves $other_name $other
+        }
+      }
+    }
+  }
+  dict for {name net} [dict merge $clock_nets $leaves] {
+    set driver [eco_net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    # The latest arrival of the leaf's rising clock at its driver's output, at the slow corner
+    set sta_pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [expr {$sta_pin eq "" ? "" : [get_property $sta_pin arrival_max_rise]}]
+    if {![string is double -strict $arrival]} {
+      error "eco: no clock arrival at the driver of the leaf $name"
+    }
+    puts $out [join [concat [list leaf $name [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+      [eco_pin_xy $driver] [list [format %.1f $arrival]]] \t]
+  }
+  # The registers of each clock net and leaf, with what drives their scan inputs
+  dict for {name net} [dict merge $clock_nets $leaves] {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue

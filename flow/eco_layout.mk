@@ -2,7 +2,10 @@
 
 ECO_START_DB := $(BUILD_DIR)/lnk_top/6_final.odb
 ECO_START_SPEF_DIR = $(SIGNOFF_OUT)/lnk_top/parasitics
-ECO_SPARE_OPTIONS ?=
+# Each flag takes the nearest leaf of the core clock's tree (with a scan link left), not the patch's
+# one leaf: eight flags on the leaf of rx_addr_drop spread its wire over 75 um, and its slew at the
+# typical corner rose to 61.4 ps against sign-off's 60 ps limit for clock pins
+ECO_SPARE_OPTIONS ?= --leaf-reach 0
 ECO_STAGE_FILES := $(BACKEND_COMMON) $(SETTINGS_DIR)/lnk_top_backend.tcl $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/eco_dump.tcl \
   $(FLOW_DIR)/eco_spares.py $(FLOW_DIR)/eco_parasitics.tcl $(FLOW_DIR)/finish.tcl
 

@@ -95,7 +95,7 @@ def hungarian(cost):
 
 
 def read_dump(path):
-    spares, signals, pins, sinks, enables = [], {}, {}, collections.defaultdict(list), []
+    spares, signals, pins, sinks, enables, leaves = [], {}, {}, collections.defaultdict(list), [], {}
     for number, line in enumerate(open(path), 1):
         words = line.rstrip("\n").split("\t")
         kind = words[0]
@@ -111,6 +111,8 @@ def read_dump(path):
         elif kind == "sink" and len(words) == 7:
             sinks[words[1]].append({"inst": words[2], "xy": (float(words[3]), float(words[4])),
                                     "si_net": words[5], "si_driver": words[6]})
+        elif kind == "leaf" and len(words) == 6:
+            leaves[words[1]] = {"driver": words[2], "xy": (float(words[3]), float(words[4])), "arrival": float(words[5])}
         elif kind == "scan_enable" and len(words) == 6:
             enables.append({"net": words[1], "inst": words[2], "pin": words[3],
                             "xy": (float(words[4]), float(words[5]))})
@@ -118,14 +120,17 @@ def read_dump(path):
             raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
     if not spares:
         raise ValueError(f"{path} lists no spare cell")
-    return spares, signals, pins, sinks, enables
+    return spares, signals, pins, sinks, enables, leaves
 
 
 class Plan:
-    def __init__(self, patch, dump, scan_flop_map, weak_reach, buffer_reach, clock_weight, tap_weight=2.0):
-        self.spares, self.signals, self.pins, self.sinks, self.enables = dump
+    def __init__(self, patch, dump, scan_flop_map, weak_reach, buffer_reach, clock_weight, tap_weight=2.0,
+                 clock_reach=None):
+        self.spares, self.signals, self.pins, self.sinks, self.enables, self.leaves = dump
         self.weak_reach, self.buffer_reach, self.clock_weight = weak_reach, buffer_reach, clock_weight
-        self.tap_weight = tap_weight
+        self.tap_weight, self.clock_reach = tap_weight, clock_reach
+        # The clock reach binds from the pass that pulls the registers in, after the annealing
+        self.reach_active = False
         pairs = scan_flop_map.split()
         twins = dict(zip(pairs[0::2], pairs[1::2]))
         self.cells = {}
@@ -173,6 +178,74 @@ class Plan:
             if found is not None:
                 self.path_weights[rewire["after"]] = self.path_weights[found["net"]]
 
+    def allowed(self, name, spare):
+        """Whether a cell may take a spare: a register only within the clock reach of its clock net's driver,
+        so that the branch to its clock pin keeps the leaf's slew."""
+        if self.clock_reach is None or not self.reach_active or not self.cells[name]["register"]:
+            return True
+        for net in self.cells[name]["pins"].values():
+            if net in self.clock_nets:
+                driver = next(found["xy"] for signal, found in self.signals.items()
+                              if signal.startswith("clock:") and found["net"] == net)
+                return dist(driver, spare["xy"]) <= self.clock_reach
+        return True
+
+    def pull_registers(self):
+        """Move each register beyond the clock reach to the nearest free spare of its master within it."""
+        if self.clock_reach is None:
+            return
+        self.reach_active = True
+        taken = {spare["name"] for spare in self.assigned.values()}
+        for name in sorted(self.cells):
+            here = self.assigned[name]
+            if self.allowed(name, here):
+                continue
+            free = [spare for spare in self.spares if spare["master"] == here["master"]
+                    and spare["name"] not in taken and self.allowed(name, spare)]
+            if not free:
+                raise ValueError(f"no free {here['master']} within {self.clock_reach} um of the clock of {name}")
+            target = min(free, key=lambda spare: (dist(spare["xy"], here["xy"]), spare["name"]))
+            progress(f"{name} moved from {here['name']} to {target['name']}, within {self.clock_reach} um "
+                     f"of its clock's driver")
+            taken.discard(here["name"])
+            taken.add(target["name"])
+            self.assigned[name] = target
+
+    def reclock(self, reach):
+        """Clock each register from a leaf of its clock's tree near it, the one whose clock comes latest.
+
+        The patch names one leaf for every register; a leaf that takes registers far from its buffer
+        gains their wires, and its slew rises at every sink. Each register here takes, of the leaves of
+        the same tree whose drivers lie within the reach of it, the one whose clock arrives latest at
+        the slow corner, since the new logic's longest paths end at the registers; with none in reach,
+        the nearest. A leaf qualifies while it has a scan link left between two of its own registers,
+        for the register to join its chain there."""
+        links = collections.Counter()
+        for leaf_net in self.leaves:
+            registers = {sink["inst"] for sink in self.sinks[leaf_net]}
+            links[leaf_net] = sum(1 for sink in self.sinks[leaf_net]
+                                  if sink["si_driver"].endswith("/QN") and sink["si_driver"][:-3] in registers)
+        for name in sorted(self.cells):
+            cell = self.cells[name]
+            if not cell["register"]:
+                continue
+            net = cell["pins"]["CLK"]
+            if net not in self.clock_nets or net not in self.leaves:
+                raise ValueError(f"the clock {net} of {name} is not a leaf of the dump")
+            here = self.assigned[name]["xy"]
+            choices = [(dist(leaf["xy"], here), -leaf["arrival"], leaf_net) for leaf_net, leaf in sorted(self.leaves.items())
+                       if links[leaf_net] > 0]
+            if not choices:
+                raise ValueError(f"no leaf with a free scan link for {name}")
+            near = [choice for choice in choices if choice[0] <= reach]
+            far, late, chosen = min(near, key=lambda choice: (choice[1], choice[0])) if near else min(choices)
+            links[chosen] -= 1
+            if chosen != net:
+                cell["pins"]["CLK"] = chosen
+                self.clock_nets.add(chosen)
+            progress(f"{name} on {self.assigned[name]['name']} takes the leaf {chosen}, whose driver lies {far:.1f} um "
+                     f"away, clock at {-late:.1f} ps")
+
     def members(self):
         nets = collections.defaultdict(list)
         for name, cell in self.cells.items():
@@ -205,8 +278,11 @@ class Plan:
             free = [spare for spare in self.spares if spare["master"] == master and spare["name"] not in taken]
             if len(free) < len(names):
                 raise ValueError(f"{len(names)} cells of {master}, and {len(free)} free spares of it")
-            cost = [[dist(where[name], spare["xy"]) for spare in free] for name in names]
+            cost = [[dist(where[name], spare["xy"]) if self.allowed(name, spare) else 1e7 for spare in free]
+                    for name in names]
             for name, column in zip(names, hungarian(cost)):
+                if not self.allowed(name, free[column]):
+                    raise ValueError(f"no spare {master} within {self.clock_reach} um of the clock of {name}")
                 result[name] = free[column]
         return result
 
@@ -280,7 +356,7 @@ class Plan:
         near = {}
         for name in self.cells:
             pool = by_master[self.cells[name]["master"]]
-            near[name] = pool
+            near[name] = [spare for spare in pool if self.allowed(name, spare)]
 
         def cost(net):
             fixed, members = nets[net]
@@ -302,7 +378,7 @@ class Plan:
                 continue
             target = rng.choice(candidates)
             other = owner.get(target["name"])
-            if other in fixed:
+            if other in fixed or (other and not self.allowed(other, here)):
                 continue
             affected = sorted(set(of_cell[name]) | (set(of_cell[other]) if other else set()))
             before = sum(cost(net) for net in affected)
@@ -491,6 +567,10 @@ def main():
     parser.add_argument("--weak-reach", type=float, default=60.0, help="um of box length that an x1 gate or a flop may drive")
     parser.add_argument("--buffer-reach", type=float, default=200.0, help="um of box length that a BUFx4 may drive")
     parser.add_argument("--clock-weight", type=float, default=3.0)
+    parser.add_argument("--clock-reach", type=float, help="um from its clock net's driver within which a register "
+                        "may take a spare; none by default")
+    parser.add_argument("--leaf-reach", type=float, help="um within which a new register takes the leaf of its "
+                        "clock's tree whose clock comes latest, or the nearest leaf with none in reach; by default the patch's leaf")
     parser.add_argument("--tap-weight", type=float, default=2.0, help="weight of a new load on a frozen register's output, at 200 ps of slack")
     parser.add_argument("--rounds", type=int, default=8)
     parser.add_argument("--moves", type=int, default=200000, help="moves of each annealing run")
@@ -504,13 +584,17 @@ def main():
     try:
         patch = json.load(open(args.patch))
         plan = Plan(patch, read_dump(args.dump), args.scan_flop_map, args.weak_reach, args.buffer_reach,
-                    args.clock_weight, args.tap_weight)
+                    args.clock_weight, args.tap_weight, args.clock_reach)
         plan.assign(args.rounds)
         plan.anneal(1, args.moves)
         plan.buffer()
         # The repeaters stay beside their drivers while the gates settle around them; a load that
         # the gates' moves take out of a driver's reach gets a repeater of its own
         plan.anneal(2, args.moves, fixed=[name for name in plan.cells if name.startswith("eco_repeater_")])
+        # A register that the gates' moves took beyond its clock's reach goes to the nearest spare within it
+        plan.pull_registers()
+        if args.leaf_reach is not None:
+            plan.reclock(args.leaf_reach)
         plan.buffer()
         plan.chain()
     except (ValueError, KeyError, OSError) as error:

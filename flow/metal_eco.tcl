@@ -405,4 +405,27 @@ puts "eco: all [dict size $cells_after] cells keep their master, place, orientat
 eco_estimate_new_wires [dict keys $touched] $results/estimate_route
 eco_report_timing detailed_route
 eco_report_spare_paths detailed_route $reports/eco_spare_paths.tsv
+
+# Slew at the clock pin of each used spare register, which sign-off holds to its clock slew limit
+foreach scene $scenes {
+  if {[string match shift_* $scene]} {
+    continue
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach name $eco_used {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/CLK]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [eco_pin_slew $pin $scene]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {$worst_pin ne ""} {
+    puts [format "eco: detailed_route %s worst clock slew at a used spare register %.1f ps, %s" $scene $worst $worst_pin]
+  }
+}
 save_stage 5_5_metal_eco
