@@ -96,6 +96,18 @@ $(ECO_RESULTS)/spares_used.png: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/spares
 	  FLOW_IMAGE=$@ $(IMAGE_GUI_RUN) $(FLOW_DIR)/eco_picture.tcl > $(ECO_RESULTS)/logs/spares_used_picture.log 2>&1 \
 	  || (tail -5 $(ECO_RESULTS)/logs/spares_used_picture.log; echo "flow: $(ECO_LEVEL) picture failed"; exit 1)
 
+# Every path through a used spare, on the ECO'd top's own sign-off extraction
+.PHONY: eco-spare-paths
+eco-spare-paths: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/spares_used.json $(FLOW_DIR)/eco_spare_paths.tcl
+	@[ -f $(SIGNOFF_OUT)/$(ECO_LEVEL)/parasitics/SS.spef ] || { echo "eco spare paths: FAIL no sign-off extraction, which make signoff-$(ECO_LEVEL) writes"; exit 1; }
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["used"]))' $(ECO_RESULTS)/spares_used.json \
+	  > $(ECO_RESULTS)/spares_used.txt
+	@$(eco_stage_env) FLOW_INPUT_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF_DIR=$(SIGNOFF_OUT)/$(ECO_LEVEL)/parasitics \
+	  ECO_USED_LIST=$(ECO_RESULTS)/spares_used.txt ECO_SPARE_PATHS=runs/eco_drop_flags_spare_paths.tsv \
+	  $(PNR_RUN) $(FLOW_DIR)/eco_spare_paths.tcl > $(ECO_RESULTS)/logs/spare_paths.log 2>&1 \
+	  || (tail -5 $(ECO_RESULTS)/logs/spare_paths.log; echo "eco spare paths: FAIL"; exit 1)
+	@grep '^eco spare paths:' $(ECO_RESULTS)/logs/spare_paths.log
+
 # Tables of the used spares and of each cluster's spares left, for the run record
 .PHONY: eco-tables
 eco-tables: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/spares_used.json $(FLOW_DIR)/eco_tables.py

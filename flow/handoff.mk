@@ -24,21 +24,26 @@ COMPARE_VIEW_DIR ?= $(BUILD_DIR)/lnk_top/abstract
 # HANDOFF_PREVIOUS names the manifest of the release before, and the manifest then marks each file
 # that changed from it.
 HANDOFF_PREVIOUS ?=
+# From release 1.4 the top's views are the ECO'd top's, with its own pin order and lane sheet
+HANDOFF_BUILD_lnk_lane ?= lnk_lane
+HANDOFF_BUILD_lnk_top ?= lnk_top_eco
+HANDOFF_LANE_SHEET ?= $(BUILD_DIR)/checks_eco/lane_sheet.csv
+HANDOFF_PIN_ORDER ?= $(BUILD_DIR)/checks_eco/pin_order.csv
 handoff:
-	@for level in $(LEVELS); do \
+	@for level in $(foreach level,$(LEVELS),$(HANDOFF_BUILD_$(level))); do \
 	  cmp -s $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(SIGNOFF_OUT)/$$level/parasitics/FF.spef \
 	    || { echo "handoff: the SS and FF parasitics of $$level differ, so one SPEF cannot serve both"; exit 1; }; \
 	done
 	@python3 $(FLOW_DIR)/handoff.py --out $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) \
 	  $(if $(HANDOFF_PREVIOUS),--previous $(HANDOFF_PREVIOUS)) \
 	  $(foreach level,$(LEVELS), \
-	    --view $(level)/$(level).gds=$(BUILD_DIR)/$(level)/6_final.gds \
-	    --view $(level)/$(level).lef=$(BUILD_DIR)/$(level)/abstract/$(level).lef \
-	    $(foreach corner,ss tt ff,--view $(level)/$(level)_$(corner).lib=$(BUILD_DIR)/$(level)/abstract/$(level)_$(corner).lib) \
-	    --view $(level)/$(level).v=$(SIGNOFF_OUT)/$(level)/layout/final.v \
-	    --view $(level)/$(level)_nominal_rc.spef=$(SIGNOFF_OUT)/$(level)/parasitics/SS.spef \
+	    --view $(level)/$(level).gds=$(BUILD_DIR)/$(HANDOFF_BUILD_$(level))/6_final.gds \
+	    --view $(level)/$(level).lef=$(BUILD_DIR)/$(HANDOFF_BUILD_$(level))/abstract/$(level).lef \
+	    $(foreach corner,ss tt ff,--view $(level)/$(level)_$(corner).lib=$(BUILD_DIR)/$(HANDOFF_BUILD_$(level))/abstract/$(level)_$(corner).lib) \
+	    --view $(level)/$(level).v=$(SIGNOFF_OUT)/$(HANDOFF_BUILD_$(level))/layout/final.v \
+	    --view $(level)/$(level)_nominal_rc.spef=$(SIGNOFF_OUT)/$(HANDOFF_BUILD_$(level))/parasitics/SS.spef \
 	    $(foreach mode,func shift,--view $(level)/$(level).$(mode).sdc=$(HANDOFF_SDC_DIR)/$(level).$(mode).sdc)) \
-	  --view pin_order.csv=$(PIN_ORDER_CSV) --view lane_sheet.csv=$(LANE_SHEET_CSV)
+	  --view pin_order.csv=$(HANDOFF_PIN_ORDER) --view lane_sheet.csv=$(HANDOFF_LANE_SHEET)
 
 # PHY-side pin order from the routed top
 pin-order:

@@ -21,7 +21,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 # The eight spare flops that hold the flags, as the ECO stage's spares_used.json lists them
 except = ["spare_4_2_sffa", "spare_4_3_sffa", "spare_4_3_sffb", "spare_6_1_sffb", "spare_8_0_sffb", "spare_8_1_sffb", "spare_9_0_sffa", "spare_9_1_sffa"]
-reason = "the eight ADDR_DROP_INSTANCES flags are spare scan flops, tied off in the start, that the ECO puts on an ungated core_clk leaf as new sinks of its tree"
+reason = "the eight ADDR_DROP_INSTANCES flags are spare scan flops, tied off in the start, that the ECO puts on ungated leaves of the core_clk tree, each the leaf nearest to its flag, as new sinks of the tree"
 
 # Targets of the ECO: no cell added, removed, resized or moved, and the rerouted nets recorded
 [[goal]]
