@@ -254,9 +254,11 @@ specification. The clock trace and the start guard belong to release 1.4's ECO s
        leaves beside the register logic are those of the window words' clock gates (87 with their
        copies), which have an edge only at a write of their word.
      - high
-     - The flags take an ungated leaf, that of ``rx_addr_drop``, and are linked into the chain
-       between flops of that leaf. The ECO stage traces each new clock pin to the root and fails
-       on a clock gate.
+     - The flags take ungated leaves of the ``core_clk`` tree and are linked into the chain
+       between flops of their own leaf. The plan's one leaf, that of ``rx_addr_drop``, failed
+       sign-off's clock slew limit with all eight flags on it, so each flag takes the nearest
+       ungated leaf. The ECO stage traces each new clock pin to the root and fails on a clock
+       gate.
      - The ECO stage's clock trace (run record "Release 1.4 ECO", section clock), the bench's
        single isolated drops
      - Open. Neither has run.

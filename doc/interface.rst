@@ -719,8 +719,9 @@ Spare cells
 From release 1.3 the netlists of both levels contain spare cells for changes made in metal alone.
 In release 1.3.1 they carry no function, no spare register is in a scan chain or on a clock tree,
 and no spare output drives anything. Release 1.4 builds ``ADDR_DROP_INSTANCES`` from spares of
-the top. Its eight flag registers are spare registers on a ``core_clk`` leaf and in the top's scan
-chains, and its gates are spare gates. Every spare that it does not use stays as placed, with its
+the top. Its eight flag registers are spare registers on ungated leaves of the ``core_clk``
+tree, each on the leaf nearest to it, and in the top's scan chains, and its gates are spare
+gates; in all it uses 95 of the top's 1,680 spares and none of the lanes'. Every spare that it does not use stays as placed, with its
 inputs tied and its output open. The specification's section "Spare cells" gives their grid and
 the number of clusters at each level, and its section "Release 1.4 in metal alone" the spares
 that the change takes.

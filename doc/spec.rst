@@ -1731,10 +1731,12 @@ and BUFx4 cells, and nothing can be resized.
 Cells
 ^^^^^
 
-The terms take eight registers, 57 gates and one BUFx4 from the spares. The access decode of
+The terms take eight registers, 59 gates and one BUFx4 from the spares. The access decode of
 0x00B takes 8 gates and the BUFx4, which drives the read access to the eight read terms. The
 instance decode of the drop and ``rx_addr_drop_queue[4:2]`` takes 9 gates, each flag's set, hold
-and next-state terms take 4 (32 in all), and the read term takes one AO21 a bit (8).
+and next-state terms take 4 (32 in all), and the read terms take 10: an AO21 for bits 0, 2, 3
+and 5, an AO22 for bits 4 and 6, and an AND2 with an OR2 for bits 1 and 7 (see `Timing and
+reach`_).
 
 .. list-table::
    :header-rows: 1
@@ -1766,23 +1768,30 @@ and next-state terms take 4 (32 in all), and the read term takes one AO21 a bit 
      - 3
    * - AND2
      - 1
-     - 1
-     - 1
-   * - AO21, AOI21, OAI21
+     - 3
+     - 3
+   * - AOI21, OAI21
      - 1 each
      - 8 each
      - 8
+   * - AO21
+     - 1
+     - 4
+     - 4
+   * - AO22, OR2
+     - 1 each
+     - 2 each
+     - 2
    * - BUFx4
      - 1
      - 1
      - 1
-   * - OR2, AO22, XOR2
-     - 1 each
+   * - XOR2
+     - 1
      - none
      - 
 
-The AO21, AOI21 and OAI21, one of each for every flag, set the least number of clusters at
-eight. The control band above lanes 0 and 1 holds twelve. The change uses more than eight,
+The AOI21 and OAI21, one of each for every flag, set the least number of clusters at eight. The control band above lanes 0 and 1 holds twelve. The change uses more than eight,
 because its read terms must stand beside the read data register and its flags beside their
 clock leaf (see `Timing and reach`_). The run record "Release 1.4 ECO" lists every spare used
 and every spare left.
@@ -1790,17 +1799,21 @@ and every spare left.
 Clock and scan
 ^^^^^^^^^^^^^^
 
-The flags are eight spare SDFHx1 in four clusters. A flag is set at the edge right after a single
-drop, so its clock must come from a leaf of ``core_clk`` that has an edge in every cycle. The flags
-take the leaf of ``rx_addr_drop`` (``clknet_leaf_82__018743_`` in release 1.3.1), which clocks 36
-flops within x 156 to 165 um and y 110.7 to 116.4 um and reaches the ``core_clk`` root through
-buffers alone. The clusters ``spare_8_1``, ``spare_4_2``, ``spare_9_1`` and ``spare_4_1`` stand 10
-to 21 um from its buffer. The gated leaves near the register logic are those of the window words'
-clock gates (87 with their copies, x 73 to 120 um), which have an edge only at a write of their
-word, so a flag on one of them would miss every drop between two window writes. The ECO stage
-traces each new clock pin to the root and fails on a clock gate. Each flag's ``SE`` joins
-``scan_en``, and each flag is linked into a chain between two flops of the same leaf, so the chain
-needs no lockup latch and grows by eight flops. The ``scan_en`` branch that gains the eight pins is
+The flags are eight spare SDFHx1. A flag is set at the edge right after a single drop, so its
+clock must come from a leaf of ``core_clk`` that has an edge in every cycle. The gated leaves near
+the register logic are those of the window words' clock gates (87 with their copies, x 73 to 120
+um), which have an edge only at a write of their word, so a flag on one of them would miss every
+drop between two window writes. The plan put all eight flags on the leaf of ``rx_addr_drop``
+(``clknet_leaf_82__018743_`` in release 1.3.1), which clocks 36 flops within x 156 to 165 um and y
+110.7 to 116.4 um. Each flag needs its own AOI21 and OAI21, one of each in a cluster, so the flags
+spread over clusters from x 114 to 191 um, and their wires loaded that leaf's buffer until its
+slew at the typical corner read 61.4 ps at two flags' clock pins, over sign-off's 60 ps limit for
+clock pins. Each flag therefore takes the leaf of the same ungated tree whose buffer lies nearest
+to it and that has a scan link left between two of its own flops: six leaves, whose buffers lie
+3.9 to 13.9 um from their flags (run record "Release 1.4 ECO"). The ECO stage traces each new
+clock pin to the root and fails on a clock gate. Each flag's ``SE`` joins ``scan_en``, and each
+flag is linked into a chain between two flops of its own leaf, so the chain needs no lockup latch
+and the chains grow by eight flops in all. The ``scan_en`` branch that gains the eight pins is
 judged on parasitics that agree with sign-off's, and is held by a spare BUFx4 or by its route,
 since no driver can be resized.
 
@@ -1845,15 +1858,20 @@ such wire is driven by a spare BUFx4 beside its source, as slew repair. The set 
 arrives after about 380 ps. New loads on ``rx_addr_drop``, whose paths into the credit returns
 have +93.0 ps at SS, are taken from its buffers beside the leaf.
 
-The read term is the only part of the change inside a frozen path's logic. Each bit's AO21 stands
+The read term is the only part of the change inside a frozen path's logic. Each bit's term stands
 between the frozen read data logic and the register's ``D`` pin, so that path gains the gate and
 the detour to its cluster and back. The read data register's worst setup at SS is +151.9 ps on bit
-5, +157.4 ps on bit 2 and at least +179.7 ps on the other bits (run signoff-top-13). A cluster has
-one AO21, so the eight terms come from eight clusters, and with the nearest taken for the bits of
-least slack these lie 16 to 42 um from their bits. An AO21x1 with its detour costs about 46 ps at
+5, +157.4 ps on bit 2 and at least +179.7 ps on the other bits (run signoff-top-13). Only two
+clusters lie within 20 um of the read data register. Each holds one AO21, one AO22 and one OR2, so
+the six bits of least slack take those six gates (an AO22 with the multiplexer's output on both
+inputs of its second term, an OR2 with an AND2's term), and bits 0 and 3 take AO21 gates further
+out. An AO21x1 with its detour costs about 46 ps at
 10 um, 76 ps at 20 um, 116 ps at 35 um and 147 ps at 50 um, with the later setup that its slew
 brings, so every bit keeps an estimated 58 ps or more. Hold at FF only gains (the worst, on bit 3,
 is +45.4 ps). The read term, not the address check, is therefore the tightest part of the change.
+As built, sign-off reads the ECO'd top's worst setup at SS as +26.6 ps, on bit 2's read data
+path, which passes the new decode's load on ``reg_addr[8]`` and the bit's AO21 (run
+signoff-eco-6), against +32.3 ps before the change; hold at FF reads +12.2 ps.
 
 The 15 um reach of the control band above lanes 0 and 1 protects the one-cycle address check,
 which this change does not enter. Of its sources only ``rx_addr_drop``, its leaf and

@@ -9,7 +9,7 @@ run that decided something is named in the last column by its title. The folder 
 the verdict lines of the whole sign-off runs, copied from their logs, and ``signoff.csv`` is
 written by the sign-off command's ``--record`` option: for release 1.3.1 the lane's rows by run
 signoff-lane-11 and the top's by the whole recorded run signoff-top-12, every check renewed; the
-rows of ``lnk_top_eco`` are release 1.2's (signoff-eco-1). Release 1.3 had the top's rows from
+rows of ``lnk_top_eco`` are release 1.4's, written by signoff-eco-6. Release 1.3 had the top's rows from
 the recorded checks of signoff-top-9, with its endpoint and exception counts from release 1.1's
 signoff-top-6. Release 1.3.1's recorded runs of the top ran in a scratch copy of release 1.3's
 release build, whose layout stages the flow found up to date.
@@ -1077,3 +1077,213 @@ landed them.
      -
      -
      - Release 1.3.1 run
+   * - slew-1
+     - 4d8e8be
+     - release 1.3.1's routed top unchanged: scan enable slews, wire R and C, flow against sign-off (signoff-top-13's folder)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scan enable slew, flow against sign-off
+   * - agreement-1
+     - 4d8e8be
+     - the ECO stage's timing set-up on the start against signoff-top-13: 16 figures within tolerance
+     - +29.7 (stage)
+     - 0
+     - +10.9 (stage)
+     -
+     -
+     -
+     - Scan enable slew, flow against sign-off
+   * - eco-5
+     - ea2846d
+     - ECO stage on release 1.3.1's top, flags on the leaf of rx_addr_drop: 105 spares, 8 hold inverter pairs
+     - +17.4 (stage)
+     - 0
+     - +10.2 (stage)
+     - 0
+     - 0
+     - 10,581.6
+     - Release 1.4 ECO
+   * - signoff-eco-5
+     - ea2846d
+     - ECO'd top sign-off of eco-5, recorded: 29 checks pass; clocks fails (61.4 ps of clock slew at TT at two flags, limit 60), levels fails (no lane run in that build)
+     - +25.6
+     - 0
+     - +10.8
+     -
+     - 0
+     - 10,581.6
+     - Release 1.4 ECO
+   * - eco-6
+     - ea2846d
+     - scratch: weight 6 on new loads of frozen outputs
+     - -367.9 (stage)
+     -
+     - +10.4 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-7
+     - ea2846d
+     - scratch: every flag on the leaf of reg_write
+     - -169.2 (stage)
+     -
+     - +12.3 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-8
+     - ea2846d
+     - scratch: eco-6 and eco-7 together
+     - -448.8 (stage)
+     -
+     - +12.3 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-9
+     - 3e67b8c
+     - scratch: flags within 30 um of their leaf's driver throughout the annealing
+     - -91.7 (stage)
+     -
+     - +12.0 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-10
+     - 3e67b8c
+     - scratch: the same within 25 um
+     - -290.8 (stage)
+     -
+     - +12.3 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-11
+     - 3e67b8c
+     - scratch: flags moved within 30 um after the first annealing; clock slew 72.2 ps at SS
+     - -17.0 (stage)
+     -
+     - +11.5 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-12
+     - 3e67b8c
+     - scratch: the same within 22 um; clock slew 65.4 ps
+     - -35.4 (stage)
+     -
+     - +12.3 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-13
+     - 3e67b8c
+     - clock reach 30 um after the second annealing (f120aee's option); clock slew 72.0 ps
+     - -31.1 (stage)
+     -
+     - +12.3 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-14
+     - 3e67b8c
+     - the same at 25 um; clock slew 65.1 ps
+     - -40.2 (stage)
+     -
+     - +12.3 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-15
+     - 3e67b8c
+     - the same at 45 um, one flag moved; clock slew 91.0 ps
+     - +17.2 (stage)
+     -
+     - +10.2 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-16
+     - 3e67b8c
+     - scratch patch: flags 1 and 5 on the read data register's leaf; clock slew 85.0 ps
+     - -15.8 (stage)
+     -
+     - +10.9 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-17
+     - 3e67b8c
+     - clock weight 6 in the annealing; clock slew 73.8 ps
+     - -208.2 (stage)
+     -
+     - +12.3 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-18
+     - 3e67b8c
+     - each flag on the leaf of latest clock within 15 um (f120aee's option); clock slew 49.6 ps
+     - -5.9 (stage)
+     -
+     - +12.4 (stage)
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - eco-19
+     - f120aee
+     - make eco: each flag on the nearest leaf with a scan link left; 95 spares, 3 hold inverter pairs, clock slew 47.7 ps at SS
+     - -3.0 (stage)
+     - 0
+     - +12.3 (stage)
+     - 0
+     - 0
+     - 10,581.6
+     - Release 1.4 ECO
+   * - signoff-eco-6
+     - f120aee
+     - ECO'd top sign-off of eco-19, recorded: 30 checks pass, clocks among them; levels fails (no lane run in that build)
+     - +26.6
+     - 0
+     - +12.2
+     -
+     - 0
+     - 10,581.6
+     - Release 1.4 ECO
+   * - flat-eco-3
+     - f120aee
+     - project checks on eco-19 and signoff-eco-6: spare check (95 used), flat timing and sheet, cell mix, scan shift (chains 17 and 18 longer by 6 and 2), four-state, pin order, repeaters 14,091, reroutes, layers, all PASS
+     - +26.6 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - compare-9
+     - f120aee
+     - the ECO'd top's abstract against flat timing, 0 of 84 figures over 5 ps, worst 3.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4 ECO

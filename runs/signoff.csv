@@ -39,23 +39,26 @@ lnk_top,setup_slack_ns,0.032265
 lnk_top,synth_cells,47420
 lnk_top,timed_endpoints,70546
 lnk_top,wire_length_um,998753
-lnk_top_eco,bench_cycles,10381
+lnk_top_eco,bench_blocked_fabric_in_flits_per_kcycle,1000
+lnk_top_eco,bench_cycles,10691
 lnk_top_eco,bench_fabric_in_flits_per_kcycle,1000
 lnk_top_eco,bench_fabric_out_flits_per_kcycle,999.5
-lnk_top_eco,bench_lane_reset_recovery_cycles,4060
+lnk_top_eco,bench_lane_reset_recovery_cycles,4057
 lnk_top_eco,bench_port_outstanding_max,256
+lnk_top_eco,bench_unblocked_out_flits_per_kcycle,750
 lnk_top_eco,bench_window_end_ns,6625.1
 lnk_top_eco,bench_window_start_ns,2984.6
-lnk_top_eco,cell_area_um2,10457
-lnk_top_eco,core_area_um2,156057
+lnk_top_eco,cell_area_um2,10581.6
+lnk_top_eco,core_area_um2,132474
 lnk_top_eco,die_area_um2,158036
+lnk_top_eco,eco_nets_rerouted,966
 lnk_top_eco,excepted_endpoints,296
 lnk_top_eco,exceptions,14
-lnk_top_eco,hold_slack_ns,0.010157
+lnk_top_eco,hold_slack_ns,0.012217
 lnk_top_eco,max_delays_ns,0.4
 lnk_top_eco,period_ns,0.8888
-lnk_top_eco,power_mw,219.171
-lnk_top_eco,setup_slack_ns,0.023208
-lnk_top_eco,synth_cells,46967
-lnk_top_eco,timed_endpoints,70586
-lnk_top_eco,wire_length_um,1.00047e+06
+lnk_top_eco,power_mw,155.005
+lnk_top_eco,setup_slack_ns,0.026638
+lnk_top_eco,synth_cells,47181
+lnk_top_eco,timed_endpoints,70578
+lnk_top_eco,wire_length_um,1.00268e+06
