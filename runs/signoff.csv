@@ -57,7 +57,7 @@ lnk_top_eco,exceptions,14
 lnk_top_eco,hold_slack_ns,0.012217
 lnk_top_eco,max_delays_ns,0.4
 lnk_top_eco,period_ns,0.8888
-lnk_top_eco,power_mw,155.005
+lnk_top_eco,power_mw,218.871
 lnk_top_eco,setup_slack_ns,0.026638
 lnk_top_eco,synth_cells,47181
 lnk_top_eco,timed_endpoints,70578
