@@ -259,9 +259,12 @@ specification. The clock trace and the start guard belong to release 1.4's ECO s
        sign-off's clock slew limit with all eight flags on it, so each flag takes the nearest
        ungated leaf. The ECO stage traces each new clock pin to the root and fails on a clock
        gate.
-     - The ECO stage's clock trace (run record "Release 1.4 ECO", section clock), the bench's
-       single isolated drops
-     - Open. Neither has run.
+     - The ECO stage's clock trace (run record "Release 1.4 ECO", section "The layout step"),
+       the bench's single isolated drops
+     - Closed. In run eco-19 and the release run each flag's clock traces to ``core_clk`` through
+       16 or 18 buffers and the clock multiplexer, with no clock gate. In run ``instances`` of the
+       patched bench, single drops with no ring access within 69 cycles set their bits
+       (signoff-eco-6's bench check and ``make eco-bench``).
    * - DR-19
      - As reported, a rebuilt release 1.3.1 top that differs from the taped-out one in one master
        or place (after a tool change, or with another size chosen by the scan enable sizing step)
@@ -272,7 +275,9 @@ specification. The clock trace and the start guard belong to release 1.4's ECO s
        records. The ECO stage refuses a start that fails that check.
      - The ECO stage's start guard against the release 1.3 hashes, seen to stop on a start with
        one cell moved
-     - Open. The guard has not run.
+     - Closed. ``make eco-start-selftest`` stops the stage on a copy of the build with one fill
+       cell moved by 54 database units, and the release run's ECO ran only after the guard
+       found all ten files equal (run record "Release 1.4 ECO").
    * - DR-20
      - The eight scan enable pins and their wire join a ``scan_en`` branch whose buffers release
        1.3 sized on the flow's slews, which sign-off reads about twice as high. A branch at 60% of
@@ -282,7 +287,11 @@ specification. The clock trace and the start guard belong to release 1.4's ECO s
        ECO stage times on parasitics that agree with sign-off's, and a branch that gains the new
        pins is held by a spare BUFx4 or by its route.
      - Run record "Scan enable slew, flow against sign-off", the ECO sign-off's electrical check
-     - Open. Neither has run.
+     - Closed. The record gives the cause (the router's timer propagates no slew through a tree
+       held by case analysis), and the ECO stage lifts the case analysis to read the tree's slews;
+       its timing on sign-off's extraction agrees with sign-off within 3 ps of slack. The ECO's
+       sign-off electrical check passes (signoff-eco-6), with no repeater needed on the branches
+       that gained the flags.
    * - DR-21
      - The plan set a flag at the edge that registers the drop (D), while the logic sets it at
        D+1. A single drop at D and a clearing write at D+1 then leave the bit 0 by the words and 1
@@ -295,8 +304,12 @@ specification. The clock trace and the start guard belong to release 1.4's ECO s
        write, reads the register after each, and covers both on one edge.
      - The bench's same-edge sequence with its cover point, and the ``[[fault]]`` in which the
        clear wins
-     - Open for the bench. The reference model's self-test checks the rule at offsets -2 to +2,
-       and fails when the clear wins.
+     - Closed. Run ``instances`` of the patched bench sends single requests of instance 4 at
+       offsets -2 to +2 around the access edges of clearing writes and reads, checks each read
+       against the interface, and its cover point sees a set and a clear on one edge; the
+       ``[[fault]]`` in which the clear wins fails that run (signoff-eco-6, faults 4 of 4). The
+       reference model's self-test checks the rule at offsets -2 to +2 and fails when the clear
+       wins.
    * - DR-22
      - Firmware reads 0x20 and writes 0x20. The write completes, but a ring reset loses the
        answer, instance 5 is dropped again, and the repeated write clears that drop unseen.

@@ -1,8 +1,8 @@
 Kuldiga-LNK releases
 ====================
 
-Each release is named by its commit; the repository holds no tags. Release 1.3.1 is commit
-ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
+Each release is named by its commit; the repository holds no tags. Release 1.4 is commit
+56216ac, release 1.3.1 is commit ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
 release 1.0 commit 29e4464. Releases 1.0 to 1.2 and release 1.3.1 were each built and signed off
 by one ``make signoff`` from a clean checkout of their commit with an empty build folder, gave
 SIGNOFF PASS at every level under the sign-off command's release bars, passed the project's own
@@ -29,6 +29,14 @@ builds what its release holds:
    * - Release
      - Commit
      - What ``make signoff`` builds and signs off
+   * - 1.4
+     - 56216ac
+     - Release 1.3.1's layouts, byte for byte, checked against ``runs/release_1_3.sha256``; the
+       drop flag ECO on the routed top in metal alone; the sign-off of the lane, the frozen top
+       and the ECO'd top; the project's checks of both. ``make handoff`` copies the ECO'd top's
+       views in place of the top's, as the release did with ``make handoff
+       HANDOFF_RUN=release-1.4 HANDOFF_COMMIT=56216ac
+       HANDOFF_PREVIOUS=runs/manifest_release_1_3_1.csv``.
    * - 1.3.1
      - ff9a75f
      - Release 1.3's layouts, byte for byte, the sign-off of the lane and the top with the top
@@ -54,6 +62,42 @@ builds what its release holds:
 From release 1.3 on, the main line rebuilds no earlier release. Its RTL holds ``INSTANCE_BLOCK``,
 both layouts hold spare cells, and the ECO's patches, flow and sign-off configuration are gone,
 so releases 1.0 to 1.2 are rebuilt from their own commits alone.
+
+Release 1.4
+-----------
+
+What changed from release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``ADDR_DROP_INSTANCES`` (ring address 0x00B) to release 1.3.1's routed top in
+the metal and via layers alone. The RTL, the testbench and the reference model in ``rtl/``,
+``tb/`` and ``model/`` stay release 1.3.1's, so ``make`` still rebuilds release 1.3.1, and ``make
+release-hashes`` checks it.
+
+* The interface and the specification give the register, its set and clear rules and its resets,
+  and the review record covers DR-18 to DR-22. The RTL, model and bench changes are the patches in
+  ``eco/drop_flags``, which make applies to a copy in ``build/eco/drop_flags``; ``make eco-bench``
+  runs the patched bench with its receive latency monitors.
+* The gate-level change is ``eco/drop_flags/terms.txt``, 8 registers and 60 gates in the spare
+  clusters' masters, proved equal to the patched RTL's synthesized netlist.
+* ``make eco`` (``flow/eco_layout.mk``) checks the start against the release hashes, lays the
+  terms onto the top's spares, repairs slew with spare BUFx4 cells and hold with spare inverter
+  pairs, routes the changed nets alone, and writes the GDS; ``make eco-views`` writes the ECO'd
+  top's views from its sign-off extraction. ``signoff/lnk_top_eco.toml`` signs the ECO'd top off
+  with the same limits, a ``[frozen]`` table and the ECO's goals, and ``make eco-checks`` runs
+  the project's checks on it.
+* The flow's extraction and sign-off's read the top's scan enable slews apart; the run record
+  "Scan enable slew, flow against sign-off" gives the cause, and the ECO stage times on
+  sign-off's extraction.
+* The hand-off views of the top are the ECO'd top's. The lane's are release 1.3.1's.
+
+Runs behind the figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's layout runs are eco-5 to eco-19 and its recorded sign-off runs signoff-eco-5 to
+signoff-eco-7 (run record "Release 1.4 ECO"). ``runs/signoff.csv`` holds the ECO'd top's figures
+from signoff-eco-6, and its power from signoff-eco-7. The release run built both levels and the
+ECO again from a clean checkout of commit 56216ac (run record "Release 1.4 run").
 
 Release 1.3.1
 -------------

@@ -1896,6 +1896,24 @@ testbench at most twelve runs, which together must finish within 40 seconds, as 
 simulation and mutation testing repeat them many times. A run also accepts the name of a single
 scenario, which then runs alone from reset, so that you can debug it by itself.
 
+From release 1.4 the top bench is patched (``eco/drop_flags``) with the checks of
+``ADDR_DROP_INSTANCES``, inside the same seven runs and scenarios, each written from the
+interface and each with a check that fails when the behaviour is wrong. ``workload`` reads the
+register 0 with no drop. ``block_traffic`` runs four instances and sends one request of instance
+1 above its window, which flags instance 1 alone while instance 4's requests pass, and clears it
+with a write of 1; with instance 4 blocked, its bit alone is set. ``window_edges`` and
+``block_window`` check that every instance with a request outside both windows is flagged, and a
+blocked one for its block. ``bank_conflict`` sets all eight bits, checks that a read leaves them,
+that a write of 0 leaves them, that a write of 1 clears exactly the bits written, and that bits 31
+to 8 read 0 after a write of all ones. ``block_edge`` sends single requests of the blocked
+instance 4 so that the edge which sets its flag lies from two cycles before to two after the
+access edge of a clearing write, and around the access edge of a read, checks each outcome
+against the interface, and counts in a cover point the edges on which a set and a clear meet; it
+then sends one single drop of every instance with no ring access near it, each of which must set
+its bit. ``block_reset_core`` checks that the core reset in mid-traffic clears set bits and that
+the first drop after it sets its bit, ``block_reset_ring`` that the ring reset leaves them, and
+``block_readback`` reads the bits that the runs before leave.
+
 The first scenario of every run starts from a fresh reset of the core and ring domains and of the
 partner model. The testbench then writes window 0 of instances 1 and 4, or both windows of every
 instance for ``window_edges``, and waits for ``fab_link_up``. Every later scenario starts on the

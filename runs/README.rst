@@ -9,7 +9,9 @@ run that decided something is named in the last column by its title. The folder 
 the verdict lines of the whole sign-off runs, copied from their logs, and ``signoff.csv`` is
 written by the sign-off command's ``--record`` option: for release 1.3.1 the lane's rows by run
 signoff-lane-11 and the top's by the whole recorded run signoff-top-12, every check renewed; the
-rows of ``lnk_top_eco`` are release 1.4's, written by signoff-eco-6. Release 1.3 had the top's rows from
+rows of ``lnk_top_eco`` are release 1.4's, written by signoff-eco-6 but for ``power_mw``, which
+signoff-eco-7 renewed with the lane's own sign-off run beside it (the command adds each lane's
+power from that run, and signoff-eco-6 had none). Release 1.3 had the top's rows from
 the recorded checks of signoff-top-9, with its endpoint and exception counts from release 1.1's
 signoff-top-6. Release 1.3.1's recorded runs of the top ran in a scratch copy of release 1.3's
 release build, whose layout stages the flow found up to date.
@@ -1280,6 +1282,16 @@ landed them.
    * - compare-9
      - f120aee
      - the ECO'd top's abstract against flat timing, 0 of 84 figures over 5 ps, worst 3.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4 ECO
+   * - signoff-eco-7
+     - f120aee
+     - ECO'd top power alone, recorded, after a whole sign-off run of the lane in the same build: 218.87 mW with the eight lanes (signoff-eco-6 had recorded 155.0 mW without them)
      -
      -
      -

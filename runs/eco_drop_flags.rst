@@ -8,8 +8,9 @@ which make applies to a copy in ``build/eco/drop_flags``; ``make`` without the E
 release 1.3.1, and ``make release-hashes`` compares its final DEFs and views with
 ``runs/release_1_3.sha256``. The ECO stage (``flow/eco_layout.mk``, ``flow/metal_eco.tcl``) is a
 script on the rebuilt top's ``6_final.odb``. Its runs are eco-5 to eco-19; the sign-off runs of the
-ECO'd top are signoff-eco-5 and signoff-eco-6, and the project's checks on it flat-eco-3 and
-compare-9. Every layout run used eight threads, or four where two ran side by side; the stage is
+ECO'd top are signoff-eco-5 to signoff-eco-7, and the project's checks on it flat-eco-3 and
+compare-9. The release run (run record "Release 1.4 run") rebuilt eco-19's layout from a clean
+checkout. Every layout run used eight threads, or four where two ran side by side; the stage is
 deterministic for a given input, and its final DEF was seen to rebuild byte for byte.
 
 Registers whose next state differs
@@ -347,6 +348,17 @@ runs then changed the layout, and sign-off reads the committed layout (eco-19) a
 setup at SS (signoff-eco-6), above the floor, so the floor is met and ``signoff/pending`` holds
 no row for it. The stage's figures, on which the attempts were judged, read the same layouts
 20 to 30 ps worse than sign-off (eco-5: +17.4 against +25.6 ps; eco-19: -3.0 against +26.6 ps).
+
+Power
+-----
+
+Sign-off's power check adds each lane's power from the lane's own sign-off run in the same build.
+Run signoff-eco-6 had none beside it and recorded 155.0 mW, the top without its eight lanes; the
+frozen top read 155.4 mW the same way in that build. After a whole sign-off run of the lane
+(SIGNOFF PASS, 28 checks), run signoff-eco-7 (``--only power --record``) read 218.87 mW, against
+219.25 mW for release 1.3.1 and 219.17 mW for release 1.2 (-0.14%), and renewed that figure in
+``runs/signoff.csv``. Signoff-eco-6's IR drop (1.04%) rests on the same missing lane power and is
+superseded by the release run's.
 
 Not checked
 -----------
