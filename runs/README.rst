@@ -15,7 +15,8 @@ power from that run, and signoff-eco-6 had none). Release 1.3 had the top's rows
 the recorded checks of signoff-top-9, with its endpoint and exception counts from release 1.1's
 signoff-top-6. Release 1.3.1's recorded runs of the top ran in a scratch copy of release 1.3's
 release build, whose layout stages the flow found up to date.
-``manifest_release_1_3_1.csv`` is release 1.3.1's hand-off manifest, marked against release 1.3's.
+``manifest_release_1_4.csv`` is release 1.4's hand-off manifest, marked against release 1.3.1's,
+and ``manifest_release_1_3_1.csv`` release 1.3.1's, marked against release 1.3's.
 ``release_1_3.sha256`` lists the SHA-256 of release 1.3's final DEFs and views, written by
 ``checks/release_hashes.py`` from the build of signoff-lane-11 and signoff-top-9, and
 ``release_1_1.sha256`` and ``manifest_release_1_1.csv`` are release 1.1's, and
@@ -1299,3 +1300,93 @@ landed them.
      -
      -
      - Release 1.4 ECO
+   * - signoff-lane-14
+     - 56216ac
+     - lane sign-off with the release bars, in the release run: SIGNOFF PASS, 28 checks, record 20 of 20
+     - +29.3
+     - 0
+     - +8.2
+     -
+     - 0
+     - 2,902.1 (16.8 spares)
+     - Release 1.4 run
+   * - signoff-top-14
+     - 56216ac
+     - frozen top sign-off with the release bars, in the release run: SIGNOFF PASS, 31 checks, record 24 of 24
+     - +32.3
+     - 0
+     - +10.9
+     -
+     - 0
+     - 10,581.6 (168.0 spares)
+     - Release 1.4 run
+   * - flat-14
+     - 56216ac
+     - the project's checks of the frozen levels in the release run, all PASS, as flat-13; release hashes equal
+     - +32.5 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     -
+     -
+     -
+     - Release 1.4 run
+   * - compare-10
+     - 56216ac
+     - frozen top abstract against flat timing, 0 of 84 figures over 5 ps, worst 3.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4 run
+   * - eco-20
+     - 56216ac
+     - the ECO stage in the release run, after the start check; final DEF equal to eco-19's
+     - -3.0 (stage)
+     - 0
+     - +12.3 (stage)
+     - 0
+     - 0
+     - 10,581.6
+     - Release 1.4 run
+   * - signoff-eco-8
+     - 56216ac
+     - ECO'd top sign-off with the release bars, in the release run: SIGNOFF PASS, 32 checks, frozen 15 of 15, goals 7 of 7, faults 4 of 4, record 25 of 25, bench 29.3 s
+     - +26.6
+     - 0
+     - +12.2
+     -
+     - 0
+     - 10,581.6 (168.0 spares)
+     - Release 1.4 run
+   * - flat-eco-4
+     - 56216ac
+     - the project's checks of the ECO'd top in the release run, all PASS, files as flat-eco-3
+     - +26.6 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     -
+     -
+     -
+     - Release 1.4 run
+   * - compare-11
+     - 56216ac
+     - the ECO'd top's abstract against flat timing, 0 of 84 figures over 5 ps, worst 3.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4 run
+   * - release-1.4
+     - 56216ac
+     - hand-off views with the manifest against release 1.3.1: 12 the same, 8 changed (the ECO'd top's GDS, Liberty, netlist and SPEF, the lane sheet, the lane's GDS and SPEF in their dates)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4 run

@@ -231,7 +231,8 @@ chains (2,679 flops) and stays at 2,745 shift cycles.
 Timing by scene
 ---------------
 
-Worst slack in ps. The start is release 1.3.1's top in sign-off's extraction (signoff-top-13); the
+Worst slack in ps. The start is release 1.3.1's top in sign-off's extraction (signoff-top-13; its
+typical corner from signoff-top-14 of the release run, on the same layout); the
 stage's figures are its own timing on sign-off's extraction with the new wires estimated from
 their routes; the ECO'd top's are sign-off's (signoff-eco-6).
 
@@ -239,10 +240,10 @@ their routes; the ECO'd top's are sign-off's (signoff-eco-6).
 Scene                  Setup, 1.3.1 Setup, stage Setup, 1.4  Hold, 1.3.1 Hold, stage  Hold, 1.4
 =====================  ===========  ===========  ==========  ==========  ===========  ==========
 ``func`` at SS         +32.3        -3.0         +26.6       +32.6       +32.5        +32.6
-``func`` at TT         @@TT@@                    +40.7       @@TTH@@                  +21.9
+``func`` at TT         +40.7                     +40.7       +19.8                    +21.9
 ``func`` at FF         +46.0        +45.6        +46.0       +10.9       +12.3        +12.2
 ``shift`` at SS        +349.2       +349.2       +349.2      +32.6       +32.5        +32.6
-``shift`` at TT        @@TTS@@                   +362.0      @@TTH@@                  +21.9
+``shift`` at TT        +362.0                    +362.0      +19.8                    +21.9
 ``shift`` at FF        +369.6       +369.6       +369.6      +10.9       +12.3        +12.2
 =====================  ===========  ===========  ==========  ==========  ===========  ==========
 
@@ -254,6 +255,16 @@ read term in ``spare_8_0``, which stands in that path. Bit 5's path through its 
 gains slack. Flat timing of the ECO'd top with its eight lanes (run flat-eco-3) reads the same
 +26.6 ps at the top's ``core_clk`` flops (release 1.3.1: +32.5 ps), and +29.3 ps in the lanes
 and +8.6 ps of hold at FF, as before the change.
+
+Flat timing's per-lane sheet (flat-eco-3) differs from release 1.3.1's in 12 of its rows:
+``core_clk`` setup at SS (+26.6 against +32.5 ps) and at FF (+198.6 against +196.5 ps),
+``core_clk`` skew at FF (44.0 against 43.9 ps), the Gray bit skew of three lane rows (0.1 ps
+lower), lane 0's hold between clock trees at both corners (+40.5 and +12.6 ps, 0.1 ps lower),
+``ring_clk`` setup at SS and FF (0.2 and 6.6 ps lower, +1,430.8 and +1,933.1 ps), and two shift
+figures of ``lane0_tx_fclk`` (0.1 ps lower). The flags, repeaters and hold inverters add loads
+on six clock leaves of ``core_clk`` and on frozen nets of the ring node, and the rerouted
+neighbours change a few wires; each of these figures stays far within its limit, and apart from
+``core_clk`` setup at SS no path of them was traced.
 
 The stage's own figure for setup at SS, -3.0 ps, is 29.6 ps under sign-off's. It estimates the
 new wires from their global routes, and on the clearing write it reads 94 ps worse than the

@@ -9,6 +9,23 @@ lanes. The port is built in ASAP7 for a 1.125 GHz core clock (888.8 ps at SS, 0.
 two levels: the lane partition `lnk_lane`, hardened once and placed eight times, and the top
 level `lnk_top` with the flit logic and 20 `fakeram_256x128` SRAMs.
 
+**Release 1.4** is commit 56216ac. It adds the register `ADDR_DROP_INSTANCES` (ring address
+0x00B, one sticky flag per GPU instance for drops by the address check) to release 1.3.1's routed
+top in the metal and via layers alone, on the top's spare cells. Every cell keeps its master and
+place, fill included; the RTL, the reference model and the top bench change only by the patches
+in `eco/drop_flags`, which make applies to a copy, so that `make` without the ECO still rebuilds
+release 1.3.1 byte for byte. The ECO stage (`make eco`, `flow/eco_layout.mk`) starts only from a
+top whose final DEF and views equal `runs/release_1_3.sha256`, lays the patch's 68 cells onto
+spares, adds 21 spare BUFx4 repeaters and three spare inverter pairs for hold, and changes 13
+masks (M1 to M7, V1 to V6). One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit, with an empty build folder, built both levels, applied the ECO and gave **SIGNOFF PASS at the lane, at the
+frozen top and at the ECO'd top** (runs signoff-lane-14, signoff-top-14 and signoff-eco-8), with
+every project check of both tops passing (flat-14, compare-10, flat-eco-4, compare-11) and the
+rebuilt levels' final DEFs and views equal to release 1.3.1's
+(run record "Release 1.4 run"); the ECO itself, its spares, masks, rerouted nets and attempts
+are in the run record "Release 1.4 ECO", and the diagnosis of the scan enable slew that came
+first in "Scan enable slew, flow against sign-off". The hand-off views are the ECO'd top's.
+
 **Release 1.3.1** is commit ff9a75f. It signs off release 1.3's layouts, byte for byte, with the
 top's bench restructured to the sign-off command's rules for a bench: twelve runs at most, and all
 runs together under 40 s. The eighteen scenarios of release 1.3, each with every check it had,
@@ -40,54 +57,62 @@ each one from its own commit.
 
 ![Spare clusters of the top, highlighted in green](doc/images/lnk_top_spares.png)
 
+![Release 1.4: the ECO'd top's used spares, ringed by use](doc/images/lnk_top_eco_spares.png)
+
 The pictures in `doc/images` are written by `make images` (`flow/picture.tcl`,
 `flow/spare_picture.tcl`) from the routed layouts of release 1.3 (the build of the recorded runs
 signoff-lane-11 and signoff-top-9, whose final DEFs the release runs of releases 1.3 and 1.3.1
 rebuilt byte for byte). The second
 shows the top's 80 spare clusters in green over the lanes, the SRAMs and the logic bands, with
-the wires hidden.
+the wires hidden. The third, written by `make eco-picture` (`flow/eco_picture.tcl`,
+`flow/eco_markers.py`) from release 1.4's ECO'd top (run eco-19, which the release run rebuilt),
+shows the part of the top that holds the 95 used spares, each ringed: the flags in red, gates in
+yellow, BUFx4 repeaters in blue and hold inverters in orange.
 
 ## Targets and results
 
-Release 1.3.1's layouts are release 1.3's, byte for byte, so every layout figure stands; "the
-same" in its column means that the figure stands unchanged, and the release run (signoff-lane-13, signoff-top-13, flat-13, compare-8)
-reproduced the checks behind it. Release 1.3 figures come from the release run of commit 4747350 (signoff-lane-12, signoff-top-10,
-flat-12) and the recorded runs on the same layouts (signoff-lane-11, signoff-top-9, flat-11), whose
-final DEFs, views and check figures the release run rebuilt byte for byte. Release 1.2 figures come from its release run of
-commit 80c2fc4. `runs/README.rst` lists every run with its commit.
+Release 1.4's figures come from its release run of commit 56216ac: the lane's from
+signoff-lane-14, the ECO'd top's from signoff-eco-8, and the flat and project figures of the
+ECO'd top from flat-eco-4 and compare-11; the lane and the frozen top are release 1.3.1's
+layouts, byte for byte, so "the same" in its column means the figure of release 1.3.1, which the
+release run reproduced. Release 1.3.1's figures are release 1.3's layout figures, from the
+recorded runs signoff-lane-11, signoff-top-9 and flat-11 and the release run of commit 4747350
+(signoff-lane-12, signoff-top-10, flat-12), with the top's bench figures and slack from
+signoff-top-12 of release 1.3.1's bench. Earlier releases' figures are in their commits' README.
+`runs/README.rst` lists every run with its commit.
 
-| Target (specification) | Limit | Release 1.2 | Release 1.3 | Release 1.3.1 | Run (1.3) |
-|---|---|---|---|---|---|
-| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps uncertainty | >= 0, no lower than release 1.1's +27.1 ps | +27.1 ps | +29.3 ps | the same | signoff-lane-11 |
-| Hold at SS and FF, lane, both modes, 8 ps uncertainty | >= 0, no lower than +7.3 ps | +7.3 ps (FF) | +8.2 ps (FF) | the same | signoff-lane-11 |
-| Setup at SS, top, both modes | >= 0, no lower than +20.7 ps | +23.2 ps | +32.3 ps | the same, signoff-top-12 | signoff-top-9 |
-| Hold, top, both modes, all corners | >= 0, no lower than +10.2 ps | +10.2 ps (FF) | +10.9 ps (FF) | the same, signoff-top-12 | signoff-top-9 |
-| Setup and hold over all eight lane placements, both modes | >= 0, no lower than +8.1 / +7.3 ps | setup +27.1 ps in the lanes and +8.7 ps at the top's `core_clk` flops; hold +7.3 ps at FF | setup +29.3 ps in the lanes and +32.5 ps at the top's `core_clk` flops; hold +8.6 ps at FF | the same | flat-11 |
-| `core_clk` insertion to every flop and SRAM | <= 590 ps | 396.2 ps SS, 263.2 ps FF | 400.4 ps SS, 262.6 ps FF | the same | flat-11 |
-| `core_clk` skew over both levels | <= 100 ps | 68.8 ps SS, 53.8 ps FF | 64.1 ps SS, 43.9 ps FF | the same | flat-11 |
-| `rx_fclk` insertion | <= 250 ps | 236.5 ps SS, 144.3 ps FF | 229.9 ps SS, 137.4 ps FF | the same | flat-11 |
-| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.9 ps SS, 3.2 ps FF | 2.7 ps SS, 2.8 ps FF | the same | flat-11 |
-| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 31.3 ps SS, 16.5 ps FF | 29.6 ps SS, 17.0 ps FF | the same | flat-11 |
-| Gray pointer delay from launch | <= 400 ps | 298.9 ps SS, 138.6 ps FF | 327.3 ps SS, 150.8 ps FF | the same | flat-11 |
-| Gray pointer bit skew | <= 80 ps | 32.6 ps SS, 13.1 ps FF | 32.7 ps SS, 13.1 ps FF | the same | flat-11 |
-| SLVT share of cells | <= 32% | 1.8% (3,068 of 170,531) | 1.7% (2,867 of 170,819), spares not counted | the same | flat-11 (cell mix) |
-| Lane utilization at the floorplan | 58% | 57.6% (62.6% as built) | 57.6% (62.7% as built, spares 0.36% besides) | the same | flat-11 (cell mix) |
-| Channels between lanes | <= 12 um | 8.1 um | 8.1 um | the same | flat-11 (cell mix) |
-| Static IR drop, lane | <= 1% | 0.31% (2.2 mV) | 0.37% (2.6 mV) | the same | signoff-lane-11 |
-| Static IR drop, top | <= 2% | 1.29% (9.0 mV) | 1.29% (9.05 mV) | the same | signoff-top-10 |
-| Lane outline | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | the same | the same | signoff-lane-11 |
-| Top outline | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | the same | the same | signoff-top-9 |
-| PHY-side pin order | as the PHY | equal to release 1.1's CSV | equal to release 1.2's CSV (`doc/pin_order.rst`) | the same | flat-11 (pin order) |
-| Fabric out, four instances active | >= 999 flits per 1000 cycles | 999.5 (999.3 at -200 ppm) | 999.5 (999.3 at -200 ppm) | the same | bench workload, ppm_minus |
-| Fabric in, four instances active | >= 999 flits per 1000 cycles | 1000 | 1000 | the same | bench workload |
-| Address check | one core cycle | one cycle, the block bit one more term beside the window compare | the same, from the RTL | the same | synthesis of the top |
-| Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all 18 runs of the patched bench | 6 in all 18 runs of the top bench | 6 in all 18 scenarios of the 7 runs | `make bench-top` |
-| Recovery after a lane soft reset | <= 5,120 cycles | 4,060 at the worst phase | 4,060 | 4,057, released 174 cycles after a marker (4,060 at 171 in release 1.3), signoff-top-12 | bench reset_lane |
-| Mutants caught, lane / top | 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 / 30 of 30, 20 of 20 | lane 30 of 30, 20 of 20 / top 30 of 30, 20 of 20 over all 18 runs | lane the same / top 30 of 30, 20 of 20 over the 7 runs, signoff-top-12 | signoff-lane-11 / signoff-top-10 |
-| Top bench, runs and their time together | at most 12 runs, under 40 s | 12 runs (the patched top's bench 18) | 18 runs, 42.3 s | 7 runs of the 18 scenarios, 29.7 s | signoff-top-10 / signoff-top-12 |
-| Scan shift through every chain | every chain flushed | 24 chains pass | 2 lane chains and 24 top chains pass, no spare in a chain | the same | flat-11 (scan shift) |
-| Whole-port power at the workload's activity (TT) | within 1% of release 1.2 | 219.17 mW | 219.25 mW (+0.04%) | the same, signoff-top-12 | signoff-top-9 |
-| Cells, spares not counted | about 177,000 placed and 20 SRAMs | 170,531 (8 x 13,442 + 62,995) | 170,819 (8 x 13,488 + 62,915) | the same | flat-11 (cell mix) |
+| Target (specification) | Limit | Release 1.3.1 | Release 1.4 | Run (1.4) |
+|---|---|---|---|---|
+| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps uncertainty | >= 0, no lower than release 1.1's +27.1 ps | +29.3 ps | the same lane layout | signoff-lane-14 |
+| Hold at SS and FF, lane, both modes, 8 ps uncertainty | >= 0, no lower than +7.3 ps | +8.2 ps (FF) | the same lane layout | signoff-lane-14 |
+| Setup at SS, top, both modes | >= 0, no lower than +20.7 ps | +32.3 ps, signoff-top-12 | +26.6 ps, on `reg_rdata[2]` through its read term | signoff-eco-8 |
+| Hold, top, both modes, all corners | >= 0, no lower than +10.2 ps | +10.9 ps (FF), signoff-top-12 | +12.2 ps (FF) | signoff-eco-8 |
+| Setup and hold over all eight lane placements, both modes | >= 0, no lower than +8.1 / +7.3 ps | setup +29.3 ps in the lanes and +32.5 ps at the top's `core_clk` flops; hold +8.6 ps at FF | setup +29.3 ps in the lanes and +26.6 ps at the top's `core_clk` flops; hold +8.6 ps at FF | flat-eco-4 |
+| `core_clk` insertion to every flop and SRAM | <= 590 ps | 400.4 ps SS, 262.6 ps FF | 400.4 ps SS, 262.6 ps FF (spare flops, the flags among them, not counted) | flat-eco-4 |
+| `core_clk` skew over both levels | <= 100 ps | 64.1 ps SS, 43.9 ps FF | 64.1 ps SS, 44.0 ps FF (the same) | flat-eco-4 |
+| `rx_fclk` insertion | <= 250 ps | 229.9 ps SS, 137.4 ps FF | the same | flat-eco-4 |
+| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.7 ps SS, 2.8 ps FF | the same | flat-eco-4 |
+| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 29.6 ps SS, 17.0 ps FF | the same | flat-eco-4 |
+| Gray pointer delay from launch | <= 400 ps | 327.3 ps SS, 150.8 ps FF | the same | flat-eco-4 |
+| Gray pointer bit skew | <= 80 ps | 32.7 ps SS, 13.1 ps FF | the same | flat-eco-4 |
+| SLVT share of cells | <= 32% | 1.7% (2,867 of 170,819), spares not counted | the same (no cell added) | flat-eco-4 (cell mix) |
+| Lane utilization at the floorplan | 58% | 57.6% (62.7% as built, spares 0.36% besides) | the same | flat-eco-4 (cell mix) |
+| Channels between lanes | <= 12 um | 8.1 um | the same | flat-eco-4 (cell mix) |
+| Static IR drop, lane | <= 1% | 0.37% (2.6 mV) | the same lane layout | signoff-lane-14 |
+| Static IR drop, top | <= 2% | 1.29% (9.05 mV) | 1.29% (9.05 mV), the same | signoff-eco-8 |
+| Lane outline | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | the same | signoff-lane-14 |
+| Top outline | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | the same (frozen outline kept) | signoff-eco-8 |
+| PHY-side pin order | as the PHY | equal to release 1.2's CSV (`doc/pin_order.rst`) | equal to release 1.3.1's CSV | flat-eco-4 (pin order) |
+| Fabric out, four instances active | >= 999 flits per 1000 cycles | 999.5 (999.3 at -200 ppm) | 999.5 (999.3 at -200 ppm), patched bench | signoff-eco-8 / `make eco-bench` |
+| Fabric in, four instances active | >= 999 flits per 1000 cycles | 1000 | 1000, patched bench | signoff-eco-8 |
+| Address check | one core cycle | the same, from the RTL | the same: the flags take the registered drop after E3 | synthesis of the patched top |
+| Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all 18 scenarios of the 7 runs | 6 in all 18 scenarios of the patched bench's 7 runs | `make eco-bench` |
+| Recovery after a lane soft reset | <= 5,120 cycles | 4,057, released 174 cycles after a marker (4,060 at 171 in release 1.3), signoff-top-12 | 4,057 | signoff-eco-8 |
+| Mutants caught, lane / top | 85% of 30 and 70% of 20 | lane 30 of 30, 20 of 20 / top 30 of 30, 20 of 20 over the 7 runs, signoff-top-12 | lane the same / top 30 of 30, 20 of 20 on the patched RTL | signoff-eco-8 |
+| Top bench, runs and their time together | at most 12 runs, under 40 s | 7 runs of the 18 scenarios, 29.7 s | 7 runs of the 18 scenarios, the flag checks inside them, 29.3 s | signoff-eco-8 |
+| Scan shift through every chain | every chain flushed | 2 lane chains and 24 top chains pass, no spare in a chain | 24 top chains pass; chains 17 and 18 longer by 6 and 2 flops (the flags) | flat-eco-4 (scan shift) |
+| Whole-port power at the workload's activity (TT) | within 1% of release 1.2 | 219.25 mW (+0.04%), signoff-top-12 | 218.87 mW (-0.14%) | signoff-eco-8 |
+| Cells, spares not counted | about 177,000 placed and 20 SRAMs | 170,819 (8 x 13,488 + 62,915) | the same (95 spares in use, counted as spares) | flat-eco-4 (cell mix) |
 
 ### Spare cells
 
@@ -103,6 +128,7 @@ which also finds every spare unchanged in master, place and connection since pla
 | Worst distance from a placed cell to a cluster's centre (Manhattan) | <= 30 um | 28.4 um | 29.3 um | flat-11 (spare check) |
 | Worst distance in the control band above lanes 0 and 1 | <= 15 um | | 13.9 um | flat-11 (spare check) |
 | Spare inputs on their own cluster's tie net, outputs open | every one | 368 inputs | 3,680 inputs | flat-11 (spare check) |
+| Spares in use after release 1.4's ECO | | none | 95 of 1,680, in 25 clusters; 1,585 left | flat-eco-4 (spare check) |
 | Spare leakage (TT) | stated | 16 nW, 0.09% of the lane's 17.6 uW | 159 nW | signoff-lane-11 / signoff-top-9 (power, per instance) |
 
 The whole port carries 3,024 spare cells (8 x 168 + 1,680) in 302.3 um2, with 0.29 uW of leakage
@@ -116,16 +142,19 @@ section "Spare cells" derives the mix, the drive strengths and the grid of each 
 
 Repeaters are counted by `make buffer-count` on the final netlists: cells of buffer, delay and
 inverter masters that synthesis did not make, off the clock trees; an inverter counts only in a
-pair; spare cells never count. Release 1.1 set the repeater targets; release 1.3 keeps them.
+pair; spare cells never count. Release 1.1 set the repeater targets; releases 1.3 to 1.4 keep
+them. Release 1.4's ECO adds no cell; it uses 21 spare BUFx4 as repeaters and 6 spare inverters
+for hold, which the count leaves out with every spare: counted in, the top would hold 14,118
+repeaters off its clock trees against 23,300.
 
-| Figure | Target | Release 1.1 | Release 1.2 | Release 1.3 | Run (1.3) |
-|---|---|---|---|---|---|
-| Top repeaters off the clock trees | <= 23,300 | 14,174 (1,198.2 um2) | 14,174 (1,198.2 um2) | 14,091 (1,178.0 um2) | flat-11 (buffer count) |
-| Lane repeaters off its clock tree | <= 1,829 | 1,670 (134.6 um2) | 1,670 (same layout) | 1,818 (147.8 um2) | flat-11 (buffer count) |
-| Standard-cell area, lane, spares included | | 2,879.2 um2 | 2,879.2 um2 | 2,902.1 um2 (16.8 spares) | signoff-lane-11 |
-| Standard-cell area, top, spares included | | 10,449.8 um2 | 10,457.0 um2 | 10,581.6 um2 (168.0 spares) | signoff-top-9 |
-| Power, one lane (TT) | | 7.962 mW | 7.962 mW | 7.983 mW | signoff-lane-11 |
-| Power, whole port (8 lanes and the top, TT) | within 1% of 219.17 mW | 219.15 mW | 219.17 mW | 219.25 mW | signoff-top-9 |
+| Figure | Target | Release 1.1 | Release 1.2 | Release 1.3 and 1.3.1 | Release 1.4 | Run (1.4) |
+|---|---|---|---|---|---|---|
+| Top repeaters off the clock trees | <= 23,300 | 14,174 (1,198.2 um2) | 14,174 (1,198.2 um2) | 14,091 (1,178.0 um2) | the same, spares not counted | flat-eco-4 (buffer count) |
+| Lane repeaters off its clock tree | <= 1,829 | 1,670 (134.6 um2) | 1,670 (same layout) | 1,818 (147.8 um2) | the same | flat-14 (buffer count) |
+| Standard-cell area, lane, spares included | | 2,879.2 um2 | 2,879.2 um2 | 2,902.1 um2 (16.8 spares) | the same | signoff-lane-14 |
+| Standard-cell area, top, spares included | | 10,449.8 um2 | 10,457.0 um2 | 10,581.6 um2 (168.0 spares) | the same | signoff-eco-8 |
+| Power, one lane (TT) | | 7.962 mW | 7.962 mW | 7.983 mW | the same | signoff-lane-14 |
+| Power, whole port (8 lanes and the top, TT) | within 1% of 219.17 mW | 219.15 mW | 219.17 mW | 219.25 mW | 218.87 mW | signoff-eco-8 |
 
 The lane's repeaters rose by 148 over release 1.1's, 644 of the 1,818 being hold repair cells, as
 the spare clusters moved the placement round them; 11 stay under the target. The four delay cells of the routed scan-hop repair
@@ -136,6 +165,19 @@ estimate.
 
 ## Status
 
+Release 1.4 is signed off at the lane, the frozen top and the ECO'd top. Its release run of
+commit 56216ac rebuilt both levels to release 1.3.1's final DEFs and views (`make
+release-hashes`), applied the ECO, whose final DEF equals that of the recorded layout run eco-19,
+and gave SIGNOFF PASS at the lane (28 checks, signoff-lane-14), at the frozen top (31 checks,
+signoff-top-14) and at the ECO'd top (32 checks, signoff-eco-8) under the release bars; every
+project check passed on both tops (flat-14, compare-10, flat-eco-4, compare-11). The ECO'd top
+keeps every figure of release 1.3.1 within its limit: setup falls from +32.3 to +26.6 ps at SS,
+above the floor of +20.7 ps, on the read term of `reg_rdata[2]` (run record "Release 1.4 ECO",
+section "Timing by scene"), and hold rises from +10.9 to +12.2 ps at FF. The hand-off manifest
+`runs/manifest_release_1_4.csv` is marked against release 1.3.1's. The run records "Release 1.4
+ECO", "Scan enable slew, flow against sign-off" and "Release 1.4 run" give the change, the
+diagnosis and the release; `doc/release.rst` says what changed and how to rebuild each release.
+
 Release 1.3.1 is signed off at both levels. Its release run of commit ff9a75f rebuilt both
 levels to release 1.3's final DEFs and views (`make release-hashes`), gave SIGNOFF PASS at the
 lane (28 checks, signoff-lane-13) and at the top (31 checks, signoff-top-13) under the release bars, and
@@ -144,19 +186,23 @@ every project check passed (flat-13, compare-8). The run records "Top bench in s
 verdict lines and the hand-off manifest; "Spare cells at both levels" and "Release 1.3 run" give
 release 1.3's layouts. `runs/excerpts/` holds the verdict lines of every whole sign-off run.
 
-Release 1.4 (the `ADDR_DROP_INSTANCES` flags, made in metal alone with the top's spare cells) is
-in progress and not signed off. On the main line, commit 1a8974c's ECO stage (`make eco`, see
-`flow/eco_layout.mk`) lays the patched terms onto 105 spares of release 1.3.1's routed top, whose
-files it first checks against the release hashes; the stage's own timing on sign-off's extraction
-reads +17.4 ps setup at SS and +10.2 ps hold at FF, against the project's limits of +20.7 ps and
-+10.2 ps, so setup misses that limit by 3.3 ps by the stage's figure. A first sign-off run of
-`lnk_top_eco` with `--record` passed every check through lvs, frozen and slack among them, but
-had not ended when these lines were written, and its figures are not in `runs/signoff.csv`. The
-release run of release 1.4, its run records, the ECO's project checks (`make eco-checks`), the
-hand-off views and the documents' release 1.4 figures are open.
-
 Closed:
 
+- `ADDR_DROP_INSTANCES` in metal alone (release 1.4): specified in the interface and the
+  specification, patched into the reference model, the RTL and the top bench (`eco/drop_flags`),
+  with the five bench checks inside the existing seven runs (the same-edge sequence with its
+  cover point among them), four `[[fault]]` entries that the bench catches, the review record's
+  DR-18 to DR-21 closed and DR-22 answered in the interface. On the patched RTL, coverage is
+  98.75% of lines and 97.48% of branches and the mutants are caught 30 of 30 and 20 of 20
+  (signoff-eco-8, as in signoff-eco-6).
+- The ECO's own targets: 0 cells added, removed, resized or moved (the goals of
+  `signoff/lnk_top_eco.toml`), 966 nets rerouted and each accounted for, 95 spares used and
+  1,585 left, listed cluster by cluster, 13 masks changed and 7 layers held unchanged by the
+  `[frozen]` table (run record "Release 1.4 ECO").
+- The scan enable slew, flow against sign-off: the router's timer propagates no slew through a
+  tree held by case analysis; the ECO stage times on sign-off's extraction with the case analysis
+  lifted for slews, and agrees with sign-off within 2.6 ps of slack and 0.5 ps of slew (run
+  record "Scan enable slew, flow against sign-off").
 - The top's bench within the sign-off command's rules: seven runs of the eighteen scenarios,
   each scenario from a fresh reset or on the running link that the one before leaves, with its
   own start and result lines, and every check of release 1.3 kept (specification, section
@@ -191,16 +237,16 @@ Closed:
   of flat timing at every port figure (compare-6, 0 of 84 over 5 ps).
 - `runs/release_1_3.sha256` holds the SHA-256 of both levels' final DEFs and views, and `make
   release-hashes` checks a rebuild against it.
-- The ECO machinery of release 1.2 has left the main line, which rebuilds only release 1.3's layouts;
-  `doc/release.rst` says how to rebuild releases 1.2, 1.1 and 1.0 from their commits.
+- The main line rebuilds release 1.3.1's layouts byte for byte and applies release 1.4's ECO to
+  them; `doc/release.rst` says how to rebuild releases 1.3.1 and earlier from their commits.
 - CI (`.ci/run`, `make ci`) runs the sign-off command's lock, design, bench, coverage and mutant
-  checks of both levels, the top bench with its receive latency monitors, the lane through
-  placement with its equivalence, floorplan and spare checks, early sign-off of both levels and
-  every self-test. It passed end to end from a fresh clone of commit 9dd0d84 with an empty HOME in
-  9.9 minutes (594 s) on an otherwise idle machine, the top's design check now passing there; the
-  commits after it change documents alone.
+  checks of both levels, the top bench with its receive latency monitors, the ECO's patches with
+  the sign-off command's lock, design and bench checks of `lnk_top_eco` and the patched bench
+  with its monitors, the lane through placement with its equivalence, floorplan and spare
+  checks, early sign-off of both levels and every self-test. It passed in 773 s (12.9 minutes)
+  on commit d855c3c, which already held the ECO's CI steps; the commits after it add no CI step.
 
-Open items: none. `signoff/pending` is empty at both levels.
+Open items: none. `signoff/pending` is empty at every level.
 
 Weaknesses found and not yet mended:
 
@@ -219,9 +265,24 @@ Weaknesses found and not yet mended:
 - Three areas of the top lost their rows so that the spare grid need not reach them: the east
   end, the strip beside lane 7 and the west between the pin column and the west logic. New logic
   cannot be placed there without rows made again, which needs new base layers.
-- The flow's extraction reads the top's scan enable wires at about half the slew that sign-off
-  reads, so a routed repair that moves them is followed by a sizing step with a 110 ps threshold
-  that rests on that ratio.
+- The flow's timer reads the top's scan enable tree at 16% to 64% of sign-off's slew, because
+  it propagates no slew through a tree held by case analysis (run record "Scan enable slew, flow
+  against sign-off"). The ECO stage works round it; the layout stages of both levels and release
+  1.3's sizing step with its 110 ps threshold still read the tree that way.
+- The ECO stage's timing estimates the new wires from their global routes and read release 1.4's
+  layout 29.6 ps worse in setup than sign-off did (-3.0 against +26.6 ps), 94 ps worse on the
+  clearing write; the attempts of the run record "Release 1.4 ECO" were judged on it. Its
+  spare assignment is an annealing with fixed seeds, and small changes of its weights moved the
+  result by hundreds of ps.
+- The flags do not take the leaf of `rx_addr_drop` that the plan preferred: all eight there
+  raised that leaf's clock slew at TT to 61.4 ps against sign-off's 60 ps, so each takes the
+  nearest ungated leaf (six leaves). The flat timing check leaves every spare flop, the flags
+  among them, out of its clock arrival figures; sign-off's clock check covers their pins.
+- Sign-off's power of a top counts its lanes only when the lane's own sign-off run lies in the
+  same build; a run of the top alone reads 155 mW instead of 219 mW (run record "Release 1.4
+  ECO", section "Power").
+- Which chain each flag joined was not traced; the scan shift check gives the chains' lengths
+  (chains 17 and 18 longer by 6 and 2 flops).
 - The whole port is 170,819 standard cells in its final netlists against about 177,000 planned,
   but the top alone is 62,915 against the plan's 17,000 (the specification's section on sizes
   gives the reasons); 14,091 of its cells are repeaters off the clock trees, 5,777 of them hold
@@ -256,12 +317,17 @@ Weaknesses found and not yet mended:
 | `make model` | the protocol models (Murphi, outside CI, about 2.5 minutes) |
 | `make backend-lnk_lane`, `make backend-lnk_top` | one level from the RTL to GDS under `build/`, the lane with its views |
 | `make views-lnk_top` | the top's LEF and Liberty views, from its sign-off extraction |
-| `make signoff` | both levels from the sources to GDS, the sign-off command at both levels, the top's views, and the project's checks: flat timing with the per-lane sheet and the cell mix, the scan shift and four-state simulations, the pin order, the repeater count, the spare check, the release hashes and the top abstract against flat timing |
+| `make signoff` | both levels from the sources to GDS, the sign-off command at both levels, the top's views, release 1.4's ECO with its own sign-off, views and checks, and the project's checks: flat timing with the per-lane sheet and the cell mix, the scan shift and four-state simulations, the pin order, the repeater count, the spare check, the release hashes and the top abstract against flat timing |
 | `make signoff-release` | the sign-off command's release bars at both levels, against `runs/signoff.csv` |
 | `make spare-check` | the spare cells of both final DEFs against their placed DEFs |
 | `make release-hashes` | both levels' final DEFs and views against `runs/release_1_3.sha256` |
 | `make buffer-count` | the repeaters of both levels' final netlists by net class, operation and stage |
-| `make handoff` | copies the views of the last `make signoff` into `build/handoff` with a manifest |
+| `make eco` | release 1.4's ECO on the rebuilt top: the start check, the patched RTL's synthesis, the terms' proofs, the layout step, GDS (`build/lnk_top_eco`) |
+| `make signoff-lnk_top_eco`, `make eco-views`, `make eco-checks` | the ECO'd top's sign-off, views and project checks (spare check with the used spares, flat timing, scan shift, four-state, pin order, repeaters, rerouted nets, changed layers, abstract compare) |
+| `make eco-bench` | the patched top bench with its receive latency monitors |
+| `make eco-start-selftest` | the ECO's start check on a copy of the build with one cell moved, which it must refuse |
+| `make eco-tables`, `make eco-spare-paths`, `make eco-picture` | the used and left spares' tables, every path through a used spare on sign-off's extraction, and the picture of the used spares |
+| `make handoff` | copies the views of the last `make signoff` into `build/handoff` with a manifest, the top's being the ECO'd top's |
 | `make images` | the pictures in `doc/images` |
 | `make ci` | the test command: what CI runs (`.ci/run`) |
 
