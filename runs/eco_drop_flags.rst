@@ -277,7 +277,7 @@ Paths through the used spares
 extraction of it into every scene, every net extracted and none estimated, and writes the worst
 setup and hold path through each input of each used spare at every scene to
 ``runs/eco_drop_flags_spare_paths.tsv`` (752 rows, 188 pins at four scenes). Its worst slacks of
-each scene equal sign-off's:
+each scene equal sign-off's within 0.1 ps:
 
 .. code-block:: text
 
