@@ -243,8 +243,9 @@ Closed:
   checks of both levels, the top bench with its receive latency monitors, the ECO's patches with
   the sign-off command's lock, design and bench checks of `lnk_top_eco` and the patched bench
   with its monitors, the lane through placement with its equivalence, floorplan and spare
-  checks, early sign-off of both levels and every self-test. It passed in 773 s (12.9 minutes)
-  on commit d855c3c, which already held the ECO's CI steps; the commits after it add no CI step.
+  checks, early sign-off of both levels and every self-test. It passed end to end from a fresh
+  clone of commit 0ceeba4 with an empty HOME in 12.3 minutes (739 s) on an otherwise idle
+  machine; the commits after it change documents alone.
 
 Open items: none. `signoff/pending` is empty at every level.
 
