@@ -316,6 +316,7 @@ package lnk_pkg;
   localparam logic [9:0] TOP_DESKEW_RETRIES = 10'h008;
   localparam logic [9:0] TOP_QUEUE_LOST = 10'h009;
   localparam logic [9:0] TOP_INSTANCE_BLOCK = 10'h00A;
+  localparam logic [9:0] TOP_ADDR_DROP_INSTANCES = 10'h00B;
   localparam logic [9:0] TOP_WINDOW_BASE = 10'h100;
 
   // Return the CRC field of a flit as lane 7 sends it: bit j holds register bit 31-j

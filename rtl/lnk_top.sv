@@ -536,6 +536,7 @@ module lnk_top
     .nak_sent      (nak_sent),
     .replay_start  (replay_start),
     .addr_drop     (rx_addr_drop),
+    .addr_drop_instance (rx_addr_drop_queue[4:2]),
     .discard_valid (discard_valid),
     .discard_count (discard_count),
     .deskew_retry  (deskew_retry),

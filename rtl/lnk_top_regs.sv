@@ -22,6 +22,7 @@ module lnk_top_regs
   input  logic                  nak_sent,
   input  logic                  replay_start,
   input  logic                  addr_drop,
+  input  logic [2:0]            addr_drop_instance,
   input  logic                  discard_valid,
   input  logic [8:0]            discard_count,
   input  logic                  deskew_retry,
@@ -57,6 +58,9 @@ module lnk_top_regs
   logic [57:0] limit_value;
   logic [31:0] base_data_n;
   logic [31:0] limit_data_n;
+  logic [7:0] drop_instances;
+  logic [7:0] drop_set;
+  logic [7:0] drop_clear;
 
   // Decode the access
   assign write = reg_req && reg_write;
@@ -80,6 +84,19 @@ module lnk_top_regs
       instance_block <= 8'd0;
     end else if (write && (reg_addr == TOP_INSTANCE_BLOCK)) begin
       instance_block <= reg_wdata[7:0];
+    end
+  end
+
+  // Flag the instance of each dropped request. A drop and a clearing write of
+  // one bit on the same edge leave it set, so that no drop goes unseen.
+  assign drop_set = addr_drop ? (8'd1 << addr_drop_instance) : 8'd0;
+  assign drop_clear = (write && (reg_addr == TOP_ADDR_DROP_INSTANCES)) ? reg_wdata[7:0] : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_instances <= 8'd0;
+    end else begin
+      drop_instances <= drop_set | (drop_instances & ~drop_clear);
     end
   end
 
@@ -211,6 +228,7 @@ module lnk_top_regs
         TOP_DESKEW_RETRIES: read_value = {16'd0, counter[DESKEW_RETRIES]};
         TOP_QUEUE_LOST: read_value = {16'd0, queue_lost};
         TOP_INSTANCE_BLOCK: read_value = {24'd0, instance_block};
+        TOP_ADDR_DROP_INSTANCES: read_value = {24'd0, drop_instances};
         default: read_value = 32'd0;
       endcase
     end

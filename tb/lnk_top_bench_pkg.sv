@@ -47,6 +47,7 @@ package lnk_top_bench_pkg;
   localparam logic [9:0] REG_DESKEW_RETRIES = 10'h008;
   localparam logic [9:0] REG_QUEUE_LOST = 10'h009;
   localparam logic [9:0] REG_INSTANCE_BLOCK = 10'h00A;
+  localparam logic [9:0] REG_ADDR_DROP_INSTANCES = 10'h00B;
   localparam logic [9:0] REG_WINDOW_BASE = 10'h100;
 
   // Lane registers
@@ -445,6 +446,9 @@ package lnk_top_bench_pkg;
   localparam int RING_WRITE = 1;
   localparam int RING_CHECK = 2;
   localparam int RING_NONZERO = 3;
+
+  // A check whose read frame carries all ones in W1 and W2, which a read must ignore
+  localparam int RING_CHECK_FILLED = 4;
 
   typedef struct {
     int kind;

@@ -44,11 +44,13 @@ module lnk_top_ring_master
   task automatic send_frame(input ring_request_t request, output logic [31:0] read_data, output int status);
     logic [15:0] frame [4];
     bit write;
+    bit filled;
     int waited;
     write = request.kind == RING_WRITE;
+    filled = request.kind == RING_CHECK_FILLED;
     frame[0] = {1'b0, write, 4'(request.hop), request.address};
-    frame[1] = write ? request.data[15:0] : 16'h0;
-    frame[2] = write ? request.data[31:16] : 16'h0;
+    frame[1] = write ? request.data[15:0] : filled ? 16'hFFFF : 16'h0;
+    frame[2] = write ? request.data[31:16] : filled ? 16'hFFFF : 16'h0;
     frame[3] = '0;
     received.delete();
     busy = 1'b1;
@@ -136,7 +138,7 @@ module lnk_top_ring_master
           $display("bench: %s: %0d", request.name, read_data & request.mask);
         end
       end
-      if (request.kind == RING_CHECK && status == RING_DONE) begin
+      if ((request.kind == RING_CHECK || request.kind == RING_CHECK_FILLED) && status == RING_DONE) begin
         if ((read_data & request.mask) !== request.data) begin
           fail($sformatf("%s: hop %0d register %03h reads %08h, expected %08h", request.name, request.hop,
                          request.address, read_data & request.mask, request.data));
