@@ -50,8 +50,10 @@ Clocks
 ------
 
 Every clock must run while its reset is asserted and released, because the flops use
-synchronous resets. A lane whose ``rx_fclk`` is stopped holds itself in reset and reports no
-lock until the clock runs. Insertion is the latest arrival at a clock pin from the top's clock
+synchronous resets. A lane reset waits for ``rx_fclk``, so a lane whose ``rx_fclk`` is stopped
+stays in reset and reports no lock until the clock runs. An ``rx_fclk`` that stops outside a lane
+reset starts none. The lane keeps reporting lock, the top's lockstep read waits, and the link
+realigns once the clock runs. Insertion is the latest arrival at a clock pin from the top's clock
 port, and skew is the spread of the arrivals, each pin taken midway between its early and late
 arrival, over every register and SRAM that the clock reaches (run flat-11, OCV included, by
 ``make clock-summary``). The spare registers are left out, since their clocks are tied low. A lane's own clocks are taken lane by lane, and the worst lane is given.
@@ -216,15 +218,16 @@ core reset. Write the address windows over the ring as soon as the core reset ha
    * - Reset
      - What the ports do while it is asserted, and after
    * - Core reset
-     - ``fab_link_up`` and every other fabric output are 0, and every fabric input is ignored.
-       The lanes send the idle word under their reset seed. Ring accesses to any node are
-       answered with status 2. The reset clears the queues, the staging FIFO, the replay buffer,
+     - ``fab_link_up`` and every other fabric output but ``fab_tx_flit`` are 0, and every fabric
+       input is ignored. The lanes send the idle word under their reset seed. Ring accesses to
+       any node are answered with status 2. The reset clears the queues, the staging FIFO, the replay buffer,
        the counters and the windows, counts the queued flits in ``QUEUE_LOST``, and looks to the
        partner like a partner reset. Rewrite the windows after it.
    * - Ring reset
-     - ``ring_out_valid`` is 0 and the frame in flight is lost. The link, the registers and the
-       counters keep running, except ``QUEUE_LOST``, which it clears. Start the first frame only
-       after the reset has been released.
+     - ``ring_out_valid`` is 0. A frame in flight is lost, with its access made or not, and the
+       master times out. The link, the registers and the counters keep running, except
+       ``QUEUE_LOST``, which it clears. Start the first frame only after the reset has been
+       released.
    * - Lane soft reset (a ring write)
      - Resets that lane alone, both sides. The link recovers by replay without leaving RUN, and
        flits from the partner reach the fabric again within two marker periods and one replay

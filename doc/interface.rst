@@ -132,7 +132,8 @@ All fabric ports are on the north edge and are sampled or driven by flops on ``c
      - 512
      - out
      - The flit as received, link fields and CRC bits included. The fabric uses type, instance,
-       vc, fabric bits, address and payload. The queue is instance x 4 + vc.
+       vc, fabric bits, address and payload. The queue is instance x 4 + vc. Not defined while
+       ``fab_tx_valid`` is 0.
    * - ``fab_tx_credit_valid``
      - 1
      - in
@@ -158,7 +159,8 @@ Fabric timing in cycles:
 * When ``fab_link_up`` reads 0 for the first time, a flit that the fabric presents in that same
   cycle is still accepted, unless the core is in reset. From the next cycle the fabric holds no
   credit.
-* During the core reset every fabric output is 0 and every fabric input is ignored.
+* During the core reset every fabric output but ``fab_tx_flit`` is 0, and every fabric input is
+  ignored.
 
 PHY lanes
 ~~~~~~~~~
@@ -441,7 +443,10 @@ Lane registers
      - [0] enable, [1] soft_reset
      - 0x1
      - enable 0 makes the lane report ``rx_locked`` 0 and write no receive word, and makes it
-       send the idle word in every transmit slot, markers included. soft_reset 1 holds the lane
+       send the idle word in every transmit slot, markers included. It also drops the receive
+       lock, and after enable returns to 1 the lane locks at the next marker. Words already held
+       can still be taken. In a marker slot the scrambler runs on without reloading, so the
+       partner decodes the lane's words again from the next marker. soft_reset 1 holds the lane
        in reset, both sides, until it is written back to 0.
    * - 0x001
      - ``LANE_STATUS``
@@ -521,7 +526,8 @@ Top registers
      - ``REPLAYS``
      - [15:0]
      - 0
-     - Replays started, by a NAK or by the replay timer. A restart counts again.
+     - Replays started, by a NAK or by the replay timer. A restart counts again. A NAK that
+       finds no flit outstanding starts none.
    * - 0x006
      - ``ADDR_DROPS``
      - [15:0]

@@ -277,9 +277,10 @@ of a marker period, so idle words never match it. A lane that locks to a false m
 the markers that follow, counts ``MARKER_MISS_LIMIT`` marker errors and hunts again after as
 many marker periods.
 
-Marker words are never written into the receive FIFO. The word after a marker is written with
-its ``first`` tag set, so the receive side loses one word in 2048 and runs near empty even with
-the partner 200 ppm fast.
+Marker words, and the words that an unlocked lane receives, are never written into the receive
+FIFO. The word after a marker is written with its ``first`` tag set, so the receive side loses
+one word in 2048 and runs near empty even with the partner 200 ppm fast. A lane that drops lock
+keeps the words that it holds, and the top discards them.
 
 Scrambler
 ~~~~~~~~~
@@ -514,8 +515,9 @@ It runs in this order:
    after the release, and the transmit side starts at ``TX_START_LEVEL`` within one word of the
    other lanes.
 
-Both entry and release take about eight core cycles with both lane clocks running. A lane whose
-``rx_fclk`` is stopped stays in reset until the clock runs. The soft reset does not reset the
+Both entry and release take about eight core cycles with both lane clocks running. A lane reset
+whose ``rx_fclk`` is stopped lasts until the clock runs, and meanwhile the transmit pins carry
+idle words, under ``SEED`` or under the running key, and no entry. The soft reset does not reset the
 lane's registers.
 
 Top level receive side
@@ -1013,9 +1015,9 @@ node refuses frames while its core side is in reset.
    * - Ring
      - Ring nodes only. The link, the configuration registers, the counters and
        ``ADDR_DROP_INSTANCES`` keep running and keep their values, except ``QUEUE_LOST``, which the
-       ring reset clears. A frame in flight is lost and the master times out. A node in reset
-       drives ``ring_out_valid`` low. A ring reset never writes a register that the master did not
-       ask to write.
+       ring reset clears. A frame in flight is lost, with its access made or not, and the master
+       times out. A node in reset drives ``ring_out_valid`` low. A ring reset never writes a
+       register that the master did not ask to write.
      - Served normally.
    * - Lane (soft reset)
      - That lane, both sides, by the lane reset sequence. The top loses alignment, discards,
@@ -1109,8 +1111,8 @@ later clock.
 Receive clocks
 ~~~~~~~~~~~~~~
 
-Each lane's capture flops stand at its receive pins, and ``rx_fclk`` reaches them within 150 ps
-(limit 250 ps) with a spread of at most 50 ps. Receive data arrives 80 to 380 ps after rising
+Each lane's capture flops stand at its receive pins, and ``rx_fclk`` reaches them within the
+250 ps limit with a spread of at most 50 ps. Receive data arrives 80 to 380 ps after rising
 ``rx_fclk`` at the pin. Setup leaves about 600 ps for the data path. Hold at FF needs the data
 path to exceed the clock insertion plus the flop's hold time less 72 ps (80 ps input delay less
 8 ps uncertainty), and delay cells on the data inputs provide what is missing. A short tree

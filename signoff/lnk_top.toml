@@ -84,22 +84,22 @@ reason = "asynchronous reset pins, each synchronized next to its pin"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.core_acknowledge"]
-reason = "the ring handshake toggles, each through a two-flop synchronizer"
+reason = "the ring handshake is four-phase: the request and the acknowledge are each set and later cleared, and each level passes a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["node_rst_n"]
-reason = "the top ring node takes the core reset into ring_clk through a reset synchronizer"
+reason = "the top ring node brings the core reset into ring_clk through a plain two-flop synchronizer and uses it only to refuse frames"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_data"]
-reason = "the ring request is held stable from before its request toggle until the acknowledge returns"
+reason = "the request fields are written at the edge that sets the request and held until the acknowledge is cleared, so the core side reads them only after the request has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.core_read_data", "u_ring_node.core_served"]
-reason = "the register answer is held stable from before the acknowledge toggle until the next request"
+reason = "the register answer is written at the edge that sets the acknowledge and held until the next request, so the ring side reads it only after the acknowledge has passed its synchronizer"
 
 # A combined run fails on a fault that only its last scenario can see
 [[fault]]
