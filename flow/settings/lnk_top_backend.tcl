@@ -17,6 +17,11 @@ set scan_clock_buffer BUFx12f_ASAP7_75t_$clock_vt
 set ring_scan_stages 4
 set ring_scan_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set ring_scan_delay_max 40
+# core_clk reaches the top's flops at about 336 to 400 ps from the tree alone; the plan puts
+# them at 450 to 590 ps
+set core_clk_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set core_clk_delay_target 160.0
+set core_clk_delay_max 12
 set phy_buffer_cell BUFx4_ASAP7_75t_R
 set phy_clock_buffer_cell BUFx4_ASAP7_75t_$clock_vt
 set clock_max_skew 40
