@@ -12,6 +12,8 @@ CORNERS = ("SS", "FF")
 # Targets in ps
 CORE_INSERTION = 590.0
 CORE_SKEW = 100.0
+TOP_BAND = (450.0, 590.0)
+TOP_BAND_CORNER = "SS"
 RX_INSERTION = 250.0
 RX_SPREAD = 50.0
 TX_WINDOW = 50.0
@@ -128,6 +130,15 @@ def func_figures(session, corner):
     design["core_sinks"] = len(core)
     top_core = [row for row in core if row["lane"] == "top"]
     design["top_core_insertion"] = max(number(row["late_ps"], row["pin"]) for row in top_core) if top_core else None
+    top_sinks = [row for row in top_core if row["kind"] in ("flop", "sram")]
+    if not top_sinks:
+        raise SheetError(f"{where}: no core_clk flop or SRAM at the top")
+    earliest = min(top_sinks, key=lambda row: number(row["early_ps"], row["pin"]))
+    latest_top = max(top_sinks, key=lambda row: number(row["late_ps"], row["pin"]))
+    design["top_band_low"] = number(earliest["early_ps"], earliest["pin"])
+    design["top_band_low_at"] = earliest["pin"]
+    design["top_band_high"] = number(latest_top["late_ps"], latest_top["pin"])
+    design["top_band_high_at"] = latest_top["pin"]
     sram_rows = [row for row in core if row["kind"] == "sram"]
     design["srams"] = len(sram_rows)
     if len(sram_rows) != 20:
@@ -265,6 +276,17 @@ def main():
             if result != "pass":
                 failures.append(f"{corner} {figure} {value:.1f} ps over {design['core_sinks']} sinks, limit {limit:.0f}")
             design_rows.append([corner, figure, f"{value:.1f}", f"{limit:.0f}", result, design[figure + "_at"]])
+        # Hold the top's own flops and SRAM clock pins to the planned band at the slow corner
+        if corner == TOP_BAND_CORNER:
+            for figure, limit, kind in (("top_band_low", TOP_BAND[0], "min"), ("top_band_high", TOP_BAND[1], "max")):
+                value = design[figure]
+                result = verdict(value, limit, kind)
+                records.append(("top", corner, figure, value, limit, kind, result))
+                if result != "pass":
+                    failures.append(f"{corner} {figure} {value:.1f} ps at {design[figure + '_at']}, "
+                                    f"limit {'>=' if kind == 'min' else '<='} {limit:.0f}")
+                design_rows.append([corner, figure, f"{value:.1f}", f"{'>=' if kind == 'min' else '<='} {limit:.0f}",
+                                    result, design[figure + "_at"]])
         for mode, rows in (("func", design["clocks"]), ("shift", shift_clocks)):
             for row in rows:
                 value = number(row["slack_ps"], row["clock"]) if row["slack_ps"] else None

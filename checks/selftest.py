@@ -68,8 +68,8 @@ def write_reports(root):
             clock = "core_clk" if mode == "func" else "scan_clk"
             arrivals = []
             for index in range(20):
-                arrivals.append([f"u_sram{index}/clk", "top", "sram", clock, "rise", 400 * scale, 420 * scale])
-            arrivals.append(["u_top_flop/CLK", "top", "flop", clock, "rise", 390 * scale, 410 * scale])
+                arrivals.append([f"u_sram{index}/clk", "top", "sram", clock, "rise", 480 * scale, 500 * scale])
+            arrivals.append(["u_top_flop/CLK", "top", "flop", clock, "rise", 470 * scale, 490 * scale])
             for lane in range(8):
                 arrivals.append([f"u_lane{lane}/u_core_flop/CLK", lane, "flop", clock, "rise", 430 * scale, 460 * scale])
                 if mode == "func":
