@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all sim model signoff signoff-lnk_lane signoff-lnk_top signoff-lnk_top_eco ci ci-bench ci-eco ci-early \
+.PHONY: all sim model signoff signoff-lnk_lane signoff-lnk_top ci ci-bench ci-early \
   ci-early-checks ci-flow
 all: sim
 
@@ -20,11 +20,6 @@ include flow/backend.mk
 include tb/bench.mk
 include checks/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
--include flow/eco_layout.mk
--include checks/eco_checks.mk
--include tb/eco_bench.mk
--include checks/eco_timing.mk
 -include checks/scan.mk
 -include tools/sim.mk
 -include formal/model.mk
@@ -38,15 +33,9 @@ signoff-lnk_lane: backend-lnk_lane
 signoff-lnk_top: backend-lnk_top
 	signoff run signoff/lnk_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lnk_top
 
-signoff-lnk_top_eco: eco
-	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)
-
-# Both levels from the sources to GDS and views, the sign-off runs and the project's own checks,
-# then the ECO on the rebuilt top with its own sign-off run, views and checks
+# Both levels from the sources to GDS and views, the sign-off runs and the project's own checks
 # The lane's sign-off runs beside the top's layout, which needs only the lane's views, so that one
-# sign-off run goes at a time. Each top's views follow its sign-off run, whose extraction they read.
-# The ECO's layout, which checks the release hashes of its start itself, runs beside the frozen
-# levels' checks, whose log follows once both have ended.
+# sign-off run goes at a time. The top's views follow its sign-off run, whose extraction they read.
 # Every step runs even when an earlier one fails, and the target fails if any failed.
 SIGNOFF_CHECKS := checks scan-shift xprop pin-order buffer-count spare-check release-hashes abstract-compare
 signoff:
@@ -55,26 +44,17 @@ signoff:
 	$(MAKE) -j2 signoff-lnk_lane backend-lnk_top || status=1; \
 	$(MAKE) signoff-lnk_top || status=1; \
 	$(MAKE) views-lnk_top || status=1; \
-	mkdir -p $(BUILD_DIR)/logs; \
-	( checks_status=0; \
-	  for target in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; checks_status=1; }; \
-	  done; \
-	  exit $$checks_status ) > $(BUILD_DIR)/logs/signoff_checks.log 2>&1 & checks_pid=$$!; \
-	$(MAKE) --no-print-directory eco || { echo "signoff: eco failed"; status=1; }; \
-	wait $$checks_pid || status=1; \
-	cat $(BUILD_DIR)/logs/signoff_checks.log; \
-	for target in signoff-lnk_top_eco eco-views eco-checks; do \
+	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# The release bars at both levels and on the ECO'd top, on the layouts that make signoff built,
+# The release bars at both levels, on the layouts that make signoff built,
 # against the figures that its recorded run wrote into runs/signoff.csv
 .PHONY: signoff-release
 signoff-release:
 	@status=0; \
-	for level in $(LEVELS) $(ECO_LEVEL); do \
+	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --release --out $(SIGNOFF_RELEASE_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
@@ -89,9 +69,6 @@ ci-bench:
 	signoff run signoff/lnk_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lnk_lane.bench
 	signoff run signoff/lnk_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lnk_top.bench
 
-ci-eco: $(ECO_SOURCES)/patched
-	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench --out $(CI_OUT)/$(ECO_LEVEL).bench
-
 ci-flow: ci-lane-place ci-equiv ci-floorplan ci-spare-check
 
 # The top's early check reads only its synthesized netlist, for which the placed lane's abstract
@@ -104,8 +81,8 @@ ci-early-checks: $(BUILD_DIR)/lnk_lane/3_5_place_detail.odb $(BUILD_DIR)/lnk_top
 	signoff run signoff/lnk_top.toml --early $(BUILD_DIR)/lnk_top/1_synth.v --out $(CI_OUT)/lnk_top.early
 
 CI_SELFTESTS := checks-selftest release-hashes-selftest scan-shift-selftest xprop-selftest pin-order-selftest \
-  buffer-count-selftest eco-layers-selftest eco-compare-selftest eco-timing-agreement-selftest
-ci: ci-bench bench-top ci-eco eco-bench ci-flow ci-early xprop $(CI_SELFTESTS)
+  buffer-count-selftest
+ci: ci-bench bench-top ci-flow ci-early xprop $(CI_SELFTESTS)
 
 # Pictures for the README, made from the routed layouts
 .PHONY: images

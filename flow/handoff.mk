@@ -24,11 +24,10 @@ COMPARE_VIEW_DIR ?= $(BUILD_DIR)/lnk_top/abstract
 # HANDOFF_PREVIOUS names the manifest of the release before, and the manifest then marks each file
 # that changed from it.
 HANDOFF_PREVIOUS ?=
-# From release 1.4 the top's views are the ECO'd top's, with its own pin order and lane sheet
 HANDOFF_BUILD_lnk_lane ?= lnk_lane
-HANDOFF_BUILD_lnk_top ?= lnk_top_eco
-HANDOFF_LANE_SHEET ?= $(BUILD_DIR)/checks_eco/lane_sheet.csv
-HANDOFF_PIN_ORDER ?= $(BUILD_DIR)/checks_eco/pin_order.csv
+HANDOFF_BUILD_lnk_top ?= lnk_top
+HANDOFF_LANE_SHEET ?= $(LANE_SHEET_CSV)
+HANDOFF_PIN_ORDER ?= $(PIN_ORDER_CSV)
 handoff:
 	@for level in $(foreach level,$(LEVELS),$(HANDOFF_BUILD_$(level))); do \
 	  cmp -s $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(SIGNOFF_OUT)/$$level/parasitics/FF.spef \
