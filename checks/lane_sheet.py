@@ -133,9 +133,10 @@ def func_figures(session, corner):
     top_sinks = [row for row in top_core if row["kind"] in ("flop", "sram")]
     if not top_sinks:
         raise SheetError(f"{where}: no core_clk flop or SRAM at the top")
-    earliest = min(top_sinks, key=lambda row: number(row["early_ps"], row["pin"]))
+    # A pin's insertion is its late arrival, as for the whole tree
+    earliest = min(top_sinks, key=lambda row: number(row["late_ps"], row["pin"]))
     latest_top = max(top_sinks, key=lambda row: number(row["late_ps"], row["pin"]))
-    design["top_band_low"] = number(earliest["early_ps"], earliest["pin"])
+    design["top_band_low"] = number(earliest["late_ps"], earliest["pin"])
     design["top_band_low_at"] = earliest["pin"]
     design["top_band_high"] = number(latest_top["late_ps"], latest_top["pin"])
     design["top_band_high_at"] = latest_top["pin"]
