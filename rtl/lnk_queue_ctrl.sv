@@ -70,6 +70,10 @@ module lnk_queue_ctrl
   logic [31:0][5:0]                      read_pointer;
   logic [31:0][5:0]                      sent_pointer;
   logic [31:0]                           queue_full;
+  logic [31:0]                           queue_empty;
+  logic [31:0][1:0]                      bank_offset;
+  logic [31:0][1:0]                      tail_bank;
+  logic [31:0][1:0]                      tail_next_bank;
   logic [31:0][FABRIC_CREDIT_WIDTH-1:0]  fabric_credit;
   logic [3:0][31:0]                      candidate;
   logic [31:0]                           enq_select;
@@ -89,6 +93,9 @@ module lnk_queue_ctrl
   logic                                  write_next_valid;
   logic [1:0]                            write_next_bank;
   logic [1:0]                            hint_bank;
+  logic [1:0]                            hint_next_bank;
+  logic                                  hint_start;
+  logic [1:0]                            start_bank;
   logic                                  hint_bump;
   logic                                  enq_full;
   logic                                  hint_full;
@@ -199,14 +206,15 @@ module lnk_queue_ctrl
   end
 
   always_ff @(posedge clk) begin
-    stage4_bank <= slot[1:0];
+    stage4_bank <= tail_bank[enq_queue];
     stage4_row <= {enq_queue, slot[4:2]};
   end
 
   // Register the bank that the flit announced by the receive check will write if it is
   // queued, and whether its queue will be full. Both follow from the queue's state and this
   // cycle's allocation and delivery, so the next allocation needs no lookup by enq_queue.
-  assign hint_bank = write_pointer[enq_hint_queue][1:0];
+  assign hint_bank = tail_bank[enq_hint_queue];
+  assign hint_next_bank = tail_next_bank[enq_hint_queue];
   assign hint_last = queue_last[enq_hint_queue];
   assign hint_full = queue_full[enq_hint_queue];
   assign hint_bump = allocated_any && (enq_queue == enq_hint_queue);
@@ -221,7 +229,26 @@ module lnk_queue_ctrl
   end
 
   always_ff @(posedge clk) begin
-    write_next_bank <= hint_bank + 2'(hint_bump);
+    if (hint_start) begin
+      write_next_bank <= start_bank;
+    end else begin
+      write_next_bank <= hint_bump ? hint_next_bank : hint_bank;
+    end
+  end
+
+  // Give a queue that starts from empty its first slot in the bank after the one that the
+  // last such queue got. Queues that fill together then keep their heads in different banks
+  // while the fabric serves them in turn, so a queue left with a credit by a bank conflict is
+  // read beside the next one. An empty queue holds no slot and has no read in flight, so its
+  // bank offset can change.
+  assign hint_start = enq_hint_valid && queue_empty[enq_hint_queue] && !hint_bump;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_bank <= 2'd0;
+    end else if (hint_start) begin
+      start_bank <= start_bank + 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -248,8 +275,13 @@ module lnk_queue_ctrl
     logic                           credit_left;
     logic                           eligible_kept;
     logic                           eligible_left;
+    logic [1:0]                     head_bank;
+    logic [1:0]                     step_bank;
 
     assign enq_select[queue] = enq_queue == 5'(queue);
+    assign queue_empty[queue] = queue_used[queue] == 6'd0;
+    assign tail_bank[queue] = write_pointer[queue][1:0] + bank_offset[queue];
+    assign tail_next_bank[queue] = tail_bank[queue] + 1'b1;
     assign queue_last[queue] = queue_used[queue] == 6'(QUEUE_SLOTS - 1);
     assign allocated[queue] = enq_valid && enq_select[queue] && !queue_full[queue];
 
@@ -265,6 +297,17 @@ module lnk_queue_ctrl
                          || ((fabric_credit[queue] == FABRIC_CREDIT_WIDTH'(1)) && credited[queue]);
     assign eligible_kept = data_kept && credit_kept;
     assign eligible_left = data_left && credit_left;
+    assign head_bank = read_pointer[queue][1:0] + bank_offset[queue];
+    assign step_bank = head_bank + 1'b1;
+
+    // Move the queue's slots to new banks as it starts from empty
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_offset[queue] <= 2'd0;
+      end else if (hint_start && (enq_hint_queue == 5'(queue))) begin
+        bank_offset[queue] <= start_bank - write_pointer[queue][1:0];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -302,12 +345,12 @@ module lnk_queue_ctrl
         read_pointer[queue] <= read_step;
         fabric_credit[queue] <= credit_sum - 1'b1;
         for (int bank = 0; bank < 4; bank++) begin
-          candidate[bank][queue] <= eligible_left && (read_step[1:0] == 2'(bank));
+          candidate[bank][queue] <= eligible_left && (step_bank == 2'(bank));
         end
       end else begin
         fabric_credit[queue] <= credit_sum;
         for (int bank = 0; bank < 4; bank++) begin
-          candidate[bank][queue] <= eligible_kept && (read_pointer[queue][1:0] == 2'(bank));
+          candidate[bank][queue] <= eligible_kept && (head_bank == 2'(bank));
         end
       end
     end
@@ -592,6 +635,10 @@ module lnk_queue_ctrl
       (6'(write_pointer[queue] - sent_pointer[queue]) == queue_used[queue])
       && (6'(read_pointer[queue] - sent_pointer[queue]) <= queue_used[queue]));
 
+    // Check that a queue's slots move to other banks only while it holds none
+    offset_check: assert property (@(posedge clk) disable iff (!rst_n)
+      $changed(bank_offset[queue]) |-> $past(queue_empty[queue]) && queue_empty[queue]);
+
     // Check that a read finds a written slot and takes a credit that the fabric granted
     read_data_check: assert property (@(posedge clk) disable iff (!rst_n)
       picked[queue] |-> (write_pointer[queue] != read_pointer[queue])
@@ -620,7 +667,7 @@ module lnk_queue_ctrl
 
   // Check that the bank held free is the one that the allocation takes
   write_bank_check: assert property (@(posedge clk) disable iff (!rst_n)
-    allocated_any |-> write_hit[slot[1:0]]);
+    allocated_any |-> write_hit[tail_bank[enq_queue]]);
 
   // Check that no bank is read at the SRAM edge at which it is written
   bank_conflict_check: assert property (@(posedge clk) disable iff (!rst_n)

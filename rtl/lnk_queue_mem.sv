@@ -51,7 +51,7 @@ module lnk_queue_mem
     end
   end
 
-  // Queue SRAMs: bank b holds slots b, b+4, ..., slice j holds flit bits 128j+127 to 128j (E6)
+  // Queue SRAMs: a bank holds every fourth slot of a queue, slice j flit bits 128j+127 to 128j (E6)
   lnk_sram_256x128 u_bank0_slice0 (
     .clk   (clk),
     .ce    (stage5_enable[0][0]),
