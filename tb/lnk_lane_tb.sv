@@ -1321,6 +1321,98 @@ module lnk_lane_tb;
     final_checks();
   endtask
 
+  // Power-up with rx_fclk stopped, ring reset released before the core reset, and rx_fclk
+  // started 300 core cycles after the core reset ends
+  task automatic test_late_rx_clock();
+    logic [31:0] value;
+    longint      release_cycle;
+    bit          locked_early;
+
+    // Start every clock but rx_fclk
+    rx_clock_on = 1'b0;
+    clocks_on = 1'b1;
+    core_wait(4);
+    lane_held_in_reset = 1'b1;
+
+    // Release the ring reset while the core side is still in reset
+    ring_wait(6);
+    @(posedge ring_clk);
+    ring_rst_n <= #1.0 1'b1;
+    note("ring reset released, core reset held");
+    ring_refused(OP_READ, REG_STATUS);
+
+    // Turn the design's checks on once the core and ring resets have acted. The receive
+    // domain has never been reset, and its checks must hold all the same.
+    core_wait(8);
+    $asserton;
+
+    // Release the core reset
+    @(posedge core_clk);
+    core_rst_n <= #0.2 1'b1;
+    release_cycle = core_cycles;
+    u_source.active = 1'b1;
+    u_reader.active = 1'b1;
+    note("core reset released, rx_fclk stopped");
+
+    // Set the receive clock's phase past its start. The clock model counts its edges from
+    // that phase, and would otherwise give every edge it missed at once.
+    rx_phase_ns = $realtime + 300.0 * period_ns + random_fraction() * period_ns;
+    core_wait(2);
+    u_monitor.check_window = 1'b1;
+    core_wait(8);
+    tx_slice_check = 1'b1;
+
+    // Access in the first ring cycle after the core reset ends
+    reg_access(OP_READ, REG_CONTROL, 32'h0, value, 1'b1);
+    if (value !== 32'h1) begin
+      fail($sformatf("reg: LANE_CONTROL after reset %h, expected 1", value));
+    end
+    reg_expect(REG_STATUS, 32'h2, "LANE_STATUS with rx_fclk stopped since power-up");
+
+    // Keep rx_fclk stopped for 300 core cycles after the release
+    while (core_cycles < release_cycle + 300) begin
+      @(posedge core_clk);
+    end
+    if (rx_fclk_edges != 0) begin
+      fail($sformatf("bench: %0d rx_fclk edges before the clock was started", rx_fclk_edges));
+    end
+    if (u_reader.pops != 0) begin
+      fail($sformatf("rx: %0d words taken while rx_fclk was stopped", u_reader.pops));
+    end
+    note($sformatf("rx: no lock and no word in %0d core cycles with rx_fclk stopped", core_cycles - release_cycle));
+
+    // Start rx_fclk
+    lane_held_in_reset = 1'b0;
+    rx_clock_on = 1'b1;
+    note($sformatf("partner: rx_fclk started, first marker at word %0d", u_partner.first_marker_index));
+
+    // Check no lock before the partner's first marker
+    locked_early = 1'b0;
+    while (u_partner.markers_sent == 0) begin
+      @(posedge core_clk);
+      locked_early |= (rx_locked === 1'b1);
+    end
+    if (locked_early) begin
+      fail("rx: locked before the partner's first marker");
+    end
+    reg_read(REG_STATUS, value);
+    if (value[1] !== 1'b0) begin
+      fail($sformatf("reg: LANE_STATUS %h at the partner's first marker, expected out of reset", value));
+    end
+
+    // Lock at the first marker, then check words both ways
+    wait_rx_checking(1.0);
+    if (u_reader.synced_from != u_partner.first_marker_index + 1) begin
+      fail($sformatf("rx: checking from partner word %0d, expected %0d", u_reader.synced_from,
+                     u_partner.first_marker_index + 1));
+    end
+    wait_tx_checking(1.5);
+    rx_expect_locked = 1'b1;
+    tx_resync_allowed = 1'b0;
+    run_intervals(2.0);
+    final_checks();
+  endtask
+
   // Run
 
   // Keep the design's assertions off until the reset has acted. From a random start state
@@ -1400,6 +1492,7 @@ module lnk_lane_tb;
       "lane_lock_loss": test_lock_loss();
       "lane_skew": test_skew();
       "lane_scan": test_scan();
+      "lane_late_rx_clock": test_late_rx_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
