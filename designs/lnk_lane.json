@@ -80,7 +80,8 @@
    "+test=lane_marker_errors +seed=8",
    "+test=lane_lock_loss +seed=9",
    "+test=lane_skew +seed=10",
-   "+test=lane_scan +seed=11"
+   "+test=lane_scan +seed=11",
+   "+test=lane_late_rx_clock +seed=12 +verilator+rand+reset+2 +verilator+seed+55"
   ]
  },
  "spec": "doc/spec.rst",

@@ -38,6 +38,8 @@ LANE_BENCH_SOURCES = tb/lnk_lane_tb_pkg.sv \
   tb/lnk_lane_ring_master.sv \
   tb/lnk_lane_tb.sv
 
+# lane_late_rx_clock starts every flop at a random two-state value, as silicon may. Seed 55
+# leaves the receive reset synchronizer reading released before its domain was ever reset.
 LANE_BENCH_RUNS = \
   +test=lane_basic+seed=1 \
   +test=lane_crc_lane+seed=2 \
@@ -49,7 +51,8 @@ LANE_BENCH_RUNS = \
   +test=lane_marker_errors+seed=8 \
   +test=lane_lock_loss+seed=9 \
   +test=lane_skew+seed=10 \
-  +test=lane_scan+seed=11
+  +test=lane_scan+seed=11 \
+  +test=lane_late_rx_clock+seed=12+verilator+rand+reset+2+verilator+seed+55
 
 .PHONY: bench-lane bench-lane-build
 
@@ -63,13 +66,14 @@ $(LANE_BENCH_BIN): $(LANE_RTL) $(LANE_BENCH_SOURCES) tb/bench.mk
 	  || { tail -40 $(LANE_BENCH_DIR)/build.log; exit 1; }
 
 # A run passes when its last line, the simulator's own report aside, is BENCH PASS and
-# nothing failed on the way
+# nothing failed on the way. A run's simulator options (+verilator+...) stay whole, and
+# its name and log carry the test and seed alone.
 bench-lane: $(LANE_BENCH_BIN)
 	@failed=0; \
 	for run in $(LANE_BENCH_RUNS); do \
-	  args=$$(echo $$run | sed 's/+/ +/g'); \
-	  name=$$(echo $$run | sed 's/^+test=//; s/+seed=/ seed /'); \
-	  log=$(LANE_BENCH_DIR)/$$(echo $$run | sed 's/^+test=//; s/+seed=/_seed/').log; \
+	  args=$$(echo $$run | sed -E 's/\+(test=|seed=|verilator\+)/ +\1/g'); \
+	  name=$$(echo $$run | sed -E 's/^\+test=([a-z_]+)\+seed=([0-9]+).*/\1 seed \2/'); \
+	  log=$(LANE_BENCH_DIR)/$$(echo $$run | sed -E 's/^\+test=([a-z_]+)\+seed=([0-9]+).*/\1_seed\2/').log; \
 	  start=$$(date +%s.%N); \
 	  ./$(LANE_BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \

@@ -313,7 +313,7 @@ Weaknesses found and not yet mended:
 
 | Command | What it does |
 |---|---|
-| `make sim` | both benches in the simulator (lane: 11 runs, top: 7 runs of 18 scenarios with the receive latency monitors) |
+| `make sim` | both benches in the simulator (lane: 12 runs, top: 7 runs of 18 scenarios with the receive latency monitors) |
 | `make bench-top` | the top bench alone, all 7 runs, with each scenario's result and receive latency |
 | `make model` | the protocol models (Murphi, outside CI, about 2.5 minutes) |
 | `make backend-lnk_lane`, `make backend-lnk_top` | one level from the RTL to GDS under `build/`, the lane with its views |
