@@ -324,6 +324,9 @@ package lnk_top_bench_pkg;
   bit [QUEUES-1:0] egress_stall = '0;
   bit egress_hold_grants = '0;
 
+  // Cycles from a staging credit pulse to the earliest flit that it pays for
+  int fabric_credit_delay = 1;
+
   // Fabric accesses for the first cycle after a core reset
   bit ingress_offer_without_credit = '0;
   int egress_credit_in_reset = -1;

@@ -20,11 +20,17 @@ module lnk_top_fabric_in
   int pointer;
   int unsigned tag_count [QUEUES];
 
+  // Staging credits on their way through the fabric, each with the edge after which it can pay
+  // for a flit
+  longint credit_ready [$];
+  longint edge_count;
+
   initial begin
     fab_rx_valid = 1'b0;
     fab_rx_flit = '0;
     staging = 0;
     pointer = 0;
+    edge_count = 0;
     for (int q = 0; q < queue_count; q++) begin
       queue_credits[q] = 0;
       tag_count[q] = 0;
@@ -65,18 +71,25 @@ module lnk_top_fabric_in
     int queue;
     logic [511:0] flit;
 
-    // Take credits; all are dropped while the link is down
+    // Take credits; all are dropped while the link is down. A pulse seen at this edge was in
+    // the cycle before, so with a delay of L it pays for a flit driven L - 1 edges from now.
+    edge_count++;
     if (!link_up || !checks_armed) begin
       staging = 0;
+      credit_ready.delete();
       for (int q = 0; q < queue_count; q++) begin
         queue_credits[q] = 0;
       end
     end else begin
       if (fab_rx_credit) begin
-        staging++;
-        if (staging > STAGING_CREDITS) begin
-          fail($sformatf("fabric ingress: %0d staging credits", staging));
+        credit_ready.push_back(edge_count + longint'(fabric_credit_delay) - 1);
+        if (staging + credit_ready.size() > STAGING_CREDITS) begin
+          fail($sformatf("fabric ingress: %0d staging credits", staging + credit_ready.size()));
         end
+      end
+      while (credit_ready.size() > 0 && credit_ready[0] <= edge_count) begin
+        void'(credit_ready.pop_front());
+        staging++;
       end
       if (fab_rx_qcredit_valid) begin
         queue_credits[fab_rx_qcredit_queue] += int'(fab_rx_qcredit_count);
@@ -119,7 +132,7 @@ module lnk_top_fabric_in
 
   // Credits the fabric holds, for the end-of-run check
   always @(posedge clk) begin
-    fabric_staging_credits = staging;
+    fabric_staging_credits = staging + credit_ready.size();
     for (int q = 0; q < queue_count; q++) begin
       fabric_queue_credits[q] = queue_credits[q];
     end

@@ -580,6 +580,7 @@ module lnk_top_tb;
     egress_stall = '0;
     egress_hold_grants = 1'b0;
     partner_drain_stall = '0;
+    fabric_credit_delay = 1;
     start = core_cycle;
     $display("bench: draining, cycle %0d", core_cycle);
     while (!settled() && core_cycle - start < 6000) begin
@@ -1453,6 +1454,31 @@ module lnk_top_tb;
     measure(2048, "restart after a fabric pause");
   endtask
 
+  // Staging credits held by the fabric for longer turnarounds, each measured on fab_rx
+  localparam int TURNAROUND_WINDOW = 2048;
+  int turnaround_delays [2] = '{6, 8};
+
+  task automatic run_fabric_turnaround();
+    longint in_start;
+    real rate;
+    warm_up(WARM_UP / 2);
+    foreach (turnaround_delays[i]) begin
+      fabric_credit_delay = turnaround_delays[i];
+      $display("bench: each staging credit pays for a flit %0d cycles after its pulse, cycle %0d",
+               fabric_credit_delay, core_cycle);
+      cycles(256);
+      in_start = fabric_in_flits;
+      cycles(TURNAROUND_WINDOW);
+      rate = real'(fabric_in_flits - in_start) * 1000.0 / real'(TURNAROUND_WINDOW);
+      $display("FIGURE turnaround_%0d_fabric_in_flits_per_kcycle %0.1f", fabric_credit_delay, rate);
+      if (rate < 999.0) begin
+        fail($sformatf("fabric in %0.1f flits per kcycle with a staging credit loop of %0d cycles, below 999",
+                       rate, fabric_credit_delay));
+      end
+    end
+    fabric_credit_delay = 1;
+  endtask
+
   // Writes of INSTANCE_BLOCK while requests run. The partner leaves open the outcome of the
   // requests that it builds from BLOCK_MARGIN cycles before a write until the write has
   // returned, because those can be decided on either side of its access edge.
@@ -2255,6 +2281,7 @@ module lnk_top_tb;
   function automatic void plan_run(input string run, output string plan [$]);
     case (run)
       "resets": plan = '{"reset_partner", "reset_ring", "reset_core"};
+      "ppm_plus": plan = '{"ppm_plus", "fabric_turnaround"};
       "recovery": plan = '{"init_loss", "corrupt", "reset_lane"};
       "instances": plan = '{"bank_conflict", "stall_instance", "block_traffic", "block_edge", "block_window",
                             "block_reset_ring", "block_reset_core", "block_readback"};
@@ -2272,7 +2299,7 @@ module lnk_top_tb;
     return name inside {"workload", "ppm_plus", "ppm_minus", "reset_core", "reset_ring", "reset_lane",
                         "reset_partner", "stall_instance", "window_edges", "corrupt", "init_loss", "bank_conflict",
                         "block_traffic", "block_edge", "block_window", "block_reset_core", "block_reset_ring",
-                        "block_readback"};
+                        "block_readback", "fabric_turnaround"};
   endfunction
 
   // Forget what the scenario before left in the bench: its scoreboard leftovers, which the drain
@@ -2429,6 +2456,7 @@ module lnk_top_tb;
       "block_reset_core": run_block_reset_core();
       "block_reset_ring": run_block_reset_ring();
       "block_readback": run_block_readback();
+      "fabric_turnaround": run_fabric_turnaround();
       default: fail($sformatf("unknown scenario %s", name));
     endcase
 
