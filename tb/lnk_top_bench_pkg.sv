@@ -409,6 +409,11 @@ package lnk_top_bench_pkg;
   bit partner_corrupt_seq_active = '0;
   logic [9:0] partner_corrupt_seq = '0;
 
+  // Partner behaviour: an acknowledgement held at its value, and the cycles spent in DOWN at a
+  // link restart
+  bit partner_ack_stall = '0;
+  int partner_restart_down = 1;
+
   // Partner observables
   int partner_outstanding = 0;
   logic [9:0] partner_next_seq = '0;
@@ -432,6 +437,8 @@ package lnk_top_bench_pkg;
   int partner_port_resets = 0;
   int partner_repeats_seen = 0;
   int partner_stale_flits = 0;
+  int partner_duplicates = 0;
+  int partner_outside_run = 0;
   int port_outstanding_max = 0;
   int partner_directed_drops = 0;
   int partner_blocked_drops = 0;

@@ -89,6 +89,11 @@ module lnk_top_partner
   longint cycle;
   bit in_reset;
   int reset_hold;
+  int down_hold;
+  bit ack_held;
+  logic [9:0] ack_frozen;
+  bit port_epoch_seen;
+  logic [3:0] port_epoch_init;
 
   // Transmit pipe to the wire and scrambler per lane
   wire_item_t transmit_pipe [PIPE_DEPTH];
@@ -282,6 +287,7 @@ module lnk_top_partner
     replaying = 1'b0;
     replay_timer = 0;
     port_ack_seen = 1'b0;
+    ack_held = 1'b0;
     for (int i = 0; i < 1024; i++) begin
       seen_valid[i] = 1'b0;
       replay_tag[i] = 0;
@@ -430,6 +436,33 @@ module lnk_top_partner
         nak_episode = 1'b1;
         nak_pending = 1'b1;
       end
+    end else begin
+      partner_duplicates++;
+    end
+  endfunction
+
+  // The port sends a sequenced flit only in RUN. In DOWN it has no partner epoch, and it enters
+  // RUN in an epoch only after it has sent an init flit of that epoch, which the partner must
+  // have recorded before the port can take the partner as confirmed. A sequenced flit without an
+  // echo, or of an epoch whose init flit never arrived, therefore left the port outside RUN.
+  function automatic void check_port_state(input logic [511:0] flit);
+    logic [2:0] kind;
+    kind = flit_type(flit);
+    if (kind == TYPE_INIT) begin
+      port_epoch_seen = 1'b1;
+      port_epoch_init = flit_init_id(flit);
+      return;
+    end
+    if (!is_sequenced(kind) || !checks_armed) begin
+      return;
+    end
+    if (!flit_echo_valid(flit)) begin
+      partner_outside_run++;
+      fail($sformatf("partner: port sent seq %0d type %0d with echo_valid 0, outside RUN", flit_seq(flit), kind));
+    end else if (!port_epoch_seen || flit_init_id(flit) != port_epoch_init) begin
+      partner_outside_run++;
+      fail($sformatf("partner: port sent seq %0d type %0d of epoch %0d before any init flit of that epoch",
+                     flit_seq(flit), kind, flit_init_id(flit)));
     end
   endfunction
 
@@ -449,6 +482,7 @@ module lnk_top_partner
       end
       return;
     end
+    check_port_state(flit);
     if (state == DOWN) begin
       return;
     end
@@ -642,8 +676,16 @@ module lnk_top_partner
 
     // Current acknowledgement, NAK and epochs
     if (flit[2:0] != TYPE_INIT) begin
-      flit[27:18] = expected - 10'd1;
-      ack_sent_latest = expected - 10'd1;
+      if (partner_ack_stall && state == RUN && !ack_held) begin
+        ack_held = 1'b1;
+        ack_frozen = expected - 10'd1;
+        $display("partner: acknowledgement held at %0d, cycle %0d", ack_frozen, core_cycle);
+      end
+      if (!partner_ack_stall) begin
+        ack_held = 1'b0;
+      end
+      flit[27:18] = ack_held ? ack_frozen : expected - 10'd1;
+      ack_sent_latest = flit[27:18];
       if (partner_bad_ack > 0) begin
         flit[27:18] = expected + 10'd500;
         flit[28] = 1'b1;
@@ -821,6 +863,8 @@ module lnk_top_partner
     reset_all();
     cycle = 0;
     in_reset = 1'b0;
+    down_hold = 0;
+    port_epoch_seen = 1'b0;
     send_pointer = 0;
     return_pointer = 0;
     drain_pointer = 0;
@@ -859,8 +903,11 @@ module lnk_top_partner
 
       // Receive
       assemble();
-      if (state == DOWN && aligned) begin
+      if (state == DOWN && aligned && down_hold == 0) begin
         enter_init();
+      end
+      if (down_hold > 0) begin
+        down_hold--;
       end
       if (state == INIT && !aligned) begin
         enter_down();
@@ -873,7 +920,8 @@ module lnk_top_partner
       // Link restart without a reset of the lanes: through DOWN to INIT with a new epoch
       if (partner_restart_request) begin
         partner_restart_request = 1'b0;
-        $display("partner: link restart, cycle %0d", core_cycle);
+        down_hold = partner_restart_down > 1 ? partner_restart_down - 1 : 0;
+        $display("partner: link restart, %0d cycles in DOWN, cycle %0d", down_hold + 1, core_cycle);
         enter_down();
       end
 

@@ -580,6 +580,7 @@ module lnk_top_tb;
     egress_stall = '0;
     egress_hold_grants = 1'b0;
     partner_drain_stall = '0;
+    partner_ack_stall = 1'b0;
     fabric_credit_delay = 1;
     start = core_cycle;
     $display("bench: draining, cycle %0d", core_cycle);
@@ -1479,6 +1480,77 @@ module lnk_top_tb;
     fabric_credit_delay = 1;
   endtask
 
+  // Replays in flight when the link leaves RUN. Each trial holds the partner's acknowledgement
+  // until the port replays, then leaves RUN some cycles into the replays, which restart every
+  // REPLAY_TIMEOUT cycles once the window is full.
+  localparam int EXIT_TRIALS = 3;
+  int exit_down_cycles [EXIT_TRIALS] = '{2, 21, 40};
+  int exit_offsets [EXIT_TRIALS] = '{23, 97, 161};
+  int exit_replays = 0;
+
+  task automatic hold_ack_until_replay(input int offset, input string what);
+    longint start;
+    int duplicates;
+    duplicates = partner_duplicates;
+    partner_ack_stall = 1'b1;
+    start = core_cycle;
+    while (partner_duplicates == duplicates && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    if (partner_duplicates == duplicates) begin
+      fail($sformatf("%s: the port never replayed while the acknowledgement was held", what));
+      return;
+    end
+    $display("bench: %s: replayed flits reach the partner after %0d cycles, %0d flits outstanding at most, cycle %0d",
+             what, core_cycle - start, port_outstanding_max, core_cycle);
+    cycles(offset);
+    exit_replays++;
+  endtask
+
+  task automatic run_replay_exit();
+    int falls;
+    string what;
+    warm_up(400);
+    exit_replays = 0;
+
+    // The partner restarts its link, held in DOWN for a while, and returns in a new epoch
+    for (int trial = 0; trial < EXIT_TRIALS; trial++) begin
+      what = $sformatf("partner restart %0d", trial);
+      hold_ack_until_replay(exit_offsets[trial], what);
+      falls = link_up_falls;
+      partner_restart_down = exit_down_cycles[trial];
+      partner_restart_request = 1'b1;
+      partner_ack_stall = 1'b0;
+      wait_link_fall(falls, what);
+      wait_link_up(what);
+      partner_restart_down = 1;
+      cycles(200);
+    end
+
+    // The port's link_enable is cleared during a replay and set again
+    for (int trial = 0; trial < EXIT_TRIALS; trial++) begin
+      what = $sformatf("link disable %0d", trial);
+      hold_ack_until_replay(exit_offsets[trial], what);
+      falls = link_up_falls;
+      ring(RING_WRITE, 0, REG_LINK_CONTROL, 0, '1, "", 1'b0);
+      wait_link_fall(falls, what);
+      partner_ack_stall = 1'b0;
+      cycles(exit_down_cycles[trial]);
+      ring(RING_WRITE, 0, REG_LINK_CONTROL, 1, '1, "", 1'b0);
+      wait_link_up(what);
+      cycles(200);
+    end
+  endtask
+
+  task automatic after_replay_exit();
+    $display("FIGURE replay_exit_trials %0d", exit_replays);
+    $display("FIGURE replay_exit_flits_outside_run %0d", partner_outside_run);
+    if (exit_replays != 2 * EXIT_TRIALS) begin
+      fail($sformatf("%0d of %0d trials left RUN during a replay", exit_replays, 2 * EXIT_TRIALS));
+    end
+    after_discard("replay exit");
+  endtask
+
   // Writes of INSTANCE_BLOCK while requests run. The partner leaves open the outcome of the
   // requests that it builds from BLOCK_MARGIN cycles before a write until the write has
   // returned, because those can be decided on either side of its access edge.
@@ -2282,7 +2354,7 @@ module lnk_top_tb;
     case (run)
       "resets": plan = '{"reset_partner", "reset_ring", "reset_core"};
       "ppm_plus": plan = '{"ppm_plus", "fabric_turnaround"};
-      "recovery": plan = '{"init_loss", "corrupt", "reset_lane"};
+      "recovery": plan = '{"init_loss", "corrupt", "reset_lane", "replay_exit"};
       "instances": plan = '{"bank_conflict", "stall_instance", "block_traffic", "block_edge", "block_window",
                             "block_reset_ring", "block_reset_core", "block_readback"};
       default: plan = '{run};
@@ -2299,7 +2371,7 @@ module lnk_top_tb;
     return name inside {"workload", "ppm_plus", "ppm_minus", "reset_core", "reset_ring", "reset_lane",
                         "reset_partner", "stall_instance", "window_edges", "corrupt", "init_loss", "bank_conflict",
                         "block_traffic", "block_edge", "block_window", "block_reset_core", "block_reset_ring",
-                        "block_readback", "fabric_turnaround"};
+                        "block_readback", "fabric_turnaround", "replay_exit"};
   endfunction
 
   // Forget what the scenario before left in the bench: its scoreboard leftovers, which the drain
@@ -2457,6 +2529,7 @@ module lnk_top_tb;
       "block_reset_ring": run_block_reset_ring();
       "block_readback": run_block_readback();
       "fabric_turnaround": run_fabric_turnaround();
+      "replay_exit": run_replay_exit();
       default: fail($sformatf("unknown scenario %s", name));
     endcase
 
@@ -2483,6 +2556,7 @@ module lnk_top_tb;
       "block_reset_core": after_block_reset_core();
       "block_reset_ring": after_block_reset_ring();
       "block_readback": after_block_readback();
+      "replay_exit": after_replay_exit();
       default: ;
     endcase
 
