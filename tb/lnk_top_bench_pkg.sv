@@ -324,6 +324,9 @@ package lnk_top_bench_pkg;
   bit [QUEUES-1:0] egress_stall = '0;
   bit egress_hold_grants = '0;
 
+  // Egress grants in strict turn over these queues, one per cycle, when any is set
+  bit [QUEUES-1:0] egress_turn_queues = '0;
+
   // Cycles from a staging credit pulse to the earliest flit that it pays for
   int fabric_credit_delay = 1;
 
@@ -334,6 +337,7 @@ package lnk_top_bench_pkg;
   // Credits the fabric holds
   int fabric_staging_credits = 0;
   int fabric_queue_credits[QUEUES] = '{default: 0};
+  int fabric_egress_held[QUEUES] = '{default: 0};
 
   // Address windows known to the bench, per instance and window (granules); cleared by the bench
   // at the start
@@ -388,6 +392,7 @@ package lnk_top_bench_pkg;
   longint fabric_in_flits = 0;
   longint fabric_out_flits = 0;
   longint fabric_out_by_queue[QUEUES] = '{default: 0};
+  longint fabric_out_run_by_queue[QUEUES] = '{default: 0};
   longint partner_accepted_by_queue[QUEUES] = '{default: 0};
 
   // Partner requests
@@ -409,10 +414,14 @@ package lnk_top_bench_pkg;
   bit partner_corrupt_seq_active = '0;
   logic [9:0] partner_corrupt_seq = '0;
 
-  // Partner behaviour: an acknowledgement held at its value, and the cycles spent in DOWN at a
-  // link restart
+  // Partner behaviour: an acknowledgement held at its value, the cycles spent in DOWN at a link
+  // restart, and new flits sent to its queues in strict turn, waiting for the next queue's credit
   bit partner_ack_stall = '0;
   int partner_restart_down = 1;
+  bit partner_strict_turn = '0;
+
+  // Cycles added to the partner's channel from the port, beyond the assumed PHY latency
+  int partner_receive_extra = 0;
 
   // Partner observables
   int partner_outstanding = 0;

@@ -34,9 +34,20 @@ module lnk_top_fabric_out
     end
   end
 
-  // Pick the queue of the next grant: queues with flits on the way first
+  // Pick the queue of the next grant: queues with flits on the way first, or the next of the
+  // turn queues that has room
   function automatic int pick_grant();
     int queue;
+    if (egress_turn_queues != '0) begin
+      for (int i = 1; i <= queue_count; i++) begin
+        queue = (pointer + i) % QUEUES;
+        if (egress_turn_queues[queue] && owed[queue] > 0) begin
+          pointer = queue;
+          return queue;
+        end
+      end
+      return -1;
+    end
     for (int pass = 0; pass < 2; pass++) begin
       for (int i = 1; i <= queue_count; i++) begin
         queue = (pointer + i) % QUEUES;
@@ -91,6 +102,7 @@ module lnk_top_fabric_out
       buffered[queue]++;
       fabric_out_flits++;
       fabric_out_by_queue[queue]++;
+      fabric_out_run_by_queue[queue]++;
     end
 
     // Drain the buffers that are not stalled
@@ -122,6 +134,11 @@ module lnk_top_fabric_out
       grant_queue = 5'(egress_credit_in_reset);
       egress_credit_in_reset = -1;
       $display("fabric egress: credit pulse in reset, cycle %0d", core_cycle);
+    end
+
+    // Credits that the port holds
+    for (int q = 0; q < queue_count; q++) begin
+      fabric_egress_held[q] = held[q];
     end
 
     // Drive 400 ps after the edge

@@ -526,7 +526,8 @@ module lnk_top_partner
     end
   endfunction
 
-  // Pick a queue with data to send, round robin
+  // Pick a queue with data to send, round robin. In strict turn the next queue is waited for
+  // until it has a credit.
   function automatic int pick_queue();
     int queue;
     for (int i = 1; i <= queue_count; i++) begin
@@ -534,6 +535,9 @@ module lnk_top_partner
       if (partner_queues[queue] && credits[queue] > 0) begin
         send_pointer = queue;
         return queue;
+      end
+      if (partner_queues[queue] && partner_strict_turn) begin
+        return -1;
       end
     end
     return -1;
@@ -817,7 +821,7 @@ module lnk_top_partner
       partner_corrupted_received++;
     end
     item.flit = flit;
-    item.ready = cycle + longint'(RX_LATENCY);
+    item.ready = cycle + longint'(RX_LATENCY + partner_receive_extra);
     receive_pipe.push_back(item);
   endfunction
 

@@ -579,8 +579,11 @@ module lnk_top_tb;
     partner_enable = 1'b0;
     egress_stall = '0;
     egress_hold_grants = 1'b0;
+    egress_turn_queues = '0;
     partner_drain_stall = '0;
     partner_ack_stall = 1'b0;
+    partner_strict_turn = 1'b0;
+    partner_receive_extra = 0;
     fabric_credit_delay = 1;
     start = core_cycle;
     $display("bench: draining, cycle %0d", core_cycle);
@@ -1551,6 +1554,119 @@ module lnk_top_tb;
     after_discard("replay exit");
   endtask
 
+  // Four queues of four instances, one each, whose heads share a bank, are refilled in strict
+  // turn while the fabric grants them one credit per cycle in turn. Each setting takes queues
+  // that no flit has used since the bring-up, and adds cycles to the partner's channel from the
+  // port, which sets how far behind the heads the refilling writes land.
+  localparam int TURN_SETTINGS = 2;
+  localparam int TURN_WINDOW = 2048;
+  localparam bit [QUEUES-1:0] TURN_QUEUES [TURN_SETTINGS] = '{
+    (32'h1 << 1) | (32'h1 << 10) | (32'h1 << 23) | (32'h1 << 28),
+    (32'h1 << 2) | (32'h1 << 11) | (32'h1 << 20) | (32'h1 << 29)};
+  localparam int TURN_RECEIVE_EXTRA [TURN_SETTINGS] = '{6, 5};
+
+  function automatic bit turn_queues_full(input bit [QUEUES-1:0] queues);
+    for (int q = 0; q < queue_count; q++) begin
+      if (queues[q] && (partner_credits[q] != 0 || fabric_egress_held[q] != 0)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic bank_turn_setting(input bit [QUEUES-1:0] queues, input int receive_extra);
+    longint start;
+    longint counted;
+    longint resume;
+    longint head;
+    longint first_idle;
+    int idle;
+    real rate;
+
+    // The queues carried nothing before in this run, so their heads start at slot 0
+    for (int q = 0; q < queue_count; q++) begin
+      if (queues[q] && fabric_out_run_by_queue[q] != 0) begin
+        fail($sformatf("queue %0d carried %0d flits before, so its head slot is unknown", q, fabric_out_run_by_queue[q]));
+      end
+    end
+
+    // Fill the queues in strict turn while the fabric grants nothing. Credits that the port
+    // held already are used on the way, the same number for each queue, so the heads stay in
+    // one bank.
+    egress_hold_grants = 1'b1;
+    partner_receive_extra = receive_extra;
+    partner_strict_turn = 1'b1;
+    partner_queues = queues;
+    $display("bench: queues %08h filled in turn, partner channel from the port %0d cycles longer, cycle %0d",
+             queues, receive_extra, core_cycle);
+    start = core_cycle;
+    while (!turn_queues_full(queues) && core_cycle - start < 6000) begin
+      @(posedge core_clk);
+    end
+    cycles(300);
+    if (!turn_queues_full(queues)) begin
+      fail("the turn queues never filled while the fabric paused");
+    end
+    head = -1;
+    for (int q = 0; q < queue_count; q++) begin
+      if (queues[q]) begin
+        if (head >= 0 && fabric_out_by_queue[q] != head) begin
+          fail($sformatf("queue %0d delivered %0d flits during the fill, another %0d", q, fabric_out_by_queue[q], head));
+        end
+        head = fabric_out_by_queue[q];
+      end
+    end
+    $display("bench: four queues full with their heads at slot %0d, fabric grants in turn, cycle %0d", head, core_cycle);
+
+    // Resume, and start the window with the first flit out
+    egress_turn_queues = queues;
+    egress_hold_grants = 1'b0;
+    resume = core_cycle;
+    counted = fabric_out_flits;
+    while (fabric_out_flits == counted && core_cycle - resume < 100) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    $display("bench: first flit out %0d cycles after the resume, cycle %0d", core_cycle - resume - 1, core_cycle);
+    counted = fabric_out_flits - 1;
+    idle = 0;
+    first_idle = -1;
+    repeat (TURN_WINDOW - 1) begin
+      @(posedge core_clk);
+      #0.1;
+      if (!fab_tx_valid) begin
+        idle++;
+        first_idle = first_idle < 0 ? core_cycle - resume - 1 : first_idle;
+      end
+    end
+    rate = real'(fabric_out_flits - counted) * 1000.0 / real'(TURN_WINDOW);
+    $display("bench: %0d idle cycles on fab_tx, the first of them %0d cycles after the resume", idle, first_idle);
+    $display("FIGURE bank_turn_extra_%0d_out_flits_per_kcycle %0.1f", receive_extra, rate);
+    if (rate < 999.0) begin
+      fail($sformatf("fabric out %0.1f flits per kcycle over the first %0d cycles from four refilled queues, below 999",
+                     rate, TURN_WINDOW));
+    end
+
+    // Drain the queues with the fabric's usual grants, which also give every queue its credits
+    // again before the next setting
+    partner_queues = '0;
+    partner_strict_turn = 1'b0;
+    egress_turn_queues = '0;
+    partner_receive_extra = 0;
+    start = core_cycle;
+    while (pending_entries(1'b0, 1'b1) != 0 && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    cycles(300);
+  endtask
+
+  task automatic run_bank_turn();
+    warm_up(0);
+    for (int setting = 0; setting < TURN_SETTINGS; setting++) begin
+      bank_turn_setting(TURN_QUEUES[setting], TURN_RECEIVE_EXTRA[setting]);
+    end
+  endtask
+
   // Writes of INSTANCE_BLOCK while requests run. The partner leaves open the outcome of the
   // requests that it builds from BLOCK_MARGIN cycles before a write until the write has
   // returned, because those can be decided on either side of its access edge.
@@ -2355,7 +2471,7 @@ module lnk_top_tb;
       "resets": plan = '{"reset_partner", "reset_ring", "reset_core"};
       "ppm_plus": plan = '{"ppm_plus", "fabric_turnaround"};
       "recovery": plan = '{"init_loss", "corrupt", "reset_lane", "replay_exit"};
-      "instances": plan = '{"bank_conflict", "stall_instance", "block_traffic", "block_edge", "block_window",
+      "instances": plan = '{"bank_conflict", "bank_turn", "stall_instance", "block_traffic", "block_edge", "block_window",
                             "block_reset_ring", "block_reset_core", "block_readback"};
       default: plan = '{run};
     endcase
@@ -2371,7 +2487,7 @@ module lnk_top_tb;
     return name inside {"workload", "ppm_plus", "ppm_minus", "reset_core", "reset_ring", "reset_lane",
                         "reset_partner", "stall_instance", "window_edges", "corrupt", "init_loss", "bank_conflict",
                         "block_traffic", "block_edge", "block_window", "block_reset_core", "block_reset_ring",
-                        "block_readback", "fabric_turnaround", "replay_exit"};
+                        "block_readback", "fabric_turnaround", "replay_exit", "bank_turn"};
   endfunction
 
   // Forget what the scenario before left in the bench: its scoreboard leftovers, which the drain
@@ -2451,7 +2567,7 @@ module lnk_top_tb;
     if (fresh) begin
       partner_corrupt_init = name == "init_loss" ? 1 : 0;
       partner_corrupt_port_init = name == "init_loss" ? 1 : 0;
-      egress_hold_grants = name == "window_edges" || name == "bank_conflict";
+      egress_hold_grants = name == "window_edges" || name == "bank_conflict" || name == "bank_turn";
     end
     if (name == "stall_instance") begin
       egress_stall = 32'hF << (4 * STALLED_INSTANCE);
@@ -2505,6 +2621,8 @@ module lnk_top_tb;
                     PARTNER_REQUESTS);
     end else if (name == "window_edges") begin
       start_traffic(INGRESS_SET, '0, '0);
+    end else if (name == "bank_turn") begin
+      start_traffic(INGRESS_SET, '0, '0);
     end else begin
       start_traffic(INGRESS_SET, PARTNER_SET, PARTNER_REQUESTS);
     end
@@ -2530,6 +2648,7 @@ module lnk_top_tb;
       "block_readback": run_block_readback();
       "fabric_turnaround": run_fabric_turnaround();
       "replay_exit": run_replay_exit();
+      "bank_turn": run_bank_turn();
       default: fail($sformatf("unknown scenario %s", name));
     endcase
 
