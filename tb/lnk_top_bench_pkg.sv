@@ -324,6 +324,12 @@ package lnk_top_bench_pkg;
   bit [QUEUES-1:0] egress_stall = '0;
   bit egress_hold_grants = '0;
 
+  // Egress grants in strict turn over these queues, one per cycle, when any is set
+  bit [QUEUES-1:0] egress_turn_queues = '0;
+
+  // Cycles from a staging credit pulse to the earliest flit that it pays for
+  int fabric_credit_delay = 1;
+
   // Fabric accesses for the first cycle after a core reset
   bit ingress_offer_without_credit = '0;
   int egress_credit_in_reset = -1;
@@ -331,6 +337,7 @@ package lnk_top_bench_pkg;
   // Credits the fabric holds
   int fabric_staging_credits = 0;
   int fabric_queue_credits[QUEUES] = '{default: 0};
+  int fabric_egress_held[QUEUES] = '{default: 0};
 
   // Address windows known to the bench, per instance and window (granules); cleared by the bench
   // at the start
@@ -385,6 +392,7 @@ package lnk_top_bench_pkg;
   longint fabric_in_flits = 0;
   longint fabric_out_flits = 0;
   longint fabric_out_by_queue[QUEUES] = '{default: 0};
+  longint fabric_out_run_by_queue[QUEUES] = '{default: 0};
   longint partner_accepted_by_queue[QUEUES] = '{default: 0};
 
   // Partner requests
@@ -405,6 +413,15 @@ package lnk_top_bench_pkg;
   int partner_corrupt_port_init = 0;
   bit partner_corrupt_seq_active = '0;
   logic [9:0] partner_corrupt_seq = '0;
+
+  // Partner behaviour: an acknowledgement held at its value, the cycles spent in DOWN at a link
+  // restart, and new flits sent to its queues in strict turn, waiting for the next queue's credit
+  bit partner_ack_stall = '0;
+  int partner_restart_down = 1;
+  bit partner_strict_turn = '0;
+
+  // Cycles added to the partner's channel from the port, beyond the assumed PHY latency
+  int partner_receive_extra = 0;
 
   // Partner observables
   int partner_outstanding = 0;
@@ -429,6 +446,8 @@ package lnk_top_bench_pkg;
   int partner_port_resets = 0;
   int partner_repeats_seen = 0;
   int partner_stale_flits = 0;
+  int partner_duplicates = 0;
+  int partner_outside_run = 0;
   int port_outstanding_max = 0;
   int partner_directed_drops = 0;
   int partner_blocked_drops = 0;
