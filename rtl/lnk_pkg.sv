@@ -287,7 +287,9 @@ package lnk_pkg;
 
   // ---- Transmit link layer and top registers ----
 
-  localparam int STAGE_DEPTH = 8;
+  // Staging entries: a fabric loop of 8 cycles from credit pulse to flit, plus 3 cycles
+  // from that flit at the port to the credit pulse that its entry frees
+  localparam int STAGE_DEPTH = 11;
   localparam int CREDIT_COUNT_MAX = 7;
   localparam int REPLAY_WINDOW = 256;
 

@@ -22,18 +22,21 @@ module lnk_tx_stage
   // Only the fields that the fabric owns are kept: type, instance and vc, the
   // fabric bits of the header, and lanes 1 to 7 up to the CRC.
   localparam int KEEP_WIDTH = 8 + HDR_FABRIC_WIDTH + (CRC_LSB - 64);
+  localparam int INDEX_WIDTH = $clog2(STAGE_DEPTH);
+  localparam int COUNT_WIDTH = $clog2(STAGE_DEPTH + 1);
+  localparam int LAST_INDEX = STAGE_DEPTH - 1;
 
   logic [STAGE_DEPTH-1:0][KEEP_WIDTH-1:0] entry;
   logic [STAGE_DEPTH-1:0] entry_clk;
   logic [STAGE_DEPTH-1:0] entry_load;
   logic [KEEP_WIDTH-1:0] fab_keep;
   logic [KEEP_WIDTH-1:0] head_keep;
-  logic [2:0] write_index;
-  logic [2:0] read_index;
-  logic [3:0] level;
-  logic [3:0] level_next;
-  logic [3:0] fabric_held;
-  logic [4:0] committed;
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] read_index;
+  logic [COUNT_WIDTH-1:0] level;
+  logic [COUNT_WIDTH-1:0] level_next;
+  logic [COUNT_WIDTH-1:0] fabric_held;
+  logic [COUNT_WIDTH:0] committed;
   logic grant;
   logic write;
   logic fab_link_up_prev;
@@ -46,12 +49,12 @@ module lnk_tx_stage
   // at the write pointer whether or not a flit comes, so its enable starts at flops
   // and not at fab_rx_valid, which arrives late against the gate's early clock. The
   // entry counts only once a flit is written.
-  assign write = fab_valid && (level != 4'(STAGE_DEPTH));
+  assign write = fab_valid && (level != COUNT_WIDTH'(STAGE_DEPTH));
 
   for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_entry
     logic [KEEP_WIDTH-1:0] stored;
 
-    assign entry_load[e] = (write_index == 3'(e)) && (level != 4'(STAGE_DEPTH));
+    assign entry_load[e] = (write_index == INDEX_WIDTH'(e)) && (level != COUNT_WIDTH'(STAGE_DEPTH));
 
     lnk_clock_gate u_gate (
       .clk     (clk),
@@ -67,24 +70,24 @@ module lnk_tx_stage
     assign entry[e] = stored;
   end
 
-  // Advance the pointers
-  assign level_next = level + 4'(write) - 4'(head_take);
+  // Advance the pointers, wrapping at the last entry
+  assign level_next = level + COUNT_WIDTH'(write) - COUNT_WIDTH'(head_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 3'd0;
-      read_index <= 3'd0;
-      level <= 4'd0;
+      write_index <= '0;
+      read_index <= '0;
+      level <= '0;
       head_valid <= 1'b0;
     end else begin
       if (write) begin
-        write_index <= write_index + 3'd1;
+        write_index <= (write_index == INDEX_WIDTH'(LAST_INDEX)) ? '0 : write_index + 1'b1;
       end
       if (head_take) begin
-        read_index <= read_index + 3'd1;
+        read_index <= (read_index == INDEX_WIDTH'(LAST_INDEX)) ? '0 : read_index + 1'b1;
       end
       level <= level_next;
-      head_valid <= (level_next != 4'd0);
+      head_valid <= (level_next != '0);
     end
   end
 
@@ -110,28 +113,28 @@ module lnk_tx_stage
   assign credits_dropped = !fab_link_up && !fab_link_up_prev;
 
   // Grant a credit for every entry that is neither filled nor promised
-  assign committed = 5'(fabric_held) + 5'(level);
+  assign committed = (COUNT_WIDTH+1)'(fabric_held) + (COUNT_WIDTH+1)'(level);
 
-  assign grant = link_up && (committed < 5'(STAGE_DEPTH));
+  assign grant = link_up && (committed < (COUNT_WIDTH+1)'(STAGE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_credit <= 1'b0;
-      fabric_held <= 4'd0;
+      fabric_held <= '0;
     end else begin
       fab_credit <= grant;
       if (credits_dropped) begin
-        fabric_held <= 4'(grant);
+        fabric_held <= COUNT_WIDTH'(grant);
       end else begin
-        fabric_held <= fabric_held + 4'(grant) - 4'(fab_valid);
+        fabric_held <= fabric_held + COUNT_WIDTH'(grant) - COUNT_WIDTH'(fab_valid);
       end
     end
   end
 
   // Check the fabric against its credits
-  assert property (@(posedge clk) disable iff (!rst_n) fab_valid |-> (level != 4'(STAGE_DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n) fab_valid |-> (level != COUNT_WIDTH'(STAGE_DEPTH)))
     else $error("staging FIFO written while full");
-  assert property (@(posedge clk) disable iff (!rst_n) fab_valid |-> (fabric_held != 4'd0) && !credits_dropped)
+  assert property (@(posedge clk) disable iff (!rst_n) fab_valid |-> (fabric_held != '0) && !credits_dropped)
     else $error("fabric sent a flit without a staging credit");
   assert property (@(posedge clk) disable iff (!rst_n) head_take |-> head_valid)
     else $error("staging FIFO read while empty");
