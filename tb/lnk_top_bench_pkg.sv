@@ -25,7 +25,7 @@ package lnk_top_bench_pkg;
   localparam int QUEUES = 32;
   localparam int QUEUE_SLOTS = 32;
   localparam int MAX_OUTSTANDING = 256;
-  localparam int STAGING_CREDITS = 8;
+  localparam int STAGING_CREDITS = 11;
   localparam logic [9:0] SEQ_NONE = 10'd1023;
 
   // Ring frame status as seen by the master
