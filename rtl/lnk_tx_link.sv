@@ -176,12 +176,14 @@ module lnk_tx_link
     end
   end
 
-  // Choose the slot content
+  // Choose the slot content. The replay pipe is cleared only at the edge after
+  // link_run falls, so a read issued in RUN is dropped rather than sent in the first
+  // cycle of INIT or DOWN.
   assign send_marker = marker_slot;
-  assign send_replay = !marker_slot && replay_pipe[1];
+  assign send_replay = link_run && !marker_slot && replay_pipe[1];
   assign send_sequenced = link_run && partner_confirmed && !replay_busy && !window_full && !marker_slot && (head_valid || return_valid);
   assign send_data = send_sequenced && head_valid;
-  assign send_init = !marker_slot && !replay_pipe[1] && !send_sequenced && init_send;
+  assign send_init = !marker_slot && !send_replay && !send_sequenced && init_send;
   assign attach_return = send_sequenced && return_valid;
 
   assign head_take = send_data;
