@@ -141,19 +141,57 @@ module lnk_async_fifo
     end
   end
 
+  // Note on each side when its reset has acted and one edge has followed, and for the
+  // level checks, when its last reset edge came two edges after the other side's reset,
+  // so that its synchronized pointer was cleared too. Stages 3 and 4 of a reset
+  // synchronizer power up at any value and keep it while their clock is stopped, and a
+  // reset made of power-up values can last a single edge, so a reset input of 1 alone
+  // does not mean that the pointers were cleared. The flags feed only the checks and
+  // start at 0 in every simulation.
+  logic wr_reset_seen = 1'b0;
+  logic wr_checks_on = 1'b0;
+  logic [1:0] wr_other_reset = 2'b00;
+  logic wr_view_cleared = 1'b0;
+  logic wr_level_on = 1'b0;
+  logic rd_reset_seen = 1'b0;
+  logic rd_checks_on = 1'b0;
+  logic [1:0] rd_other_reset = 2'b00;
+  logic rd_view_cleared = 1'b0;
+  logic rd_level_on = 1'b0;
+
+  always @(posedge wr_clk) begin
+    wr_other_reset <= {wr_other_reset[0], rd_reset_seen};
+    if (!wr_rst_n) begin
+      wr_reset_seen <= 1'b1;
+      wr_view_cleared <= wr_other_reset[1];
+    end
+    wr_checks_on <= wr_reset_seen;
+    wr_level_on <= wr_view_cleared;
+  end
+
+  always @(posedge rd_clk) begin
+    rd_other_reset <= {rd_other_reset[0], wr_reset_seen};
+    if (!rd_rst_n) begin
+      rd_reset_seen <= 1'b1;
+      rd_view_cleared <= rd_other_reset[1];
+    end
+    rd_checks_on <= rd_reset_seen;
+    rd_level_on <= rd_view_cleared;
+  end
+
   // Check the pointer distance on both sides. Unknown resets count as asserted, so
   // the checks wait for reset in a four-state start.
   write_level_check: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1 || rd_rst_n !== 1'b1 || scan_mode !== 1'b0)
-    distance(wr_index, wr_seen_index) <= POINTER_WIDTH'(DEPTH));
+    wr_level_on && rd_level_on |-> distance(wr_index, wr_seen_index) <= POINTER_WIDTH'(DEPTH));
 
   read_level_check: assert property (@(posedge rd_clk) disable iff (wr_rst_n !== 1'b1 || rd_rst_n !== 1'b1 || scan_mode !== 1'b0)
-    distance(rd_seen_index, rd_index) <= POINTER_WIDTH'(DEPTH));
+    wr_level_on && rd_level_on |-> distance(rd_seen_index, rd_index) <= POINTER_WIDTH'(DEPTH));
 
   // Check that every pointer step changes one bit
   write_gray_check: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1 || scan_mode !== 1'b0)
-    (wr_gray != $past(wr_gray)) |-> $onehot(wr_gray ^ $past(wr_gray)));
+    wr_checks_on && (wr_gray != $past(wr_gray)) |-> $onehot(wr_gray ^ $past(wr_gray)));
 
   read_gray_check: assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1 || scan_mode !== 1'b0)
-    (rd_gray != $past(rd_gray)) |-> $onehot(rd_gray ^ $past(rd_gray)));
+    rd_checks_on && (rd_gray != $past(rd_gray)) |-> $onehot(rd_gray ^ $past(rd_gray)));
 
 endmodule

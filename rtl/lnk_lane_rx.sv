@@ -237,24 +237,42 @@ module lnk_lane_rx
     rx_locked <= locked_sync && core_enable && !core_hold_next;
   end
 
+  // Note when the receive reset has acted and one edge has followed, and when core_clk has
+  // loaded the outputs once, since the flops hold power-up values until then. The flags
+  // feed only the checks and start at 0 in every simulation.
+  logic rx_reset_seen = 1'b0;
+  logic rx_checks_on = 1'b0;
+  logic core_checks_on = 1'b0;
+
+  always @(posedge rx_clk) begin
+    if (!rx_rst_n) begin
+      rx_reset_seen <= 1'b1;
+    end
+    rx_checks_on <= rx_reset_seen;
+  end
+
+  always @(posedge core_clk) begin
+    core_checks_on <= 1'b1;
+  end
+
   // Check that lock is taken only on a marker word
   lock_on_marker_check: assert property (@(posedge rx_clk)
     disable iff (rx_rst_n !== 1'b1 || scan_mode !== 1'b0)
-    $rose(locked) |-> $past(stage1_match));
+    rx_checks_on && $rose(locked) |-> $past(stage1_match));
 
   // Check that the word after the locking marker is written with its first tag
   first_after_lock_check: assert property (@(posedge rx_clk)
     disable iff (rx_rst_n !== 1'b1 || scan_mode !== 1'b0)
-    $rose(locked) && enable_sync |=> stage2_valid && stage2_first);
+    rx_checks_on && $rose(locked) && enable_sync |=> stage2_valid && stage2_first);
 
   // Check that the last allowed marker miss drops lock
   miss_limit_check: assert property (@(posedge rx_clk)
     disable iff (rx_rst_n !== 1'b1 || scan_mode !== 1'b0)
-    (lock_state == LOCK_HELD) && at_marker && !stage1_match && (misses == 2'(MARKER_MISS_LIMIT - 1))
+    rx_checks_on && (lock_state == LOCK_HELD) && at_marker && !stage1_match && (misses == 2'(MARKER_MISS_LIMIT - 1))
     |=> !locked);
 
   // Check that nothing is reported during a lane reset
   count_in_reset_check: assert property (@(posedge core_clk) disable iff (scan_mode !== 1'b0)
-    core_hold |-> (rx_count == 3'd0) && !rx_locked);
+    core_checks_on && core_hold |-> (rx_count == 3'd0) && !rx_locked);
 
 endmodule
