@@ -117,6 +117,21 @@ module lnk_credit_acct
     end
   end
 
+  // Hold the checks off until reset has been seen at two edges in a row and one edge has
+  // followed. Each unit's reset copy powers up at any value for one edge, so a single
+  // reset edge does not mean that every unit was reset. The flags feed only the checks.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Update each partner queue
   for (genvar q = 0; q < 32; q++) begin : g_partner
     logic arrival;
@@ -152,15 +167,15 @@ module lnk_credit_acct
 
     // Keep the staged flits and the credits still to relay within the partner's queue
     assert property (@(posedge clk) disable iff (!rst_n)
-                     int'($signed(balance[q])) + int'(staged[q]) <= QUEUE_SLOTS)
+                     checks_on |-> int'($signed(balance[q])) + int'(staged[q]) <= QUEUE_SLOTS)
       else $error("queue %0d: credits relayed exceed the partner's free slots", q);
-    assert property (@(posedge clk) disable iff (!rst_n) sent |-> (staged[q] != 4'd0))
+    assert property (@(posedge clk) disable iff (!rst_n) checks_on && sent |-> (staged[q] != 4'd0))
       else $error("queue %0d: sent flit was not staged", q);
   end
 
   // Never relay more than the partner granted
   assert property (@(posedge clk) disable iff (!rst_n)
-                   relay_issue |-> !balance[relay_pick][6] && (7'(relay_amount) <= balance[relay_pick]) && (relay_amount != 3'd0))
+                   checks_on && relay_issue |-> !balance[relay_pick][6] && (7'(relay_amount) <= balance[relay_pick]) && (relay_amount != 3'd0))
     else $error("relay exceeds the partner's credits");
 
   // Collect own freed slots. At the start of an epoch the free slots are counted
@@ -191,7 +206,7 @@ module lnk_credit_acct
     // same for the whole epoch
     assign own_free[INIT_FREE_WIDTH*q +: INIT_FREE_WIDTH] = 6'(QUEUE_SLOTS) - queue_used[q] - pending[q];
 
-    assert property (@(posedge clk) disable iff (!rst_n) (7'(queue_used[q]) + 7'(pending[q])) <= 7'(QUEUE_SLOTS))
+    assert property (@(posedge clk) disable iff (!rst_n) checks_on |-> (7'(queue_used[q]) + 7'(pending[q])) <= 7'(QUEUE_SLOTS))
       else $error("queue %0d: occupancy and pending returns exceed the slots", q);
   end
 
@@ -222,7 +237,7 @@ module lnk_credit_acct
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) return_taken |-> return_valid && (6'(return_count) <= pending[return_queue]))
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on && return_taken |-> return_valid && (6'(return_count) <= pending[return_queue]))
     else $error("return taken beyond the pending count");
 
 endmodule

@@ -201,12 +201,27 @@ module lnk_link_ctrl
   assign echo_id = partner_id;
   assign echo_valid = partner_valid;
 
+  // Hold the checks off until reset has been seen at two edges in a row and one edge has
+  // followed. Each unit's reset copy powers up at any value for one edge, so a single
+  // reset edge does not mean that every unit was reset. The flags feed only the checks.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Check the state encoding and the fabric view
-  assert property (@(posedge clk) disable iff (!rst_n) state != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on |-> state != 2'd3)
     else $error("link state out of range");
-  assert property (@(posedge clk) disable iff (!rst_n) fab_link_up |-> $past(link_run))
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on && fab_link_up |-> $past(link_run))
     else $error("fabric link up outside RUN");
-  assert property (@(posedge clk) disable iff (!rst_n) link_run |-> partner_valid)
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on && link_run |-> partner_valid)
     else $error("link in RUN without a partner epoch");
 
 endmodule

@@ -576,64 +576,79 @@ module lnk_queue_ctrl
     mem_ctrl.out_entry = out_column_entry;
   end
 
+  // Hold the checks off until reset has been seen at two edges in a row and one edge has
+  // followed. Each unit's reset copy powers up at any value for one edge, so a single
+  // reset edge does not mean that every unit was reset. The flags feed only the checks.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Check the occupancy, pointers and credits of every queue
   for (genvar queue = 0; queue < 32; queue++) begin : g_check
     occupancy_check: assert property (@(posedge clk) disable iff (!rst_n)
-      queue_used[queue] <= 6'(QUEUE_SLOTS));
+      checks_on |-> queue_used[queue] <= 6'(QUEUE_SLOTS));
 
     full_check: assert property (@(posedge clk) disable iff (!rst_n)
-      queue_full[queue] == (queue_used[queue] == 6'(QUEUE_SLOTS)));
+      checks_on |-> queue_full[queue] == (queue_used[queue] == 6'(QUEUE_SLOTS)));
 
     credit_overflow_check: assert property (@(posedge clk) disable iff (!rst_n)
-      credited[queue] && !picked[queue] |-> fabric_credit[queue] != FABRIC_CREDIT_WIDTH'(CREDIT_MAX));
+      checks_on && credited[queue] && !picked[queue] |-> fabric_credit[queue] != FABRIC_CREDIT_WIDTH'(CREDIT_MAX));
 
     // Check that the slots between the delivered and the write pointer are the occupied ones
     pointer_check: assert property (@(posedge clk) disable iff (!rst_n)
-      (6'(write_pointer[queue] - sent_pointer[queue]) == queue_used[queue])
+      checks_on |-> (6'(write_pointer[queue] - sent_pointer[queue]) == queue_used[queue])
       && (6'(read_pointer[queue] - sent_pointer[queue]) <= queue_used[queue]));
 
     // Check that a read finds a written slot and takes a credit that the fabric granted
     read_data_check: assert property (@(posedge clk) disable iff (!rst_n)
-      picked[queue] |-> (write_pointer[queue] != read_pointer[queue])
+      checks_on && picked[queue] |-> (write_pointer[queue] != read_pointer[queue])
                         && ((fabric_credit[queue] != '0) || credited[queue]));
   end
 
   // Check that a slot is only allocated while it is free. A flit for a full queue breaks the
   // partner's credit rule and is dropped, so it is not an error of this unit.
   slot_free_check: assert property (@(posedge clk) disable iff (!rst_n)
-    stage4_valid |-> $past(queue_used[enq_queue]) < 6'(QUEUE_SLOTS));
+    checks_on && stage4_valid |-> $past(queue_used[enq_queue]) < 6'(QUEUE_SLOTS));
 
   total_check: assert property (@(posedge clk) disable iff (!rst_n)
-    (total_up == queue_total + 1'b1) && (total_down == queue_total - 1'b1));
+    checks_on |-> (total_up == queue_total + 1'b1) && (total_down == queue_total - 1'b1));
 
   // Check the allocation known from the announcement against the queues' own
   allocation_check: assert property (@(posedge clk) disable iff (!rst_n)
-    allocated_any == |allocated);
+    checks_on |-> allocated_any == |allocated);
 
   // Check the delivery copies against the port
   delivered_check: assert property (@(posedge clk) disable iff (!rst_n)
-    (delivered == (fab_tx_valid ? (32'(1) << out_queue) : 32'h0)) && (delivered_valid == fab_tx_valid)
+    checks_on |-> (delivered == (fab_tx_valid ? (32'(1) << out_queue) : 32'h0)) && (delivered_valid == fab_tx_valid)
     && (!fab_tx_valid || (delivered_queue == out_queue)));
 
   full_hint_check: assert property (@(posedge clk) disable iff (!rst_n)
-    enq_valid |-> enq_full == queue_full[enq_queue]);
+    checks_on && enq_valid |-> enq_full == queue_full[enq_queue]);
 
   // Check that the bank held free is the one that the allocation takes
   write_bank_check: assert property (@(posedge clk) disable iff (!rst_n)
-    allocated_any |-> write_hit[slot[1:0]]);
+    checks_on && allocated_any |-> write_hit[slot[1:0]]);
 
   // Check that no bank is read at the SRAM edge at which it is written
   bank_conflict_check: assert property (@(posedge clk) disable iff (!rst_n)
-    stage4_valid |-> !command_enable[stage4_bank]);
+    checks_on && stage4_valid |-> !command_enable[stage4_bank]);
 
   // Check that the two reads use two banks and the buffer never overfills
   read_pair_check: assert property (@(posedge clk) disable iff (!rst_n)
-    issue_b |-> issue_a && (bank_a != bank_b));
+    checks_on && issue_b |-> issue_a && (bank_a != bank_b));
 
   projected_check: assert property (@(posedge clk) disable iff (!rst_n)
-    projected <= LEVEL_WIDTH'(EGRESS_ENTRIES));
+    checks_on |-> projected <= LEVEL_WIDTH'(EGRESS_ENTRIES));
 
   entry_free_check: assert property (@(posedge clk) disable iff (!rst_n)
-    (load & entry_present & ~(4'(head_moving) << entry_read)) == 4'h0);
+    checks_on |-> (load & entry_present & ~(4'(head_moving) << entry_read)) == 4'h0);
 
 endmodule

@@ -241,10 +241,25 @@ module lnk_queue_mem
     end
   end
 
+  // Hold the checks off until reset has been seen at two edges in a row and one edge has
+  // followed. Each unit's reset copy powers up at any value for one edge, so a single
+  // reset edge does not mean that every unit was reset. The flags feed only the checks.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Check that every bank has one access per cycle and a write never meets a read
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
     single_access_check: assert property (@(posedge clk) disable iff (!rst_n)
-      !(mem_ctrl.write_valid && (mem_ctrl.write_bank == 2'(bank)) && mem_ctrl.read_enable[bank]));
+      checks_on |-> !(mem_ctrl.write_valid && (mem_ctrl.write_bank == 2'(bank)) && mem_ctrl.read_enable[bank]));
   end
 
 endmodule

@@ -216,18 +216,33 @@ module lnk_rx_align
     assign flit_crc[lane] = crc;
   end
 
+  // Hold the checks off until reset has been seen at two edges in a row and one edge has
+  // followed. Each unit's reset copy powers up at any value for one edge, so a single
+  // reset edge does not mean that every unit was reset. The flags feed only the checks.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Check the take rule against the lane's count
   for (genvar lane = 0; lane < 8; lane++) begin : g_check
     take_ready_check: assert property (@(posedge clk) disable iff (!rst_n)
-      take_next[lane] |-> lane_ready[lane]);
+      checks_on && take_next[lane] |-> lane_ready[lane]);
   end
 
   // Check that a flit is only formed from a lockstep take or a completed hold
   flit_lockstep_check: assert property (@(posedge clk) disable iff (!rst_n)
-    flit_valid_next && aligned |-> lockstep_taken);
+    checks_on && flit_valid_next && aligned |-> lockstep_taken);
 
   // Check that a hold never outlasts its limit
   hold_limit_check: assert property (@(posedge clk) disable iff (!rst_n)
-    hold_timer <= TIMER_WIDTH'(HOLD_LIMIT));
+    checks_on |-> hold_timer <= TIMER_WIDTH'(HOLD_LIMIT));
 
 endmodule

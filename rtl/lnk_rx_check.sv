@@ -219,26 +219,41 @@ module lnk_rx_check
     end
   end
 
+  // Hold the checks off until reset has been seen at two edges in a row and one edge has
+  // followed. Each unit's reset copy powers up at any value for one edge, so a single
+  // reset edge does not mean that every unit was reset. The flags feed only the checks.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Check that the address check sees its inputs from exactly one cycle before
   address_timing_check: assert property (@(posedge clk) disable iff (!rst_n)
-    (rx_addr_drop || enq_valid) |-> $past(check_valid) && $past(flit_valid, 2));
+    checks_on && (rx_addr_drop || enq_valid) |-> $past(check_valid) && $past(flit_valid, 2));
 
   // Check that the queue write and the address drop never meet
   outcome_check: assert property (@(posedge clk) disable iff (!rst_n)
-    !(rx_addr_drop && enq_valid));
+    checks_on |-> !(rx_addr_drop && enq_valid));
 
   // Check that only flits of the current epochs are accepted
   epoch_check: assert property (@(posedge clk) disable iff (!rst_n)
-    (rx_credit_valid || enq_valid || rx_addr_drop)
+    checks_on && (rx_credit_valid || enq_valid || rx_addr_drop)
     |-> (rx_hdr_init_id == $past(partner_epoch)) && $past(partner_epoch_valid)
         && rx_hdr_echo_valid && (rx_hdr_echo_id == $past(own_epoch)));
 
   // Check that every queued flit was announced a cycle before
   hint_check: assert property (@(posedge clk) disable iff (!rst_n)
-    enq_valid |-> $past(enq_hint_valid) && ($past(enq_hint_queue) == enq_queue));
+    checks_on && enq_valid |-> $past(enq_hint_valid) && ($past(enq_hint_queue) == enq_queue));
 
   // Check that one episode sends one NAK
   nak_once_check: assert property (@(posedge clk) disable iff (!rst_n)
-    rx_nak_request |-> !$past(nak_active));
+    checks_on && rx_nak_request |-> !$past(nak_active));
 
 endmodule

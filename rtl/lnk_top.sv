@@ -623,11 +623,26 @@ module lnk_top
     .mem_ctrl            (queue_mem_ctrl)
   );
 
+  // Hold the checks off until reset has been seen at two edges in a row and one edge has
+  // followed. Each unit's reset copy powers up at any value for one edge, so a single
+  // reset edge does not mean that every unit was reset. The flags feed only the checks.
+  logic queue_reset_before = 1'b0;
+  logic queue_reset_seen = 1'b0;
+  logic queue_checks_on = 1'b0;
+
+  always @(posedge core_clk_root) begin
+    queue_reset_before <= !queue_rst_n;
+    if (!queue_rst_n && queue_reset_before) begin
+      queue_reset_seen <= 1'b1;
+    end
+    queue_checks_on <= queue_reset_seen;
+  end
+
   // Check the receive latency. A queue write command is issued at E4 for the flit that filled
   // the input registers at E1, and the queue memory writes it at E6, six cycles after it left
   // the lanes.
   rx_write_latency_check: assert property (@(posedge core_clk_root) disable iff (!queue_rst_n)
-    queue_mem_ctrl.write_valid |-> $past(rx_flit_valid, 3) && ($past(enq_flit) == $past(rx_flit, 3)));
+    queue_checks_on && queue_mem_ctrl.write_valid |-> $past(rx_flit_valid, 3) && ($past(enq_flit) == $past(rx_flit, 3)));
 
   lnk_queue_mem u_queue_mem (
     .clk         (core_clk_root),

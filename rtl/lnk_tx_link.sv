@@ -330,23 +330,38 @@ module lnk_tx_link
     end
   end
 
+  // Hold the checks off until reset has been seen at two edges in a row and one edge has
+  // followed. Each unit's reset copy powers up at any value for one edge, so a single
+  // reset edge does not mean that every unit was reset. The flags feed only the checks.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Check the window, the single port and the replayed data
-  assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 9'(REPLAY_WINDOW))
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on |-> outstanding <= 9'(REPLAY_WINDOW))
     else $error("more than %0d flits outstanding", REPLAY_WINDOW);
-  assert property (@(posedge clk) disable iff (!rst_n) (next_seq - last_acked - 10'd1) == 10'(outstanding))
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on |-> (next_seq - last_acked - 10'd1) == 10'(outstanding))
     else $error("window registers disagree");
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && send_sequenced))
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on |-> !(read_issue && send_sequenced))
     else $error("replay read and write in the same cycle");
   assert property (@(posedge clk) disable iff (!rst_n)
-                   read_issue |-> ((next_seq - replay_seq) != 10'd0) && ((next_seq - replay_seq) <= 10'(REPLAY_WINDOW)))
+                   checks_on && read_issue |-> ((next_seq - replay_seq) != 10'd0) && ((next_seq - replay_seq) <= 10'(REPLAY_WINDOW)))
     else $error("replay read of a row that does not hold an outstanding flit");
   assert property (@(posedge clk) disable iff (!rst_n || !link_run)
-                   send_replay |-> (mem_rdata[HDR_SEQ_LSB +: HDR_SEQ_WIDTH] == $past(replay_seq, 2)))
+                   checks_on && send_replay |-> (mem_rdata[HDR_SEQ_LSB +: HDR_SEQ_WIDTH] == $past(replay_seq, 2)))
     else $error("replayed flit carries the wrong sequence number");
-  assert property (@(posedge clk) disable iff (!rst_n) replay_pipe[1] |-> !marker_slot)
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on && replay_pipe[1] |-> !marker_slot)
     else $error("replay slot meets a marker");
   assert property (@(posedge clk) disable iff (!rst_n)
-                   $past(tx_valid[CRC_LANE] && !tx_marker[CRC_LANE], TX_CRC_DELAY)
+                   checks_on && $past(tx_valid[CRC_LANE] && !tx_marker[CRC_LANE], TX_CRC_DELAY)
                    |-> (tx_crc == flit_crc_field($past(tx_word, TX_CRC_DELAY))))
     else $error("transmit CRC not returned %0d cycles after its word", TX_CRC_DELAY);
 

@@ -131,12 +131,27 @@ module lnk_tx_stage
     end
   end
 
+  // Hold the checks off until reset has been seen at two edges in a row and one edge has
+  // followed. Each unit's reset copy powers up at any value for one edge, so a single
+  // reset edge does not mean that every unit was reset. The flags feed only the checks.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Check the fabric against its credits
-  assert property (@(posedge clk) disable iff (!rst_n) fab_valid |-> (level != COUNT_WIDTH'(STAGE_DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on && fab_valid |-> (level != COUNT_WIDTH'(STAGE_DEPTH)))
     else $error("staging FIFO written while full");
-  assert property (@(posedge clk) disable iff (!rst_n) fab_valid |-> (fabric_held != '0) && !credits_dropped)
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on && fab_valid |-> (fabric_held != '0) && !credits_dropped)
     else $error("fabric sent a flit without a staging credit");
-  assert property (@(posedge clk) disable iff (!rst_n) head_take |-> head_valid)
+  assert property (@(posedge clk) disable iff (!rst_n) checks_on && head_take |-> head_valid)
     else $error("staging FIFO read while empty");
 
 endmodule
