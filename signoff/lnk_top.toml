@@ -105,3 +105,30 @@ reason = "the register answer is written at the edge that sets the acknowledge a
 [[fault]]
 patch = "tests/cases/faults/instance_block_bit7.patch"
 fails = "bench:run/test=instances"
+
+# Faults in the drop flags, each of which run instances must catch
+[[fault]]
+name = "flag_never_set"
+build = "sed -i -e 's/(8.d1 << addr_drop_instance)/0/' rtl/lnk_top_regs.sv"
+fails = "bench:run/test=instances"
+
+[[fault]]
+name = "flag_of_wrong_instance"
+build = "sed -i -e 's/(8.d1 << addr_drop_instance)/(1 << (addr_drop_instance ^ 1))/' rtl/lnk_top_regs.sv"
+fails = "bench:run/test=instances"
+
+[[fault]]
+name = "clear_wins_on_same_edge"
+build = "sed -i -e 's/drop_set | (drop_instances & ~drop_clear);/~(~(drop_set | drop_instances) | drop_clear);/' rtl/lnk_top_regs.sv"
+fails = "bench:run/test=instances"
+
+[[fault]]
+name = "flag_kept_by_core_reset"
+build = "sed -i -e 's/drop_instances <= 8.d0;/drop_instances <= drop_instances;/' rtl/lnk_top_regs.sv"
+fails = "bench:run/test=instances"
+
+# The replay read in flight sent in the first cycle out of RUN, which run recovery must catch
+[[fault]]
+name = "replay_sent_outside_run"
+build = "sed -i -e 's/send_replay = link_run \\&\\& !marker_slot/send_replay = !marker_slot/' rtl/lnk_tx_link.sv"
+fails = "bench:run/test=recovery"
