@@ -148,7 +148,7 @@ Fabric timing in cycles:
 
 * A flit presented in cycle n is captured at edge n+1 into the staging FIFO.
 * After ``fab_link_up`` rises, the port sends one ``fab_rx_credit`` pulse per free staging
-  entry (8 when the FIFO is empty) on consecutive cycles, and then one pulse for each entry
+  entry (11 when the FIFO is empty) on consecutive cycles, and then one pulse for each entry
   that leaves the staging FIFO. The staging FIFO covers a fabric loop of up to 8 cycles from a
   credit pulse to the flit it pays for.
 * After ``fab_link_up`` rises, the port relays the partner's free slots for each queue less its

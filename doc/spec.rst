@@ -88,7 +88,7 @@ Every number that verification needs is given here once. The text below refers t
      - 32 of 32 slots
      - Queue q = instance x 4 + virtual channel.
    * - Staging FIFO
-     - 8 entries
+     - 11 entries
      - Flits from the fabric, one staging credit each.
    * - Egress FIFO
      - 4 entries
@@ -653,7 +653,10 @@ Queues and banks
 ~~~~~~~~~~~~~~~~
 
 Queue q = instance x 4 + vc has 32 fixed slots, so an instance owns 128 flits. Slot i of queue
-q lies in bank i mod 4, row 8q + i / 4. A bank is four SRAMs, and SRAM slice j holds flit bits
+q lies in bank (i + o) mod 4, row 8q + i / 4, where o is the queue's 2-bit bank offset. The
+offset is set when a flit is announced for an empty queue, so that the queue's next slot lies in
+the bank after the one given to the last queue that started from empty, and it never changes
+while the queue holds a flit. A bank is four SRAMs, and SRAM slice j holds flit bits
 128j+127 to 128j. Writes always win a bank. The receive check names the queue of each request
 or response one cycle before it is queued, so the scheduler learns the bank of its write three
 cycles before the write and starts no read there. A flit that is then dropped keeps its bank
@@ -682,9 +685,13 @@ queues. Within a queue it is the order of arrival.
 
 A single read per cycle is not enough. With four queues full and their heads in one bank, the
 writes that refill them fall in the same bank for four cycles in every 100 or so, and output
-drops to about 960 per thousand. With two reads, a cycle without a conflict refills the egress
-FIFO faster than the fabric drains it, and with four active queues the writes leave one bank
-after at most four cycles, which the FIFO covers.
+drops to about 960 per thousand. A second read helps only when the queues that hold credits have
+their heads in different banks. Queues that start together get consecutive bank offsets, so
+queues filled together and served in turn keep their heads in four banks. After a conflict the
+queue left with a credit is read beside the next one, and the egress FIFO gains the flit that
+covers later conflicts. The first conflict after the fabric resumes still costs one cycle.
+Queues whose heads come to share a bank through unequal service keep sharing it until one of
+them empties.
 
 When ``fab_link_up`` falls, the egress FIFO is emptied and its flits stay in their queues, so
 they reach the fabric after the link is up again.
@@ -810,7 +817,8 @@ oldest unacknowledged flit, counted in ``REPLAYS``. The replay proceeds as follo
    ``echo_valid`` are the current ones, and the lanes compute the CRC again.
 3. The replay ends when the newest flit has been resent. A NAK that arrives during a replay
    restarts it at the NAK's ack + 1. Reads already issued are still sent, and the receiver drops
-   them as out of sequence. An acknowledgement that passes the next read moves the read on to
+   them as out of sequence. A read still in flight when the link leaves RUN is dropped, and its
+   slot carries a null flit. An acknowledgement that passes the next read moves the read on to
    the oldest unacknowledged flit.
 
 A replayed flit never carries an old acknowledgement, so a late replay cannot acknowledge
@@ -880,7 +888,11 @@ flits, and a queue that was full at the partner's reset gets its credits back. T
 shows that K never exceeds F when RUN begins, so the withholding is a safeguard.
 
 When ``fab_link_up`` rises, the port grants one staging credit for every free staging entry,
-one pulse per cycle, and the fabric's credits for the egress queues start at zero.
+one pulse per cycle, and the fabric's credits for the egress queues start at zero. A flit
+presented in cycle m is written at edge m+1, leaves the staging FIFO in cycle m+1 at the
+earliest and frees its credit pulse in cycle m+3, so a fabric loop of L cycles from a pulse to
+the flit that it pays for needs L + 3 entries. The 11 entries cover the 8 cycles that the
+interface allows.
 
 Credit loop
 ~~~~~~~~~~~

@@ -312,9 +312,9 @@ def tx_restart_idle_words(phase, receive_lag=0):
 
 # Queue store
 
-def slot_location(queue, slot):
-    """Slot i of queue q lies in bank i mod 4, row 8q + i/4."""
-    return slot % BANKS, 8 * queue + slot // BANKS
+def slot_location(queue, slot, offset=0):
+    """Slot i of queue q lies in bank (i + o) mod 4, row 8q + i/4, for the queue's bank offset o."""
+    return (slot + offset) % BANKS, 8 * queue + slot // BANKS
 
 
 # Link layer
@@ -786,15 +786,17 @@ def self_test(inject_fault, seed):
           "a late receive report must only add idle words")
     progress(f"transmit restart: {TX_RESTART_IDLE} idle words at every phase, more with a late receive report")
 
-    progress("queue slots: every slot in its own bank row")
-    seen = set()
-    for queue in range(QUEUES):
-        for slot in range(SLOTS):
-            bank, row_index = slot_location(queue, slot)
-            check(0 <= row_index < 256, "row outside the SRAM")
-            seen.add((bank, row_index))
-    check(len(seen) == QUEUES * SLOTS, "two slots share a location")
-    check(slot_location(9, 13) == (1, 75), "slot 13 of queue 9 must be bank 1 row 75")
+    progress("queue slots: every slot in its own bank row at every bank offset")
+    for offset in range(BANKS):
+        seen = set()
+        for queue in range(QUEUES):
+            for slot in range(SLOTS):
+                bank, row_index = slot_location(queue, slot, offset)
+                check(0 <= row_index < 256, "row outside the SRAM")
+                seen.add((bank, row_index))
+        check(len(seen) == QUEUES * SLOTS, f"two slots share a location at bank offset {offset}")
+    check(slot_location(9, 13) == (1, 75), "slot 13 of queue 9 must be bank 1 row 75 at offset 0")
+    check(slot_location(9, 13, 2) == (3, 75), "slot 13 of queue 9 must be bank 3 row 75 at offset 2")
 
     progress("header: pack and unpack every field")
     fields = {name: rng.getrandbits(width) for name, (lsb, width) in HEADER_FIELDS.items()}
