@@ -172,9 +172,14 @@ specification. The clock trace and the start guard belong to release 1.4's ECO s
        and with one read per cycle the output stays at 960 per thousand.
      - high
      - The scheduler may start two reads per cycle in two banks that are not being written,
-       into a four-entry egress FIFO that feeds the fabric through conflict cycles.
-     - ``bank_conflict``, ``stall_instance``
-     - Passes. ``bank_conflict`` carries 1000 flits per thousand cycles after the restart.
+       into a four-entry egress FIFO that feeds the fabric through conflict cycles. Each queue
+       takes a bank offset when it starts from empty, so that queues filled together keep their
+       heads in different banks and the second read can be used.
+     - ``bank_conflict``, ``bank_turn``, ``stall_instance``
+     - Passes. ``bank_conflict`` carries 999.5 flits per thousand cycles after the restart, and
+       ``bank_turn``, whose longer channels put the refilling writes in the heads' bank, at least
+       999 in both settings. Queues whose heads come to share a bank through unequal service
+       are not covered (see the specification's section "Egress to the fabric").
    * - R2-2
      - The reset synchronizer's output fell asynchronously into synchronous-reset flops. A ring
        node's request flop could miss the reset while its address and data flops were cleared,

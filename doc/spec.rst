@@ -1903,7 +1903,7 @@ The top-level testbench surrounds the port with models of its neighbours. A link
 runs the link layer of this specification behind the assumed PHY and channel latency, a fabric
 model on each side sends and takes flits under the credit rules, a ring master reaches the
 registers, and a scoreboard follows every flit from its sender to the fabric or the partner. The
-eighteen scenarios are grouped into seven runs, which you select with the plusarg
+twenty-one scenarios are grouped into seven runs, which you select with the plusarg
 ``+test=NAME`` (``workload``, ``ppm_plus``, ``ppm_minus``, ``resets``, ``recovery``,
 ``window_edges`` or ``instances``). They are grouped because the sign-off command allows a
 testbench at most twelve runs, which together must finish within 40 seconds, as gate-level
@@ -1976,6 +1976,12 @@ six cycles, and report the largest latency of every scenario.
        from power-up.
      - The throughput and counter checks of ``workload``, and ``RX_OVERFLOWS`` and
        ``RX_UNDERFLOWS`` read 0 on every lane.
+   * - ``fabric_turnaround``
+     - ``ppm_plus``
+     - Running link after ``ppm_plus``.
+     - The fabric holds each staging credit for 6 and then 8 cycles from its pulse before the
+       flit that it pays for. With four instances active, ``fab_rx`` carries at least 999 flits per
+       thousand cycles over 2,048 cycles at each turnaround.
    * - ``ppm_minus``
      - ``ppm_minus``
      - Fresh reset, needed because the partner runs 200 ppm slow with up to 4 words of lane skew
@@ -2029,6 +2035,14 @@ six cycles, and report the largest latency of every scenario.
        fabric within two marker periods and 1,024 cycles. The other lanes count no FIFO overflow,
        lane 3's transmit latency moves by at most one word, and the link neither falls nor loses a
        flit.
+   * - ``replay_exit``
+     - ``recovery``
+     - Running link after ``reset_lane``.
+     - Six times the partner holds its acknowledgement until the port replays at 256 outstanding
+       flits, and the link leaves RUN 23 to 161 cycles into the replays: three times by a partner
+       link restart held in DOWN for 2, 21 and 40 cycles, and three times by a write of 0 to
+       ``LINK_CONTROL.link_enable``. No sequenced flit leaves the port outside RUN, the link
+       returns each time, and ``REPLAY_DISCARDED`` covers the flits lost to the partner.
    * - ``window_edges``
      - ``window_edges``
      - Fresh reset with both windows of every instance written, needed because the window words
@@ -2040,14 +2054,22 @@ six cycles, and report the largest latency of every scenario.
        its ``INSTANCE_BLOCK`` bit is set and passes once it is cleared.
    * - ``bank_conflict``
      - ``instances``
-     - Fresh reset, needed because the queue heads must be at slot 0 and the windows of the other
-       instances empty.
+     - Fresh reset, needed because the four queues must start from empty, which places their heads
+       in four banks, and the windows of the other instances must be empty.
      - Requests of the six instances without windows are dropped and counted in
        ``ADDR_DROPS``. Four queues fill while the fabric grants no credit, and after it resumes
        each fabric link carries at least 999 flits per thousand cycles over 2,048 cycles.
+   * - ``bank_turn``
+     - ``instances``
+     - Running link after ``bank_conflict``, which leaves four queues of other instances unused.
+     - In two settings, four queues of four instances, one each, are filled in strict turn while
+       the fabric grants nothing, with the partner's channel from the port 6 and then 5 cycles
+       longer than the assumed one. The fabric then grants one credit per cycle in turn, and
+       ``fab_tx`` carries at least 999 flits per thousand cycles over the 2,048 cycles from the
+       first flit out.
    * - ``stall_instance``
      - ``instances``
-     - Running link after ``bank_conflict``.
+     - Running link after ``bank_turn``.
      - Instance 2 is stalled at the fabric until it holds its 128 flits. The other three
        instances then carry at least 999 flits per thousand cycles each way, and no credit of a
        stalled queue returns. A window word write reaches that register alone.
@@ -2098,9 +2120,17 @@ transfer may be offered while ``fab_link_up`` is low, and ``fab_link_up`` must s
 core reset and ``ring_out_valid`` during a ring reset. Every flit must reach the fabric or the
 partner in order within its queue and with the content that was sent. The partner model checks
 the acknowledgement range, the 256-flit window, the 32-slot limit of each queue and every credit
-return, and that a flit sent again carries the same content. At the end of each scenario the
+return, and that a flit sent again carries the same content. It also checks that every request,
+response and credit flit from the port carries an echo and belongs to the epoch of the last init
+flit received, so that no sequenced flit leaves the port outside RUN. At the end of each scenario the
 traffic is drained, every credit must be back with nothing outstanding, and every lane must have
 shown at least one transmit restart behind idle words.
+
+The lane testbench runs one lane against a partner model in twelve runs (``lane_*``).
+``lane_late_rx_clock`` powers up from random two-state flop values with ``rx_fclk`` stopped,
+releases the ring reset and then the core reset, and starts ``rx_fclk`` 300 core cycles later.
+The lane must report neither lock nor word until then, lock at the partner's first marker and
+carry words both ways, with every assertion of the design holding throughout.
 
 Protocol models
 ---------------
