@@ -4,16 +4,18 @@ Kuldiga-LNK design review
 The plan was reviewed against the requirements before design work, by reviewers who had no part in
 it, and a second review later worked further cases through it. The spare cells and the
 ``INSTANCE_BLOCK`` register of release 1.3 were reviewed the same way (DR-15 to DR-17), and so was
-release 1.4's ``ADDR_DROP_INSTANCES``, made in metal alone on release 1.3.1's routed top, across
-its operation, limits, mode changes, resets and budgets (DR-18 to DR-22). Each row below is a
-finding, with the case that shows it, the fix now in the specification or the reason for none, the
-test or run that covers it, and where that test stands. No requirement was eased.
+``ADDR_DROP_INSTANCES`` across its operation, limits, mode changes, resets and budgets (DR-18 to
+DR-22). Release 1.4 made that register in metal alone on release 1.3.1's routed top, and it is
+now part of the RTL. Each row below is a finding, with the case that shows it, the fix now in the
+specification or the reason for none, the test or run that covers it, and where that test
+stands. No requirement was eased.
 
 Runs named ``lane_*`` belong to the lane testbench, and the other names to scenarios of the top
 testbench, which the specification's section "Verification" places in the top testbench's runs.
 Flat timing with the per-lane sheet, the scan shift simulation, the four-state check
 and the spare check are the project's own checks, and the protocol models are described in the
-specification. The clock trace and the start guard belong to release 1.4's ECO stage.
+specification. The clock trace and the start guard belong to release 1.4's ECO stage, which is
+outside the build and runs at that release's commit, 56216ac.
 
 .. list-table::
    :header-rows: 1
@@ -254,17 +256,19 @@ specification. The clock trace and the start guard belong to release 1.4's ECO s
        leaves beside the register logic are those of the window words' clock gates (87 with their
        copies), which have an edge only at a write of their word.
      - high
-     - The flags take ungated leaves of the ``core_clk`` tree and are linked into the chain
-       between flops of their own leaf. The plan's one leaf, that of ``rx_addr_drop``, failed
-       sign-off's clock slew limit with all eight flags on it, so each flag takes the nearest
-       ungated leaf. The ECO stage traces each new clock pin to the root and fails on a clock
-       gate.
-     - The ECO stage's clock trace (run record "Release 1.4 ECO", section "The layout step"),
-       the bench's single isolated drops
-     - Closed. In run eco-19 and the release run each flag's clock traces to ``core_clk`` through
-       16 or 18 buffers and the clock multiplexer, with no clock gate. In run ``instances`` of the
-       patched bench, single drops with no ring access within 69 cycles set their bits
-       (signoff-eco-6's bench check and ``make eco-bench``).
+     - The flags take ungated leaves of the ``core_clk`` tree. In the RTL they are clocked by the
+       ungated core clock with the top's other registers. At release 1.4 each flag took the
+       nearest ungated leaf, because the plan's one leaf, that of ``rx_addr_drop``, failed
+       sign-off's clock slew limit with all eight flags on it, and the ECO stage traced each new
+       clock pin to the root and failed on a clock gate.
+     - The top bench's single isolated drops in run ``instances``, and at release 1.4 the ECO
+       stage's clock trace (run record "Release 1.4 ECO", section "The layout step")
+     - Closed. At release 1.4 (commit 56216ac) each flag's clock traced to ``core_clk`` through
+       16 or 18 buffers and the clock multiplexer, with no clock gate (run eco-19 and the release
+       run), and single drops with no ring access within 69 cycles set their bits in run
+       ``instances`` of the patched bench (signoff-eco-6's bench check and ``make eco-bench``).
+       The top bench now sends these drops itself. The clock trace applies to changes in metal
+       alone and to release 1.4's ECO.
    * - DR-19
      - As reported, a rebuilt release 1.3.1 top that differs from the taped-out one in one master
        or place (after a tool change, or with another size chosen by the scan enable sizing step)
@@ -272,26 +276,33 @@ specification. The clock trace and the start guard belong to release 1.4's ECO s
      - high as reported, already covered
      - No change of substance. ``make release-hashes`` already proves the rebuilt final DEF and
        views equal to release 1.3's by SHA-256, and the GDS streams differ only in their date
-       records. The ECO stage refuses a start that fails that check.
-     - The ECO stage's start guard against the release 1.3 hashes, seen to stop on a start with
-       one cell moved
-     - Closed. ``make eco-start-selftest`` stops the stage on a copy of the build with one fill
-       cell moved by 54 database units, and the release run's ECO ran only after the guard
-       found all ten files equal (run record "Release 1.4 ECO").
+       records. Release 1.4's ECO stage refuses a start that fails that check.
+     - At release 1.4, the ECO stage's start guard against the release 1.3 hashes, seen to stop
+       on a start with one cell moved
+     - Closed. At release 1.4 (commit 56216ac) ``make eco-start-selftest`` stopped the stage on a
+       copy of the build with one fill cell moved by 54 database units, and the release run's
+       ECO ran only after the guard found all ten files equal (run record "Release 1.4 ECO").
+       The guard applies to changes in metal alone and to release 1.4's ECO. The top is now laid
+       out from its RTL and starts from no released layout.
    * - DR-20
      - The eight scan enable pins and their wire join a ``scan_en`` branch whose buffers release
        1.3 sized on the flow's slews, which sign-off reads about twice as high. A branch at 60% of
        the limit in the flow reads 120% in sign-off and fails, and no driver can be resized.
      - medium
-     - The slew difference between the flow's and sign-off's extraction is diagnosed first, the
-       ECO stage times on parasitics that agree with sign-off's, and a branch that gains the new
-       pins is held by a spare BUFx4 or by its route.
-     - Run record "Scan enable slew, flow against sign-off", the ECO sign-off's electrical check
+     - The slew difference between the flow's and sign-off's extraction is diagnosed first. At
+       release 1.4 the ECO stage timed on parasitics that agreed with sign-off's, and a branch
+       that gained the new pins was held by a spare BUFx4 or by its route. The flags are now
+       flops of the RTL, so the flow builds and repairs the ``scan_en`` tree with their pins on
+       it.
+     - Run record "Scan enable slew, flow against sign-off", the top's sign-off electrical check,
+       and at release 1.4 the ECO sign-off's
      - Closed. The record gives the cause (the router's timer propagates no slew through a tree
-       held by case analysis), and the ECO stage lifts the case analysis to read the tree's slews;
-       its timing on sign-off's extraction agrees with sign-off within 3 ps of slack. The ECO's
-       sign-off electrical check passes (signoff-eco-6), with no repeater needed on the branches
-       that gained the flags.
+       held by case analysis). At release 1.4 (commit 56216ac) the ECO stage lifted the case
+       analysis to read the tree's slews, its timing on sign-off's extraction agreed with
+       sign-off within 3 ps of slack, and the ECO's sign-off electrical check passed
+       (signoff-eco-6), with no repeater needed on the branches that gained the flags. A branch
+       whose drivers cannot be resized is a case of changes in metal alone and of release 1.4's
+       ECO.
    * - DR-21
      - The plan set a flag at the edge that registers the drop (D), while the logic sets it at
        D+1. A single drop at D and a clearing write at D+1 then leave the bit 0 by the words and 1
@@ -302,14 +313,16 @@ specification. The clock trace and the start guard belong to release 1.4's ECO s
        ``ADDR_DROPS`` counts, with the set winning over a clear on one edge. The bench sends single
        requests of one blocked instance at -2 to +2 cycles around the access edge of a clearing
        write, reads the register after each, and covers both on one edge.
-     - The bench's same-edge sequence with its cover point, and the ``[[fault]]`` in which the
-       clear wins
-     - Closed. Run ``instances`` of the patched bench sends single requests of instance 4 at
-       offsets -2 to +2 around the access edges of clearing writes and reads, checks each read
-       against the interface, and its cover point sees a set and a clear on one edge; the
-       ``[[fault]]`` in which the clear wins fails that run (signoff-eco-6, faults 4 of 4). The
-       reference model's self-test checks the rule at offsets -2 to +2 and fails when the clear
-       wins.
+     - The top bench's same-edge sequence with its cover point, and the ``[[fault]]`` in which
+       the clear wins, in the top's sign-off configuration
+     - Closed. Run ``instances`` of the top bench sends single requests of instance 4 at offsets
+       -2 to +2 around the access edges of clearing writes and reads, checks each read against
+       the interface, and counts in a cover point the edges on which a set and a clear meet. The
+       top's sign-off configuration plants the fault in which the clear wins, with the three
+       other faults of the flags, in the top's RTL, and each must fail that run. At release 1.4
+       (commit 56216ac) the patched bench's cover point saw a set and a clear on one edge, and
+       the fault failed the run (signoff-eco-6, faults 4 of 4). The reference model's self-test
+       checks the rule at offsets -2 to +2 and fails when the clear wins.
    * - DR-22
      - Firmware reads 0x20 and writes 0x20. The write completes, but a ring reset loses the
        answer, instance 5 is dropped again, and the repeated write clears that drop unseen.

@@ -393,20 +393,13 @@ The lane is one layout placed eight times, so a change in the lane's metal chang
 lanes alike, and the lane's spares serve the lane's own logic only. The top's routing reaches no
 spare inside a lane.
 
-Release 1.4 is the first such change. It adds ``ADDR_DROP_INSTANCES`` to the top in the metal and
-via layers alone, on release 1.3.1's routed top, so the base layers, the outline, the pins and
-both lanes stay as they are. Its terms take 8 spare registers, 59 spare gates and one BUFx4 at
-the top, slew repair on its long wires takes 21 further spare BUFx4 cells, and hold repair on
-three scan links takes three pairs of spare inverters. The run record "Release 1.4 ECO" lists
-every spare used and every spare left, cluster by cluster (``runs/eco_drop_flags_spares.csv``
-and ``runs/eco_drop_flags_clusters.csv``). In all the change uses 95 of the top's 1,680 spare
-cells, in 25 of its 80 clusters, and leaves 1,585; 55 clusters are untouched. The lanes keep all
-168 of theirs. The eight flags join the top's scan chains, so 152 of its 160 spare registers stay
-out of them, and the chains grow by eight flops in all: chain 17 (``scan_in[17]`` to
-``scan_out[17]``) from 1,876 to 1,882 flops and chain 18 from 1,876 to 1,878. The load length
-is still set by the lanes' chains (2,679 flops), so a load takes 2,745 shift cycles as before.
-Take the chain order and polarity from release 1.4's netlist; each flag inverts, and each chain
-gains an even number of them, so no chain changes its polarity.
+No spare is in use. Every spare of both levels stands as placed, with its inputs on its tie net
+and its output open. The eight flags of ``ADDR_DROP_INSTANCES`` are ordinary flops of the top,
+which the flow places, clocks and stitches into the top's scan chains like the others, so their
+chain order and polarity are read from the delivered netlist as the section "Scan" describes.
+Release 1.4 built the register in metal alone on release 1.3.1's routed top, from spares of the
+top. The run record "Release 1.4 ECO" lists the spares and scan links that it used, and that
+layout is rebuilt only from release 1.4's commit.
 
 Spare gates
 ~~~~~~~~~~~

@@ -562,7 +562,7 @@ Top registers
      - 0
      - Bit i is set when the address check drops a request of GPU instance i, for either cause.
        It stays set until 1 is written to it, and a write of 0 leaves it as it is. Reset by the
-       core reset only, like ``ADDR_DROPS``. From release 1.4.
+       core reset only, like ``ADDR_DROPS``.
    * - 0x100 + 8i + 4w
      - ``WINDOW_BASE_LOW``
      - [31:0]
@@ -723,14 +723,10 @@ Spare cells
 -----------
 
 From release 1.3 the netlists of both levels contain spare cells for changes made in metal alone.
-In release 1.3.1 they carry no function, no spare register is in a scan chain or on a clock tree,
-and no spare output drives anything. Release 1.4 builds ``ADDR_DROP_INSTANCES`` from spares of
-the top. Its eight flag registers are spare registers on ungated leaves of the ``core_clk``
-tree, each on the leaf nearest to it, and in the top's scan chains, and its gates are spare
-gates; in all it uses 95 of the top's 1,680 spares and none of the lanes'. Every spare that it does not use stays as placed, with its
-inputs tied and its output open. The specification's section "Spare cells" gives their grid and
-the number of clusters at each level, and its section "Release 1.4 in metal alone" the spares
-that the change takes.
+They carry no function, no spare register is in a scan chain or on a clock tree, and no spare
+output drives anything. The flags of ``ADDR_DROP_INSTANCES`` are ordinary flops of the top, not
+spares. The specification's section "Spare cells" gives the grid and the number of clusters at
+each level.
 
 Each spare is named ``spare_<row>_<column>_<cell>``. The row and column number its cluster on the
 level's grid, rows from the south and columns from the west within a row, and ``<cell>`` is one

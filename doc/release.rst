@@ -59,9 +59,11 @@ builds what its release holds:
      - Both levels, with ``FLOW_THREADS=8`` added to ``make signoff`` (see "Rebuilding release
        1.0").
 
-From release 1.3 on, the main line rebuilds no earlier release. Its RTL holds ``INSTANCE_BLOCK``,
-both layouts hold spare cells, and the ECO's patches, flow and sign-off configuration are gone,
-so releases 1.0 to 1.2 are rebuilt from their own commits alone.
+The main line rebuilds no earlier release. Its RTL holds ``INSTANCE_BLOCK`` and
+``ADDR_DROP_INSTANCES``, and both levels are laid out from it with their spare cells unused.
+Release 1.4's patches, terms, ECO stage, checks, bench make file and configuration stay in the
+tree but are outside the build and CI, and they run only at commit 56216ac. Every release is
+therefore rebuilt from its own commit.
 
 Release 1.4
 -----------
@@ -90,6 +92,9 @@ release-hashes`` checks it.
   "Scan enable slew, flow against sign-off" gives the cause, and the ECO stage times on
   sign-off's extraction.
 * The hand-off views of the top are the ECO'd top's. The lane's are release 1.3.1's.
+
+The targets above (``make eco``, ``make eco-views``, ``make eco-checks`` and ``make eco-bench``)
+are those of commit 56216ac. The main line holds the register in its RTL and does not build them.
 
 Runs behind the figures of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

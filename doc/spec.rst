@@ -1726,175 +1726,21 @@ The top's spares leave about 0.24% of headroom under the 2% at placement, room f
 clusters. The clock trees and the repair after placement add design cells, so the share at the
 final layout is lower, 1.61% in release 1.3.
 
-Release 1.4 in metal alone
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Drop flags in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds ``ADDR_DROP_INSTANCES`` (ring address 0x00B, under `Address check`_) as a
-change in the metal and via layers alone, made with the top's spare cells as an ECO on release
-1.3.1's routed top. The lanes do not change. The RTL, the testbench and the reference model stay
-as released, so that make still rebuilds release 1.3.1's database, and the ECO stage starts from
-that rebuild. The RTL, model and bench changes are patches in ``eco/drop_flags``, which make
-applies to a copy under ``build/eco/drop_flags``, and the gate-level change is the list of terms
-in ``eco/drop_flags/terms.txt``, written in the masters of the spare clusters alone. The ECO
-stage refuses a start whose final DEF and views differ from the recorded hashes of release 1.3
-(``make release-hashes``), so the base layers are those that were taped out, and the ECO's
-sign-off configuration freezes them. Every cell keeps its place and master, fill included, and
-gates that the change leaves unused stay where they are. Repair can only use spare inverter pairs
-and BUFx4 cells, and nothing can be resized.
+``ADDR_DROP_INSTANCES`` (ring address 0x00B, under `Address check`_) is part of the top's RTL and
+is laid out with the rest of the top. Its eight flags are ordinary flops, which the flow places,
+clocks from the ``core_clk`` tree and stitches into the top's scan chains, and its decode and read
+terms are synthesized with the top's other registers. It uses no spare cell, so every spare of
+both levels stays unused and tied, as placed.
 
-Cells
-^^^^^
-
-The terms take eight registers, 59 gates and one BUFx4 from the spares. The access decode of
-0x00B takes 8 gates and the BUFx4, which drives the read access to the eight read terms. The
-instance decode of the drop and ``rx_addr_drop_queue[4:2]`` takes 9 gates, each flag's set, hold
-and next-state terms take 4 (32 in all), and the read terms take 10: an AO21 for bits 0, 2, 3
-and 5, an AO22 for bits 4 and 6, and an AND2 with an OR2 for bits 1 and 7 (see `Timing and
-reach`_).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 18 42
-
-   * - Spare cell
-     - In a cluster
-     - Release 1.4's terms
-     - Clusters needed
-   * - Register
-     - 2
-     - 8
-     - 4
-   * - Inverter
-     - 4
-     - 12
-     - 3
-   * - NAND2
-     - 2
-     - 8
-     - 4
-   * - NOR2
-     - 2
-     - 6
-     - 3
-   * - NAND3, NOR3
-     - 1 each
-     - 3 each
-     - 3
-   * - AND2
-     - 1
-     - 3
-     - 3
-   * - AOI21, OAI21
-     - 1 each
-     - 8 each
-     - 8
-   * - AO21
-     - 1
-     - 4
-     - 4
-   * - AO22, OR2
-     - 1 each
-     - 2 each
-     - 2
-   * - BUFx4
-     - 1
-     - 1
-     - 1
-   * - XOR2
-     - 1
-     - none
-     - 
-
-The AOI21 and OAI21, one of each for every flag, set the least number of clusters at eight. The control band above lanes 0 and 1 holds twelve. The change uses more than eight,
-because its read terms must stand beside the read data register and its flags beside their
-clock leaf (see `Timing and reach`_). The run record "Release 1.4 ECO" lists every spare used
-and every spare left.
-
-Clock and scan
-^^^^^^^^^^^^^^
-
-The flags are eight spare SDFHx1. A flag is set at the edge right after a single drop, so its
-clock must come from a leaf of ``core_clk`` that has an edge in every cycle. The gated leaves near
-the register logic are those of the window words' clock gates (87 with their copies, x 73 to 120
-um), which have an edge only at a write of their word, so a flag on one of them would miss every
-drop between two window writes. The plan put all eight flags on the leaf of ``rx_addr_drop``
-(``clknet_leaf_82__018743_`` in release 1.3.1), which clocks 36 flops within x 156 to 165 um and y
-110.7 to 116.4 um. Each flag needs its own AOI21 and OAI21, one of each in a cluster, so the flags
-spread over clusters from x 114 to 191 um, and their wires loaded that leaf's buffer until its
-slew at the typical corner read 61.4 ps at two flags' clock pins, over sign-off's 60 ps limit for
-clock pins. Each flag therefore takes the leaf of the same ungated tree whose buffer lies nearest
-to it and that has a scan link left between two of its own flops: six leaves, whose buffers lie
-3.9 to 13.9 um from their flags (run record "Release 1.4 ECO"). The ECO stage traces each new
-clock pin to the root and fails on a clock gate. Each flag's ``SE`` joins ``scan_en``, and each
-flag is linked into a chain between two flops of its own leaf, so the chain needs no lockup latch
-and the chains grow by eight flops in all. The ``scan_en`` branch that gains the eight pins is
-judged on parasitics that agree with sign-off's, and is held by a spare BUFx4 or by its route,
-since no driver can be resized.
-
-Timing and reach
-^^^^^^^^^^^^^^^^
-
-Every new path runs from a ``core_clk`` flop to a ``core_clk`` flop and has a full cycle, 888.8
-ps less the 25 ps uncertainty, 863.8 ps, of which the flop's setup at SS takes about 43 ps. The
-sources of the change lie far apart in release 1.3.1 (final DEF of run signoff-top-13):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - Source
-     - Place (um)
-     - Region
-   * - ``rx_addr_drop``, its clock leaf, ``regs_rst_n``
-     - x 151 to 165, y 110 to 119
-     - control band above lanes 0 and 1
-   * - ``rx_addr_drop_queue[4]``
-     - x 276, y 116
-     - rest of the control band
-   * - ``rx_addr_drop_queue[3:2]``
-     - x 277 to 278, y 211
-     - north band
-   * - Ring node's ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_write``
-     - x 85 to 106, y 91 to 111
-     - west logic
-   * - Read data register ``reg_rdata[7:0]``
-     - x 96 to 110, y 115 to 122
-     - west logic
-
-The figures below are estimates from the SS library with 5% OCV and wire capacitance alone, at
-the 0.17 fF per um of the budgets above (10 fF for 60 um). The ECO stage times the routed change
-on sign-off's parasitics. The longest new logic is the clear, seven stages from the ring node's
-address register through the decode, the write access, and the hold and next-state terms. With
-the write access carried 70 um to the eight hold terms, it arrives after about 420 ps. Queue
-bits 3 and 2 lie about 215 um from the flags' leaf. Across that wire (about 36 fF) a flop's
-output reaches 521 ps of slew against the limit of 320 ps and slows its frozen loads, so each
-such wire is driven by a spare BUFx4 beside its source, as slew repair. The set path then
-arrives after about 380 ps. New loads on ``rx_addr_drop``, whose paths into the credit returns
-have +93.0 ps at SS, are taken from its buffers beside the leaf.
-
-The read term is the only part of the change inside a frozen path's logic. Each bit's term stands
-between the frozen read data logic and the register's ``D`` pin, so that path gains the gate and
-the detour to its cluster and back. The read data register's worst setup at SS is +151.9 ps on bit
-5, +157.4 ps on bit 2 and at least +179.7 ps on the other bits (run signoff-top-13). Only two
-clusters lie within 20 um of the read data register. Each holds one AO21, one AO22 and one OR2, so
-the six bits of least slack take those six gates (an AO22 with the multiplexer's output on both
-inputs of its second term, an OR2 with an AND2's term), and bits 0 and 3 take AO21 gates further
-out. An AO21x1 with its detour costs about 46 ps at
-10 um, 76 ps at 20 um, 116 ps at 35 um and 147 ps at 50 um, with the later setup that its slew
-brings, so every bit keeps an estimated 58 ps or more. Hold at FF only gains (the worst, on bit 3,
-is +45.4 ps). The read term, not the address check, is therefore the tightest part of the change.
-As built, sign-off reads the ECO'd top's worst setup at SS as +26.6 ps, on bit 2's read data
-path, which passes the new decode's load on ``reg_addr[8]`` and the bit's AO21 (run
-signoff-eco-6), against +32.3 ps before the change; hold at FF reads +12.2 ps.
-
-The 15 um reach of the control band above lanes 0 and 1 protects the one-cycle address check,
-which this change does not enter. Of its sources only ``rx_addr_drop``, its leaf and
-``regs_rst_n`` lie in that band, where every cell is within 13.85 um of a cluster. The flags'
-own terms take eight of the band's twelve clusters, within 40 um of the leaf's buffer, and the
-read terms take the eight clusters nearest the read data register, in the west logic and around
-it. The two sets share two clusters, in which they use different masters, and the BUFx4 of the
-two long wires come from clusters beside their sources, so the change spreads over about
-sixteen clusters. Its wires are bounded by the budget above rather than by the reach.
+Release 1.4 built the register in the metal and via layers alone, on release 1.3.1's routed top,
+with the top's spare cells. Its RTL, reference model and bench patches (``eco/drop_flags``), its
+list of terms and its ECO stage stay in the tree but are outside the build, and run only at that
+release's commit (the releases document, section "Rebuilding a release"). The run record
+"Release 1.4 ECO" gives the spares that it took, how far each reaches to its loads, and its
+timing.
 
 Verification
 ------------
@@ -1910,9 +1756,8 @@ testbench at most twelve runs, which together must finish within 40 seconds, as 
 simulation and mutation testing repeat them many times. A run also accepts the name of a single
 scenario, which then runs alone from reset, so that you can debug it by itself.
 
-From release 1.4 the top bench is patched (``eco/drop_flags``) with the checks of
-``ADDR_DROP_INSTANCES``, inside the same seven runs and scenarios, each written from the
-interface and each with a check that fails when the behaviour is wrong. ``workload`` reads the
+The top bench checks ``ADDR_DROP_INSTANCES`` inside its runs and scenarios above, each check
+written from the interface and failing when the behaviour is wrong. ``workload`` reads the
 register 0 with no drop. ``block_traffic`` runs four instances and sends one request of instance
 1 above its window, which flags instance 1 alone while instance 4's requests pass, and clears it
 with a write of 1; with instance 4 blocked, its bit alone is set. ``window_edges`` and
