@@ -17,11 +17,12 @@ set scan_clock_buffer BUFx12f_ASAP7_75t_$clock_vt
 set ring_scan_stages 4
 set ring_scan_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set ring_scan_delay_max 40
-# core_clk reaches the top's flops at about 336 to 400 ps from the tree alone; the plan puts
-# them at 450 to 590 ps
+# The plan puts the top's flops and SRAM clock pins at 450 to 590 ps; the target is their latest
+# arrival by the placement estimate, which read 19 ps above the routed top's
 set core_clk_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
-set core_clk_delay_target 160.0
+set core_clk_latest_target 560.0
 set core_clk_delay_max 12
+set sram_master_pattern fakeram*
 set phy_buffer_cell BUFx4_ASAP7_75t_R
 set phy_clock_buffer_cell BUFx4_ASAP7_75t_$clock_vt
 set clock_max_skew 40
