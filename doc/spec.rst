@@ -1102,11 +1102,15 @@ Clock plan
 Core clock
 ~~~~~~~~~~
 
-``core_clk`` enters at the middle of the north edge and runs as a double-width trunk into a
-balanced tree with one tap per column. At SS the tree reaches each lane's ``core_clk`` pin
-within 380 ps, and the lane's own tree adds at most 170 ps, so every lane flop is within 550 ps.
-The top's own flops and the SRAM clock pins have insertion delays between 450 and 590 ps, so
-that every sink of the whole tree is within 590 ps and within 100 ps of every other. SRAM clock
+``core_clk`` enters at the middle of the north edge, passes a chain of delay cells ahead of its
+multiplexer and runs as a double-width trunk into a balanced tree with one tap per column. The
+lane's own tree adds 120 to 170 ps behind its ``core_clk`` pin. The top's own flops and the SRAM
+clock pins have insertion delays between 450 and 590 ps at SS, so that every sink of the whole
+tree is within 590 ps and within 100 ps of every other, and the fabric's neighbors, built to the
+same insertion, clock their registers with the port's. The chain sets that insertion: it is sized
+when the tree is built, so that the latest of the top's flops and SRAM clock pins lands at 560 ps
+by the placement estimate, about 20 ps above the routed figure. Only the functional clock passes
+the chain, so ``scan_clk`` and the ring tree do not. SRAM clock
 pins are taken from the tree ahead of their input registers, so that their 50 ps hold needs few
 buffers. The hold left at FF is fixed with delay cells in the channels.
 
