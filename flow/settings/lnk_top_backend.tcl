@@ -42,11 +42,13 @@ set route_congestion_rounds 100
 set route_iterations 64
 
 # Routed repair
-# The sign-off extraction read the top's hold at FF 3 ps worse than the flow's (6.4 ps against
-# 9.4 ps in the first layout of release 1.1), so the routed repair runs until the flow reads at
-# least the margins of release 1.0 (setup 11.8 ps at the flops, hold 7.3 ps) with that gap added.
+# The sign-off extraction reads the top's hold at FF about 3 ps worse than the flow's (6.4 ps
+# against 9.4 ps in the first layout of release 1.1, 8.5 ps against 11.2 ps on the scan hops of
+# the eleven staging entries), so the routed repair runs until the flow reads at least the
+# setup margin of release 1.0 (11.8 ps at the flops) and the hold floor of release 1.2 (10.2 ps)
+# with that gap added.
 set eco_setup_floor 12
-set eco_hold_floor 11
+set eco_hold_floor 14
 
 # Fill
 set fill_cells {}
