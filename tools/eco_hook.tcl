@@ -7,6 +7,6 @@
 # area is cheap at the top's 12% utilization.
 unset_dont_use $hold_cells
 set_opt_config -area_per_period 20
-repair_routed_timing -rounds 4 -all_gains -setup_margin 25 -hold_margin 11 \
+repair_routed_timing -rounds 4 -all_gains -setup_margin 25 -hold_margin 14 \
   -extract_args [list -ext_model_file $extraction_rules] \
   -route_args [list -droute_end_iter $route_iterations -output_drc $reports/5_4_eco_drc.rpt]
