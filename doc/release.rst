@@ -1,8 +1,8 @@
 Kuldiga-LNK releases
 ====================
 
-Each release is named by its commit; the repository holds no tags. Release 1.4 is commit
-56216ac, release 1.3.1 is commit ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
+Each release is named by its commit; the repository holds no tags. Release 1.5 is commit
+RELEASE15, release 1.4 is commit 56216ac, release 1.3.1 is commit ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
 release 1.0 commit 29e4464. Releases 1.0 to 1.2 and release 1.3.1 were each built and signed off
 by one ``make signoff`` from a clean checkout of their commit with an empty build folder, gave
 SIGNOFF PASS at every level under the sign-off command's release bars, passed the project's own
@@ -29,6 +29,12 @@ builds what its release holds:
    * - Release
      - Commit
      - What ``make signoff`` builds and signs off
+   * - 1.5
+     - RELEASE15
+     - Both levels from the RTL, which holds ``INSTANCE_BLOCK`` and ``ADDR_DROP_INSTANCES``, with
+       their spare cells unused; the lane's final DEF and views equal release 1.3's
+       (``runs/release_1_5.sha256`` lists both levels); the sign-off of the lane and the top, and
+       the project's checks.
    * - 1.4
      - 56216ac
      - Release 1.3.1's layouts, byte for byte, checked against ``runs/release_1_3.sha256``; the
@@ -64,6 +70,33 @@ The main line rebuilds no earlier release. Its RTL holds ``INSTANCE_BLOCK`` and
 Release 1.4's patches, terms, ECO stage, checks, bench make file and configuration stay in the
 tree but are outside the build and CI, and they run only at commit 56216ac. Every release is
 therefore rebuilt from its own commit.
+
+Release 1.5
+-----------
+
+What changed from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends four faults that a check of release 1.4 at its ports found, puts the top's
+``core_clk`` sinks at the planned insertion, and lays the top out again from the RTL. The run
+record "Release 1.5 faults" gives each fault's rule, test, cause and figures before and after.
+
+* ``ADDR_DROP_INSTANCES`` stands in the RTL, the reference model and the top bench, and the top is
+  laid out with it; no spare cell is used.
+* The staging FIFO has 11 entries, so it covers the fabric loop of 8 cycles that the interface
+  allows (scenario ``fabric_turnaround``).
+* A replay read in flight when the link leaves RUN is no longer sent (scenario ``replay_exit`` and
+  a check in every scenario).
+* Each queue takes a bank offset when it starts from empty, so that queues filled together keep
+  their heads in different banks and the egress scheduler can read two of them in one cycle
+  (scenario ``bank_turn``).
+* The assertions of the lane and the top hold only on states that legal operation reaches, so a
+  power-up with ``rx_fclk`` stopped no longer fires them (lane run ``lane_late_rx_clock``). The
+  logic is unchanged.
+* A chain of delay cells ahead of the ``core_clk`` multiplexer puts the top's flops and SRAM clock
+  pins at 450 to 590 ps at SS, and the per-lane sheet checks that band.
+* The top's routed repair runs to a hold floor of 14 ps by the flow's extraction.
+* The top's sign-off plants the four drop flag faults and a replay sent outside RUN.
 
 Release 1.4
 -----------
