@@ -4,18 +4,15 @@ Kuldiga-LNK integration notes
 Kuldiga-LNK is one instance-isolating link port. The accelerator places twelve of them, each
 between one eight-lane PHY on its south edge and the fabric on its north edge. You receive it as
 two hardened levels, the lane ``lnk_lane``, which the top places eight times, and the top
-``lnk_top``, with the views listed at the end of these notes. Release 1.3.1, the release that
-these notes go with, changes only the top's testbench and signs off release 1.3's layouts at both
-levels, and its hand-off views are byte for byte release 1.3's. Figures come from release 1.3,
-whose layouts the flow builds from the RTL with the ``INSTANCE_BLOCK`` register and with spare
-cells at both levels for changes made in metal alone, as the section "Changes in metal alone"
-describes. The layouts measured were built from commit 020d5af, whose layout files are those of
-the release commit 4747350. The lane's whole sign-off is run signoff-lane-11, the top's bench,
-placement, size, slack, routing and power checks are run signoff-top-9, and flat timing and the
-project's checks on both are run flat-11. The top's other checks, its IR drop among them, come
-from the release run, signoff-top-10. The outline, the pins and the pin order are those of
-release 1.2, and the LEF views of both levels are byte for byte release 1.2's. Figures that rest
-on the kit's typical-only SRAM model are marked as estimates.
+``lnk_top``, with the views listed at the end of these notes. Release 1.5, the release that
+these notes go with, lays the top out again from the RTL, which holds the ``INSTANCE_BLOCK`` and
+``ADDR_DROP_INSTANCES`` registers, and keeps release 1.3's lane layout byte for byte. Both levels
+carry spare cells, all unused, for changes made in metal alone, as the section "Changes in metal
+alone" describes. Figures come from the recorded run of release 1.5: the lane's sign-off is run
+signoff-lane-15, the top's signoff-top-15, and flat timing and the project's checks on both are
+run flat-15. The outline, the pins and the pin order are those of release 1.2, and the lane's LEF
+view is byte for byte release 1.2's. Figures that rest on the kit's typical-only SRAM model are
+marked as estimates.
 
 Outline and pins
 ----------------

@@ -313,22 +313,17 @@ Weaknesses found and not yet mended:
 
 | Command | What it does |
 |---|---|
-| `make sim` | both benches in the simulator (lane: 12 runs, top: 7 runs of 18 scenarios with the receive latency monitors) |
+| `make sim` | both benches in the simulator (lane: 12 runs, top: 7 runs of 21 scenarios with the receive latency monitors) |
 | `make bench-top` | the top bench alone, all 7 runs, with each scenario's result and receive latency |
 | `make model` | the protocol models (Murphi, outside CI, about 2.5 minutes) |
 | `make backend-lnk_lane`, `make backend-lnk_top` | one level from the RTL to GDS under `build/`, the lane with its views |
 | `make views-lnk_top` | the top's LEF and Liberty views, from its sign-off extraction |
-| `make signoff` | both levels from the sources to GDS, the sign-off command at both levels, the top's views, release 1.4's ECO with its own sign-off, views and checks, and the project's checks: flat timing with the per-lane sheet and the cell mix, the scan shift and four-state simulations, the pin order, the repeater count, the spare check, the release hashes and the top abstract against flat timing |
+| `make signoff` | both levels from the sources to GDS, the sign-off command at both levels, the top's views, and the project's checks: flat timing with the per-lane sheet (the top's 450 to 590 ps band among its figures) and the cell mix, the scan shift and four-state simulations, the pin order, the repeater count, the spare check, the release hashes and the top abstract against flat timing |
 | `make signoff-release` | the sign-off command's release bars at both levels, against `runs/signoff.csv` |
 | `make spare-check` | the spare cells of both final DEFs against their placed DEFs |
-| `make release-hashes` | both levels' final DEFs and views against `runs/release_1_3.sha256` |
+| `make release-hashes` | both levels' final DEFs and views against `runs/release_1_5.sha256` |
 | `make buffer-count` | the repeaters of both levels' final netlists by net class, operation and stage |
-| `make eco` | release 1.4's ECO on the rebuilt top: the start check, the patched RTL's synthesis, the terms' proofs, the layout step, GDS (`build/lnk_top_eco`) |
-| `make signoff-lnk_top_eco`, `make eco-views`, `make eco-checks` | the ECO'd top's sign-off, views and project checks (spare check with the used spares, flat timing, scan shift, four-state, pin order, repeaters, rerouted nets, changed layers, abstract compare) |
-| `make eco-bench` | the patched top bench with its receive latency monitors |
-| `make eco-start-selftest` | the ECO's start check on a copy of the build with one cell moved, which it must refuse |
-| `make eco-tables`, `make eco-spare-paths`, `make eco-picture` | the used and left spares' tables, every path through a used spare on sign-off's extraction, and the picture of the used spares |
-| `make handoff` | copies the views of the last `make signoff` into `build/handoff` with a manifest, the top's being the ECO'd top's |
+| `make handoff` | copies the views of the last `make signoff` into `build/handoff` with a manifest |
 | `make images` | the pictures in `doc/images` |
 | `make ci` | the test command: what CI runs (`.ci/run`) |
 
