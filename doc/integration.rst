@@ -52,7 +52,7 @@ stays in reset and reports no lock until the clock runs. An ``rx_fclk`` that sto
 reset starts none. The lane keeps reporting lock, the top's lockstep read waits, and the link
 realigns once the clock runs. Insertion is the latest arrival at a clock pin from the top's clock
 port, and skew is the spread of the arrivals, each pin taken midway between its early and late
-arrival, over every register and SRAM that the clock reaches (run flat-11, OCV included, by
+arrival, over every register and SRAM that the clock reaches (run flat-15, OCV included, by
 ``make clock-summary``). The spare registers are left out, since their clocks are tied low. A lane's own clocks are taken lane by lane, and the worst lane is given.
 
 .. list-table::
@@ -69,10 +69,10 @@ arrival, over every register and SRAM that the clock reaches (run flat-11, OCV i
    * - ``core_clk``
      - chip PLL, north edge
      - 888.8 ps
-     - 400.4 ps
-     - 262.6 ps
-     - 64.1 ps
-     - 43.9 ps
+     - 562.2 ps
+     - 342.9 ps
+     - 76.9 ps
+     - 52.0 ps
    * - ``lane<k>_rx_fclk``
      - PHY, forwarded with the receive data
      - 888.7 ps
@@ -90,20 +90,22 @@ arrival, over every register and SRAM that the clock reaches (run flat-11, OCV i
    * - ``ring_clk``
      - west edge, asynchronous
      - 5 ns
-     - 360.8 ps
-     - 239.3 ps
-     - 47.5 ps
-     - 32.6 ps
+     - 348.1 ps
+     - 232.2 ps
+     - 45.2 ps
+     - 39.4 ps
    * - ``scan_clk``
      - west edge, shift only
      - 10 ns
-     - 892.2 ps
-     - 507.3 ps
-     - 179.5 ps
-     - 111.5 ps
+     - 872.2 ps
+     - 503.5 ps
+     - 142.6 ps
+     - 95.8 ps
 
 The ``core_clk`` figures include the top's tree, the lanes' own trees and the SRAM clock pins,
 which are estimates. The 590 ps insertion of the specification matches the fabric's neighbors.
+The top's own flops and SRAM clock pins lie at 503.4 to 562.2 ps at SS, inside the specification's
+450 to 590 ps.
 The forwarded clock figures are per lane, the worst of the eight. At the capture flops of each
 lane ``rx_fclk`` spreads by at most 2.8 ps. ``scan_clk`` reaches every flop through the
 ``core_clk`` tree and, for the ring domain, through a matched feed from its pin.
@@ -132,7 +134,10 @@ Port budgets
 
 Budgets are external delays, the time that the logic outside the port takes. Fabric and ring
 budgets count from the mean arrival of the clock at the port's registers, so a neighbor whose
-own insertion matches the 590 ps target needs no correction. PHY budgets count from the clock at
+own insertion matches the 590 ps target needs no correction. The mean arrival of ``core_clk`` at
+the top's flops and SRAM clock pins, each taken midway between its early and late arrival, is
+485.7 ps at SS and 293.1 ps at FF, and that of ``ring_clk`` at the top's ring registers 286.7 ps
+and 191.2 ps (run flat-15). PHY budgets count from the clock at
 the pin.
 
 .. list-table::

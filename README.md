@@ -9,22 +9,27 @@ lanes. The port is built in ASAP7 for a 1.125 GHz core clock (888.8 ps at SS, 0.
 two levels: the lane partition `lnk_lane`, hardened once and placed eight times, and the top
 level `lnk_top` with the flit logic and 20 `fakeram_256x128` SRAMs.
 
-**Release 1.4** is commit 56216ac. It adds the register `ADDR_DROP_INSTANCES` (ring address
-0x00B, one sticky flag per GPU instance for drops by the address check) to release 1.3.1's routed
-top in the metal and via layers alone, on the top's spare cells. Every cell keeps its master and
-place, fill included; the RTL, the reference model and the top bench change only by the patches
-in `eco/drop_flags`, which make applies to a copy, so that `make` without the ECO still rebuilds
-release 1.3.1 byte for byte. The ECO stage (`make eco`, `flow/eco_layout.mk`) starts only from a
-top whose final DEF and views equal `runs/release_1_3.sha256`, lays the patch's 68 cells onto
-spares, adds 21 spare BUFx4 repeaters and three spare inverter pairs for hold, and changes 13
-masks (M1 to M7, V1 to V6). One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-that commit, with an empty build folder, built both levels, applied the ECO and gave **SIGNOFF PASS at the lane, at the
-frozen top and at the ECO'd top** (runs signoff-lane-14, signoff-top-14 and signoff-eco-8), with
-every project check of both tops passing (flat-14, compare-10, flat-eco-4, compare-11) and the
-rebuilt levels' final DEFs and views equal to release 1.3.1's
-(run record "Release 1.4 run"); the ECO itself, its spares, masks, rerouted nets and attempts
-are in the run record "Release 1.4 ECO", and the diagnosis of the scan enable slew that came
-first in "Scan enable slew, flow against sign-off". The hand-off views are the ECO'd top's.
+**Release 1.5** is commit b757600. It mends four faults that a check of release 1.4 at its
+ports found, puts the top's `core_clk` sinks at the planned insertion, and lays the top out again
+from the RTL, which now holds `ADDR_DROP_INSTANCES` itself. The staging FIFO has 11 entries, so
+it covers a fabric loop of 8 cycles; a replay read in flight when the link leaves RUN is no
+longer sent; each queue takes a bank offset when it starts from empty, so that refilled queues
+keep their heads in different banks; and the lane's and the top's assertions hold only on states
+that legal operation reaches. A chain of delay cells ahead of the `core_clk` multiplexer puts the
+top's own flops and SRAM clock pins at 503.4 to 562.2 ps at SS, inside the plan's 450 to 590 ps.
+Each fault has a test in the project's own benches that failed on release 1.4 and passes now (run
+record "Release 1.5 faults"). The lane is release 1.3's layout, byte for byte. The recorded run
+(signoff-lane-15, signoff-top-15, flat-15) gave **SIGNOFF PASS at the lane and at the top**, and
+one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit b757600 is the release
+run (run record "Release 1.5 run"). The release 1.4 ECO's patches, terms, stage scripts, checks
+and configuration (`eco/drop_flags`, `flow/eco*`, `checks/eco_*`, `tb/eco_bench.mk`,
+`signoff/lnk_top_eco.toml`) stay in the tree, outside the build and CI; they run at commit
+56216ac.
+
+**Release 1.4** is commit 56216ac. It added `ADDR_DROP_INSTANCES` to release 1.3.1's routed top
+in the metal and via layers alone, on the top's spare cells, and gave SIGNOFF PASS at the lane,
+the frozen top and the ECO'd top (runs signoff-lane-14, signoff-top-14 and signoff-eco-8; run
+records "Release 1.4 ECO" and "Release 1.4 run").
 
 **Release 1.3.1** is commit ff9a75f. It signs off release 1.3's layouts, byte for byte, with the
 top's bench restructured to the sign-off command's rules for a bench: twelve runs at most, and all
@@ -53,66 +58,69 @@ flat-eco-2), **release 1.1** commit f19258e and **release 1.0** commit 29e4464. 
 holds no tags: each release is named by its commit, and `doc/release.rst` says how to rebuild
 each one from its own commit.
 
-![Top level, routed, release 1.3 and 1.3.1](doc/images/lnk_top.png)
+![Top level, routed, release 1.5](doc/images/lnk_top.png)
 
 ![Spare clusters of the top, highlighted in green](doc/images/lnk_top_spares.png)
 
 ![Release 1.4: the ECO'd top's used spares, ringed by use](doc/images/lnk_top_eco_spares.png)
 
 The pictures in `doc/images` are written by `make images` (`flow/picture.tcl`,
-`flow/spare_picture.tcl`) from the routed layouts of release 1.3 (the build of the recorded runs
-signoff-lane-11 and signoff-top-9, whose final DEFs the release runs of releases 1.3 and 1.3.1
-rebuilt byte for byte). The second
-shows the top's 80 spare clusters in green over the lanes, the SRAMs and the logic bands, with
-the wires hidden. The third, written by `make eco-picture` (`flow/eco_picture.tcl`,
-`flow/eco_markers.py`) from release 1.4's ECO'd top (run eco-19, which the release run rebuilt),
-shows the part of the top that holds the 95 used spares, each ringed: the flags in red, gates in
-yellow, BUFx4 repeaters in blue and hold inverters in orange.
+`flow/spare_picture.tcl`) from the routed layouts of release 1.5's recorded run (the build of
+signoff-lane-15 and signoff-top-15). The second shows the top's 80 spare clusters in green over
+the lanes, the SRAMs and the logic bands, with the wires hidden. The third, written by `make
+eco-picture` at commit 56216ac from release 1.4's ECO'd top (run eco-19), shows the 95 spares that
+release 1.4's ECO used, each ringed: the flags in red, gates in yellow, BUFx4 repeaters in blue
+and hold inverters in orange.
 
 ## Targets and results
 
-Release 1.4's figures come from its release run of commit 56216ac: the lane's from
-signoff-lane-14, the ECO'd top's from signoff-eco-8, and the flat and project figures of the
-ECO'd top from flat-eco-4 and compare-11; the lane and the frozen top are release 1.3.1's
-layouts, byte for byte, so "the same" in its column means the figure of release 1.3.1, which the
-release run reproduced. Release 1.3.1's figures are release 1.3's layout figures, from the
-recorded runs signoff-lane-11, signoff-top-9 and flat-11 and the release run of commit 4747350
-(signoff-lane-12, signoff-top-10, flat-12), with the top's bench figures and slack from
-signoff-top-12 of release 1.3.1's bench. Earlier releases' figures are in their commits' README.
-`runs/README.rst` lists every run with its commit.
+Release 1.5's figures come from its recorded run, started at commit 92fc08a, whose sources and
+layout equal those of the release commit b757600: the lane's from
+signoff-lane-15, the top's from signoff-top-15 and the flat and project figures from flat-15
+(`make signoff SIGNOFF_FLAGS=--record`, which wrote `runs/signoff.csv` and `make
+release-hashes-write` `runs/release_1_5.sha256`). Release 1.4's are those of its release run
+(signoff-lane-14, signoff-eco-8, flat-eco-4); "fault" marks a figure that its design read in the
+new tests. Earlier releases' figures are in their commits' README. `runs/README.rst` lists every
+run with its commit.
 
-| Target (specification) | Limit | Release 1.3.1 | Release 1.4 | Run (1.4) |
+| Target (specification) | Limit | Release 1.4 | Release 1.5 | Run (1.5) |
 |---|---|---|---|---|
-| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps uncertainty | >= 0, no lower than release 1.1's +27.1 ps | +29.3 ps | the same lane layout | signoff-lane-14 |
-| Hold at SS and FF, lane, both modes, 8 ps uncertainty | >= 0, no lower than +7.3 ps | +8.2 ps (FF) | the same lane layout | signoff-lane-14 |
-| Setup at SS, top, both modes | >= 0, no lower than +20.7 ps | +32.3 ps, signoff-top-12 | +26.6 ps, on `reg_rdata[2]` through its read term | signoff-eco-8 |
-| Hold, top, both modes, all corners | >= 0, no lower than +10.2 ps | +10.9 ps (FF), signoff-top-12 | +12.2 ps (FF) | signoff-eco-8 |
-| Setup and hold over all eight lane placements, both modes | >= 0, no lower than +8.1 / +7.3 ps | setup +29.3 ps in the lanes and +32.5 ps at the top's `core_clk` flops; hold +8.6 ps at FF | setup +29.3 ps in the lanes and +26.6 ps at the top's `core_clk` flops; hold +8.6 ps at FF | flat-eco-4 |
-| `core_clk` insertion to every flop and SRAM | <= 590 ps | 400.4 ps SS, 262.6 ps FF | 400.4 ps SS, 262.6 ps FF (spare flops, the flags among them, not counted) | flat-eco-4 |
-| `core_clk` skew over both levels | <= 100 ps | 64.1 ps SS, 43.9 ps FF | 64.1 ps SS, 44.0 ps FF (the same) | flat-eco-4 |
-| `rx_fclk` insertion | <= 250 ps | 229.9 ps SS, 137.4 ps FF | the same | flat-eco-4 |
-| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.7 ps SS, 2.8 ps FF | the same | flat-eco-4 |
-| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 29.6 ps SS, 17.0 ps FF | the same | flat-eco-4 |
-| Gray pointer delay from launch | <= 400 ps | 327.3 ps SS, 150.8 ps FF | the same | flat-eco-4 |
-| Gray pointer bit skew | <= 80 ps | 32.7 ps SS, 13.1 ps FF | the same | flat-eco-4 |
-| SLVT share of cells | <= 32% | 1.7% (2,867 of 170,819), spares not counted | the same (no cell added) | flat-eco-4 (cell mix) |
-| Lane utilization at the floorplan | 58% | 57.6% (62.7% as built, spares 0.36% besides) | the same | flat-eco-4 (cell mix) |
-| Channels between lanes | <= 12 um | 8.1 um | the same | flat-eco-4 (cell mix) |
-| Static IR drop, lane | <= 1% | 0.37% (2.6 mV) | the same lane layout | signoff-lane-14 |
-| Static IR drop, top | <= 2% | 1.29% (9.05 mV) | 1.29% (9.05 mV), the same | signoff-eco-8 |
-| Lane outline | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | the same | signoff-lane-14 |
-| Top outline | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | the same (frozen outline kept) | signoff-eco-8 |
-| PHY-side pin order | as the PHY | equal to release 1.2's CSV (`doc/pin_order.rst`) | equal to release 1.3.1's CSV | flat-eco-4 (pin order) |
-| Fabric out, four instances active | >= 999 flits per 1000 cycles | 999.5 (999.3 at -200 ppm) | 999.5 (999.3 at -200 ppm), patched bench | signoff-eco-8 / `make eco-bench` |
-| Fabric in, four instances active | >= 999 flits per 1000 cycles | 1000 | 1000, patched bench | signoff-eco-8 |
-| Address check | one core cycle | the same, from the RTL | the same: the flags take the registered drop after E3 | synthesis of the patched top |
-| Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all 18 scenarios of the 7 runs | 6 in all 18 scenarios of the patched bench's 7 runs | `make eco-bench` |
-| Recovery after a lane soft reset | <= 5,120 cycles | 4,057, released 174 cycles after a marker (4,060 at 171 in release 1.3), signoff-top-12 | 4,057 | signoff-eco-8 |
-| Mutants caught, lane / top | 85% of 30 and 70% of 20 | lane 30 of 30, 20 of 20 / top 30 of 30, 20 of 20 over the 7 runs, signoff-top-12 | lane the same / top 30 of 30, 20 of 20 on the patched RTL | signoff-eco-8 |
-| Top bench, runs and their time together | at most 12 runs, under 40 s | 7 runs of the 18 scenarios, 29.7 s | 7 runs of the 18 scenarios, the flag checks inside them, 29.3 s | signoff-eco-8 |
-| Scan shift through every chain | every chain flushed | 2 lane chains and 24 top chains pass, no spare in a chain | 24 top chains pass; chains 17 and 18 longer by 6 and 2 flops (the flags) | flat-eco-4 (scan shift) |
-| Whole-port power at the workload's activity (TT) | within 1% of release 1.2 | 219.25 mW (+0.04%), signoff-top-12 | 218.87 mW (-0.14%) | signoff-eco-8 |
-| Cells, spares not counted | about 177,000 placed and 20 SRAMs | 170,819 (8 x 13,488 + 62,915) | the same (95 spares in use, counted as spares) | flat-eco-4 (cell mix) |
+| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps uncertainty | >= 0, no lower than release 1.1's +27.1 ps | the same lane layout (+29.3 ps) | +29.3 ps, release 1.3's lane layout | signoff-lane-15 |
+| Hold at SS and FF, lane, both modes, 8 ps uncertainty | >= 0, no lower than +7.3 ps | the same (+8.2 ps, FF) | +8.2 ps (FF), the same layout | signoff-lane-15 |
+| Setup at SS, top, both modes | >= 0, no lower than +20.7 ps | +26.6 ps | +25.7 ps | signoff-top-15 |
+| Hold, top, both modes, all corners | >= 0, no lower than +10.2 ps | +12.2 ps (FF) | +12.0 ps (FF) | signoff-top-15 |
+| Setup and hold over all eight lane placements, both modes | >= 0, no lower than +8.1 / +7.3 ps | setup +29.3 ps (lanes), +26.6 ps (top); hold +8.6 ps | setup +29.3 ps (lanes), +33.0 ps (top's `core_clk` flops); hold +8.6 ps at FF | flat-15 |
+| `core_clk` insertion to every flop and SRAM | <= 590 ps | 400.4 ps SS, 262.6 ps FF | 562.2 ps SS, 342.9 ps FF | flat-15 |
+| `core_clk` insertion, the top's own flops and SRAM clock pins | 450 to 590 ps at SS | 336 to 400 ps (not checked then) | 503.4 to 562.2 ps | flat-15 (lane sheet) |
+| `core_clk` skew over both levels | <= 100 ps | 64.1 ps SS, 44.0 ps FF | 76.9 ps SS, 52.0 ps FF | flat-15 |
+| `rx_fclk` insertion | <= 250 ps | 229.9 ps SS, 137.4 ps FF | 229.9 ps SS, 137.4 ps FF | flat-15 |
+| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.7 ps SS, 2.8 ps FF | 2.7 ps SS, 2.8 ps FF | flat-15 |
+| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 29.6 ps SS, 17.0 ps FF | 29.6 ps SS, 17.1 ps FF | flat-15 |
+| Gray pointer delay from launch | <= 400 ps | 327.3 ps SS, 150.8 ps FF | 327.3 ps SS, 150.7 ps FF | flat-15 |
+| Gray pointer bit skew | <= 80 ps | 32.7 ps SS, 13.1 ps FF | 32.6 ps SS, 13.1 ps FF | flat-15 |
+| SLVT share of cells | <= 32% | 1.7% (2,867 of 170,819) | 1.7% (2,975 of 175,401), spares not counted | flat-15 (cell mix) |
+| Lane utilization at the floorplan | 58% | 57.6% | 57.6% (62.7% as built) | flat-15 (cell mix) |
+| Channels between lanes | <= 12 um | 8.1 um | 8.1 um | flat-15 (cell mix) |
+| Static IR drop, lane | <= 1% | 0.37% (2.6 mV) | 0.37% (2.6 mV), the same layout | signoff-lane-15 |
+| Static IR drop, top | <= 2% | 1.29% (9.05 mV) | 1.29% (9.05 mV) | signoff-top-15 |
+| Lane outline | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | the same | signoff-lane-15 |
+| Top outline | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | the same | signoff-top-15 |
+| PHY-side pin order | as the PHY | equal to release 1.3.1's CSV | equal to release 1.2's CSV (`doc/pin_order.rst`) | flat-15 (pin order) |
+| Fabric out, four instances active | >= 999 flits per 1000 cycles | 999.5 (999.3 at -200 ppm) | 999.5 (999.3 at -200 ppm) | signoff-top-15 |
+| Fabric out, four refilled queues with their heads in one bank (`bank_turn`) | >= 999 flits per 1000 cycles | 998.0 and 991.7 (fault) | 999.5 and 999.5 | signoff-top-15 |
+| Fabric in, four instances active | >= 999 flits per 1000 cycles | 1000 | 1000 | signoff-top-15 |
+| Fabric in, staging credit loop of 6 and 8 cycles (`fabric_turnaround`) | >= 999 flits per 1000 cycles | 888.7 and 727.5 (fault) | 1000.0 and 999.5 | signoff-top-15 |
+| Sequenced flits sent outside RUN, six link exits during replays (`replay_exit`) | none | 6 (fault) | 0 | signoff-top-15 |
+| Lane assertions on a power-up with `rx_fclk` stopped (`lane_late_rx_clock`) | none fire | five fire (fault) | none | signoff-lane-15 |
+| Address check | one core cycle | the same, from the RTL | the same | synthesis |
+| Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all 18 scenarios | 6 in all 21 scenarios | `make bench-top` |
+| Recovery after a lane soft reset | <= 5,120 cycles | 4,057 | 4,057 | signoff-top-15 |
+| Mutants caught, lane / top | 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 / 30 of 30, 20 of 20 | lane 30 of 30, 20 of 20 / top 29 of 30 (one survivor, see the weaknesses), 20 of 20 | signoff-lane-15 / signoff-top-15 |
+| Coverage, top | stated | 98.75% of lines, 97.48% of branches | 98.87% of lines, 97.68% of branches | signoff-top-15 |
+| Benches, runs and their time together | at most 12 runs, under 40 s | lane 11 runs / top 7 runs, 29.3 s | lane 12 runs / top 7 runs of 21 scenarios | signoff-lane-15 / signoff-top-15 |
+| Scan shift through every chain | every chain flushed | 24 top chains pass | 2 lane chains and 24 top chains pass (top chains 2,050 to 2,679 flops) | flat-15 (scan shift) |
+| Whole-port power at the workload's activity (TT) | within 1% of release 1.2 (219.17 mW) | 218.87 mW (-0.14%) | 219.67 mW (+0.23%) | signoff-top-15 |
+| Cells, spares not counted | about 177,000 placed and 20 SRAMs | 170,819 (8 x 13,488 + 62,915) | 175,401 (8 x 13,488 + 67,497) | flat-15 (cell mix) |
 
 ### Spare cells
 
@@ -125,10 +133,10 @@ which also finds every spare unchanged in master, place and connection since pla
 | Clusters, cells | | 8, 168 | 80, 1,680 | flat-11 (spare check) |
 | Spare area | | 16.80 um2 | 167.96 um2 | flat-11 (spare check) |
 | Share of the design's standard-cell area | <= 2% | 0.58% of 2,885.3 um2 | 1.61% of 10,413.6 um2 | flat-11 (spare check) |
-| Worst distance from a placed cell to a cluster's centre (Manhattan) | <= 30 um | 28.4 um | 29.3 um | flat-11 (spare check) |
-| Worst distance in the control band above lanes 0 and 1 | <= 15 um | | 13.9 um | flat-11 (spare check) |
+| Worst distance from a placed cell to a cluster's centre (Manhattan) | <= 30 um | 28.4 um | 29.24 um | flat-15 (spare check) |
+| Worst distance in the control band above lanes 0 and 1 | <= 15 um | | 13.85 um | flat-15 (spare check) |
 | Spare inputs on their own cluster's tie net, outputs open | every one | 368 inputs | 3,680 inputs | flat-11 (spare check) |
-| Spares in use after release 1.4's ECO | | none | 95 of 1,680, in 25 clusters; 1,585 left | flat-eco-4 (spare check) |
+| Spares in use | | none | none in release 1.5 (release 1.4's ECO used 95 of 1,680) | flat-15 (spare check) |
 | Spare leakage (TT) | stated | 16 nW, 0.09% of the lane's 17.6 uW | 159 nW | signoff-lane-11 / signoff-top-9 (power, per instance) |
 
 The whole port carries 3,024 spare cells (8 x 168 + 1,680) in 302.3 um2, with 0.29 uW of leakage
@@ -149,12 +157,12 @@ repeaters off its clock trees against 23,300.
 
 | Figure | Target | Release 1.1 | Release 1.2 | Release 1.3 and 1.3.1 | Release 1.4 | Run (1.4) |
 |---|---|---|---|---|---|---|
-| Top repeaters off the clock trees | <= 23,300 | 14,174 (1,198.2 um2) | 14,174 (1,198.2 um2) | 14,091 (1,178.0 um2) | the same, spares not counted | flat-eco-4 (buffer count) |
+| Top repeaters off the clock trees (release 1.5: 17,014, flat-15) | <= 23,300 | 14,174 (1,198.2 um2) | 14,174 (1,198.2 um2) | 14,091 (1,178.0 um2) | the same, spares not counted | flat-eco-4 (buffer count) |
 | Lane repeaters off its clock tree | <= 1,829 | 1,670 (134.6 um2) | 1,670 (same layout) | 1,818 (147.8 um2) | the same | flat-14 (buffer count) |
 | Standard-cell area, lane, spares included | | 2,879.2 um2 | 2,879.2 um2 | 2,902.1 um2 (16.8 spares) | the same | signoff-lane-14 |
 | Standard-cell area, top, spares included | | 10,449.8 um2 | 10,457.0 um2 | 10,581.6 um2 (168.0 spares) | the same | signoff-eco-8 |
 | Power, one lane (TT) | | 7.962 mW | 7.962 mW | 7.983 mW | the same | signoff-lane-14 |
-| Power, whole port (8 lanes and the top, TT) | within 1% of 219.17 mW | 219.15 mW | 219.17 mW | 219.25 mW | 218.87 mW | signoff-eco-8 |
+| Power, whole port (8 lanes and the top, TT; release 1.5: 219.67 mW, signoff-top-15) | within 1% of 219.17 mW | 219.15 mW | 219.17 mW | 219.25 mW | 218.87 mW | signoff-eco-8 |
 
 The lane's repeaters rose by 148 over release 1.1's, 644 of the 1,818 being hold repair cells, as
 the spare clusters moved the placement round them; 11 stay under the target. The four delay cells of the routed scan-hop repair
@@ -165,18 +173,12 @@ estimate.
 
 ## Status
 
-Release 1.4 is signed off at the lane, the frozen top and the ECO'd top. Its release run of
-commit 56216ac rebuilt both levels to release 1.3.1's final DEFs and views (`make
-release-hashes`), applied the ECO, whose final DEF equals that of the recorded layout run eco-19,
-and gave SIGNOFF PASS at the lane (28 checks, signoff-lane-14), at the frozen top (31 checks,
-signoff-top-14) and at the ECO'd top (32 checks, signoff-eco-8) under the release bars; every
-project check passed on both tops (flat-14, compare-10, flat-eco-4, compare-11). The ECO'd top
-keeps every figure of release 1.3.1 within its limit: setup falls from +32.3 to +26.6 ps at SS,
-above the floor of +20.7 ps, on the read term of `reg_rdata[2]` (run record "Release 1.4 ECO",
-section "Timing by scene"), and hold rises from +10.9 to +12.2 ps at FF. The hand-off manifest
-`runs/manifest_release_1_4.csv` is marked against release 1.3.1's. The run records "Release 1.4
-ECO", "Scan enable slew, flow against sign-off" and "Release 1.4 run" give the change, the
-diagnosis and the release; `doc/release.rst` says what changed and how to rebuild each release.
+Release 1.5's recorded run gave SIGNOFF PASS at the lane (27 checks, signoff-lane-15, with the
+record check left out as it wrote the figures) and at the top (30 checks, signoff-top-15), and
+every project check passed but the comparison of the top's abstract with flat timing (see Open
+items). The release run of commit b757600 from a clean checkout is recorded in the run record
+"Release 1.5 run", which says how far it went. Release 1.4 was signed off at the lane, the frozen
+top and the ECO'd top by its release run of commit 56216ac.
 
 Release 1.3.1 is signed off at both levels. Its release run of commit ff9a75f rebuilt both
 levels to release 1.3's final DEFs and views (`make release-hashes`), gave SIGNOFF PASS at the
@@ -187,6 +189,27 @@ verdict lines and the hand-off manifest; "Spare cells at both levels" and "Relea
 release 1.3's layouts. `runs/excerpts/` holds the verdict lines of every whole sign-off run.
 
 Closed:
+
+- Release 1.5's faults, each with a test that failed on release 1.4 and passes now (run record
+  "Release 1.5 faults"): the staging FIFO's 11 entries cover a fabric loop of 8 cycles
+  (`fabric_turnaround`, 888.7 and 727.5 before, 1000.0 and 999.5 now); no replay read leaves
+  outside RUN (`replay_exit`, 6 of 6 exits before, none now, and a check in every scenario); the
+  queues' bank offsets keep refilled queues' heads apart (`bank_turn`, 998.0 and 991.7 before,
+  999.5 and 999.5 now); the assertions hold on a power-up with `rx_fclk` stopped
+  (`lane_late_rx_clock`, five assertions fired before, none now).
+- The fabric's clock reference: a delay chain ahead of the `core_clk` multiplexer puts the top's
+  flops and SRAM clock pins at 503.4 to 562.2 ps at SS, inside the plan's 450 to 590 ps, which the
+  per-lane sheet now checks; the fabric budgets count from their mean arrival. The integration
+  notes give the arrivals at both corners.
+- `ADDR_DROP_INSTANCES` in the RTL, laid out with the top; the top's sign-off plants the four
+  drop flag faults and a replay sent outside RUN, and catches all five.
+- The documents at the ports corrected: `fab_tx_flit` during the core reset, a stopped `rx_fclk`
+  outside a lane reset, the receive clock's insertion, the crossing waivers' wording, the words of
+  an unlocked lane, the transmit pins in a lane reset, `LANE_CONTROL.enable`, a ring frame lost to
+  a ring reset, and `REPLAYS`.
+- CI passed from a fresh clone of commit feba99a with an empty HOME in 13.3 minutes (798 s).
+
+Release 1.4 and earlier:
 
 - `ADDR_DROP_INSTANCES` in metal alone (release 1.4): specified in the interface and the
   specification, patched into the reference model, the RTL and the top bench (`eco/drop_flags`),
@@ -247,9 +270,26 @@ Closed:
   clone of commit 0ceeba4 with an empty HOME in 12.3 minutes (739 s) on an otherwise idle
   machine; the commits after it change documents alone.
 
-Open items: none. `signoff/pending` is empty at every level.
+Open items (`signoff/pending` is empty at every level; these are the project's own checks):
+
+- The top's abstract against flat timing (`make abstract-compare`, flat-15): `ring_in_data[0]`
+  hold reads 11.6 ps (SS) and 9.1 ps (FF) better in the top's Liberty view than in flat timing,
+  against the 5 ps tolerance; the other 82 port figures agree within 5 ps. The cause was not
+  traced; a parent should take the flat figure for that input.
 
 Weaknesses found and not yet mended:
+
+- Top mutant 28 survives: bit 1 of the bank offset's subtraction inverted, which moves every
+  starting queue's bank by two. Queues filled together still get distinct banks, so the outputs
+  are the same up to a permutation of banks and no bench run at the ports can see it; it was not
+  proved equivalent, and no better test was written.
+- The bank offsets separate queues that start together from empty. Queues whose heads come to
+  share a bank through unequal service keep sharing it until one empties; a harness outside the
+  repository read 998.5 in 1 of 30 such settings.
+- The top's assertions now wait until each unit has seen reset on two edges, and no committed run
+  starts the top from random values with its assertions on.
+- The delay chain is sized by the placement estimate, which read 19 ps above the routed figure on
+  release 1.4's netlist; its margin to 450 ps is 53 ps and to 590 ps 28 ps at SS.
 
 - What the spare set can do: a change of a few gates or up to two registers near any placed cell,
   made in the metal and via layers alone, with every input cut free of its tie net. What it
@@ -266,24 +306,9 @@ Weaknesses found and not yet mended:
 - Three areas of the top lost their rows so that the spare grid need not reach them: the east
   end, the strip beside lane 7 and the west between the pin column and the west logic. New logic
   cannot be placed there without rows made again, which needs new base layers.
-- The flow's timer reads the top's scan enable tree at 16% to 64% of sign-off's slew, because
-  it propagates no slew through a tree held by case analysis (run record "Scan enable slew, flow
-  against sign-off"). The ECO stage works round it; the layout stages of both levels and release
-  1.3's sizing step with its 110 ps threshold still read the tree that way.
-- The ECO stage's timing estimates the new wires from their global routes and read release 1.4's
-  layout 29.6 ps worse in setup than sign-off did (-3.0 against +26.6 ps), 94 ps worse on the
-  clearing write; the attempts of the run record "Release 1.4 ECO" were judged on it. Its
-  spare assignment is an annealing with fixed seeds, and small changes of its weights moved the
-  result by hundreds of ps.
-- The flags do not take the leaf of `rx_addr_drop` that the plan preferred: all eight there
-  raised that leaf's clock slew at TT to 61.4 ps against sign-off's 60 ps, so each takes the
-  nearest ungated leaf (six leaves). The flat timing check leaves every spare flop, the flags
-  among them, out of its clock arrival figures; sign-off's clock check covers their pins.
 - Sign-off's power of a top counts its lanes only when the lane's own sign-off run lies in the
   same build; a run of the top alone reads 155 mW instead of 219 mW (run record "Release 1.4
   ECO", section "Power").
-- Which chain each flag joined was not traced; the scan shift check gives the chains' lengths
-  (chains 17 and 18 longer by 6 and 2 flops).
 - The whole port is 170,819 standard cells in its final netlists against about 177,000 planned,
   but the top alone is 62,915 against the plan's 17,000 (the specification's section on sizes
   gives the reasons); 14,091 of its cells are repeaters off the clock trees, 5,777 of them hold
