@@ -2,7 +2,7 @@ Kuldiga-LNK releases
 ====================
 
 Each release is named by its commit; the repository holds no tags. Release 1.5 is commit
-RELEASE15, release 1.4 is commit 56216ac, release 1.3.1 is commit ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
+b757600, release 1.4 is commit 56216ac, release 1.3.1 is commit ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
 release 1.0 commit 29e4464. Releases 1.0 to 1.2 and release 1.3.1 were each built and signed off
 by one ``make signoff`` from a clean checkout of their commit with an empty build folder, gave
 SIGNOFF PASS at every level under the sign-off command's release bars, passed the project's own
@@ -30,7 +30,7 @@ builds what its release holds:
      - Commit
      - What ``make signoff`` builds and signs off
    * - 1.5
-     - RELEASE15
+     - b757600
      - Both levels from the RTL, which holds ``INSTANCE_BLOCK`` and ``ADDR_DROP_INSTANCES``, with
        their spare cells unused; the lane's final DEF and views equal release 1.3's
        (``runs/release_1_5.sha256`` lists both levels); the sign-off of the lane and the top, and
