@@ -20,8 +20,8 @@ top's own flops and SRAM clock pins at 503.4 to 562.2 ps at SS, inside the plan'
 Each fault has a test in the project's own benches that failed on release 1.4 and passes now (run
 record "Release 1.5 faults"). The lane is release 1.3's layout, byte for byte. The recorded run
 (signoff-lane-15, signoff-top-15, flat-15) gave **SIGNOFF PASS at the lane and at the top**, and
-one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit b757600 is the release
-run (run record "Release 1.5 run"). The release 1.4 ECO's patches, terms, stage scripts, checks
+one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit b757600 gave SIGNOFF
+PASS at both levels again (signoff-lane-16, signoff-top-16; run record "Release 1.5 run"). The release 1.4 ECO's patches, terms, stage scripts, checks
 and configuration (`eco/drop_flags`, `flow/eco*`, `checks/eco_*`, `tb/eco_bench.mk`,
 `signoff/lnk_top_eco.toml`) stay in the tree, outside the build and CI; they run at commit
 56216ac.
@@ -176,8 +176,11 @@ estimate.
 Release 1.5's recorded run gave SIGNOFF PASS at the lane (27 checks, signoff-lane-15, with the
 record check left out as it wrote the figures) and at the top (30 checks, signoff-top-15), and
 every project check passed but the comparison of the top's abstract with flat timing (see Open
-items). The release run of commit b757600 from a clean checkout is recorded in the run record
-"Release 1.5 run", which says how far it went. Release 1.4 was signed off at the lane, the frozen
+items). The release run of commit b757600 from a clean checkout gave SIGNOFF PASS at the lane
+(28 checks, signoff-lane-16) and at the top (31 checks, signoff-top-16) under the release bars,
+rebuilt both levels to `runs/release_1_5.sha256` byte for byte, and repeated the project's
+checks (flat-16) with the same abstract comparison misses (run record "Release 1.5 run"). The
+hand-off of release 1.5 (`make handoff`) was not run. Release 1.4 was signed off at the lane, the frozen
 top and the ECO'd top by its release run of commit 56216ac.
 
 Release 1.3.1 is signed off at both levels. Its release run of commit ff9a75f rebuilt both
