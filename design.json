@@ -162,7 +162,8 @@
    "+test=resets",
    "+test=recovery",
    "+test=window_edges",
-   "+test=instances"
+   "+test=instances",
+   "+test=bank_meet"
   ]
  },
  "spec": "doc/spec.rst",

@@ -1753,12 +1753,12 @@ The top-level testbench surrounds the port with models of its neighbours. A link
 runs the link layer of this specification behind the assumed PHY and channel latency, a fabric
 model on each side sends and takes flits under the credit rules, a ring master reaches the
 registers, and a scoreboard follows every flit from its sender to the fabric or the partner. The
-twenty-one scenarios are grouped into seven runs, which you select with the plusarg
+twenty-two scenarios are grouped into eight runs, which you select with the plusarg
 ``+test=NAME`` (``workload``, ``ppm_plus``, ``ppm_minus``, ``resets``, ``recovery``,
-``window_edges`` or ``instances``). They are grouped because the sign-off command allows a
-testbench at most twelve runs, which together must finish within 40 seconds, as gate-level
-simulation and mutation testing repeat them many times. A run also accepts the name of a single
-scenario, which then runs alone from reset, so that you can debug it by itself.
+``window_edges``, ``instances`` or ``bank_meet``). They are grouped because the sign-off
+command allows a testbench at most twelve runs, which together must finish within 40 seconds,
+as gate-level simulation and mutation testing repeat them many times. A run also accepts the
+name of a single scenario, which then runs alone from reset, so that you can debug it by itself.
 
 The top bench checks ``ADDR_DROP_INSTANCES`` inside its runs and scenarios above, each check
 written from the interface and failing when the behaviour is wrong. ``workload`` reads the
@@ -1781,7 +1781,7 @@ The first scenario of every run starts from a fresh reset of the core and ring d
 partner model. The testbench then writes window 0 of instances 1 and 4, or both windows of every
 instance for ``window_edges``, and waits for ``fab_link_up``. Every later scenario starts on the
 running link that the scenario before it leaves, with the traffic drained, every flit delivered,
-every credit home and the link up. Seven scenarios need the reset itself and therefore start their
+every credit home and the link up. Eight scenarios need the reset itself and therefore start their
 runs. The table gives the reason for each, and such a scenario fails when it is placed later in a
 run. Before a scenario on a running link, the testbench forgets the scoreboard leftovers and event
 counts of the scenario before it. It also writes the port counters that the scenario checks for an
@@ -1963,6 +1963,17 @@ six cycles, and report the largest latency of every scenario.
      - ``INSTANCE_BLOCK`` reads 0 at the start, and four writes read back their low eight bits
        while responses flow. ``LINK_CONTROL``, the windows and an unused address keep their
        values, ``QUEUE_LOST`` keeps the value read at the start, and ``ADDR_DROPS`` stays 0.
+   * - ``bank_meet``
+     - ``bank_meet``
+     - Fresh reset, needed because the fabric grants no egress credit from the bring-up, so the
+       port holds none for the queues of each setting.
+     - In four settings, four queues A to D of four instances that no flit has used fill in
+       strict turn while the fabric grants nothing, with the partner's channel from the port 5 to
+       7 cycles longer than the assumed one and its clock 200 ppm slow to 120 ppm fast. The fabric
+       then grants A, A, A, B, B, C, which brings the four heads into one bank, and after that
+       one credit per cycle in turn from A. The partner refills in strict turn in one setting and
+       to the queue with the most credits in three. ``fab_tx`` carries at least 999 flits per
+       thousand cycles over the 2,048 cycles from the first flit out.
 
 Besides its own checks, every scenario runs those that the testbench makes throughout. No fabric
 transfer may be offered while ``fab_link_up`` is low, and ``fab_link_up`` must stay low during a

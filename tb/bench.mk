@@ -108,7 +108,7 @@ TOP_BENCH_SOURCES = tb/lnk_top_bench_pkg.sv \
   tb/lnk_top_rx_latency.sv \
   tb/lnk_top_tb.sv
 
-TOP_BENCH_RUNS = workload ppm_plus ppm_minus resets recovery window_edges instances
+TOP_BENCH_RUNS = workload ppm_plus ppm_minus resets recovery window_edges instances bank_meet
 
 .PHONY: bench-top bench-top-build
 

@@ -299,7 +299,8 @@ package lnk_top_bench_pkg;
     $display("ERROR %0.1f ns: %s", $realtime, message);
   endfunction
 
-  // Clock settings, written by the bench before the clocks start
+  // Clock settings, written by the bench before the clocks start. The partner's clock takes its
+  // offset at every edge, so a scenario may change it on a running link.
   real core_period_ns = 0.8888;
   real partner_ppm = 0.0;
   bit clocks_configured = '0;
@@ -326,6 +327,10 @@ package lnk_top_bench_pkg;
 
   // Egress grants in strict turn over these queues, one per cycle, when any is set
   bit [QUEUES-1:0] egress_turn_queues = '0;
+
+  // Egress grants given first, one per cycle in this order. The turn then starts again from its
+  // lowest queue.
+  int egress_grant_order[$];
 
   // Cycles from a staging credit pulse to the earliest flit that it pays for
   int fabric_credit_delay = 1;
@@ -419,6 +424,12 @@ package lnk_top_bench_pkg;
   bit partner_ack_stall = '0;
   int partner_restart_down = 1;
   bit partner_strict_turn = '0;
+
+  // Restart the partner's turn at its lowest queue with the next new flit
+  bit partner_turn_restart = '0;
+
+  // New flits to the queue with the most credits, the turn deciding between equals
+  bit partner_most_credits = '0;
 
   // Cycles added to the partner's channel from the port, beyond the assumed PHY latency
   int partner_receive_extra = 0;

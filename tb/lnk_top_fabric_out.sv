@@ -34,10 +34,19 @@ module lnk_top_fabric_out
     end
   end
 
-  // Pick the queue of the next grant: queues with flits on the way first, or the next of the
-  // turn queues that has room
+  // Pick the queue of the next grant: the next of the ordered grants, else queues with flits on
+  // the way first, or the next of the turn queues that has room
   function automatic int pick_grant();
     int queue;
+    if (egress_grant_order.size() > 0) begin
+      queue = egress_grant_order[0];
+      if (owed[queue] == 0) begin
+        return -1;
+      end
+      void'(egress_grant_order.pop_front());
+      pointer = egress_grant_order.size() > 0 ? queue : QUEUES - 1;
+      return queue;
+    end
     if (egress_turn_queues != '0) begin
       for (int i = 1; i <= queue_count; i++) begin
         queue = (pointer + i) % QUEUES;

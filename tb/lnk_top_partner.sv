@@ -146,6 +146,7 @@ module lnk_top_partner
       forever begin
         #(edge_time - $realtime);
         clock = ~clock;
+        half_period = core_period_ns / (1.0 + partner_ppm * 1.0e-6) / 2.0;
         edge_time += half_period;
       end
     end
@@ -530,6 +531,26 @@ module lnk_top_partner
   // until it has a credit.
   function automatic int pick_queue();
     int queue;
+    int best;
+    if (partner_turn_restart) begin
+      send_pointer = QUEUES - 1;
+      partner_turn_restart = 1'b0;
+    end
+
+    // Send to the queue with the most credits, the first of equals after the pointer
+    if (partner_most_credits) begin
+      best = -1;
+      for (int i = 1; i <= queue_count; i++) begin
+        queue = (send_pointer + i) % QUEUES;
+        if (partner_queues[queue] && credits[queue] > 0 && (best < 0 || credits[queue] > credits[best])) begin
+          best = queue;
+        end
+      end
+      if (best >= 0) begin
+        send_pointer = best;
+      end
+      return best;
+    end
     for (int i = 1; i <= queue_count; i++) begin
       queue = (send_pointer + i) % QUEUES;
       if (partner_queues[queue] && credits[queue] > 0) begin

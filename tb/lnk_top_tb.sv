@@ -583,7 +583,9 @@ module lnk_top_tb;
     partner_drain_stall = '0;
     partner_ack_stall = 1'b0;
     partner_strict_turn = 1'b0;
+    partner_most_credits = 1'b0;
     partner_receive_extra = 0;
+    egress_grant_order.delete();
     fabric_credit_delay = 1;
     start = core_cycle;
     $display("bench: draining, cycle %0d", core_cycle);
@@ -1667,6 +1669,127 @@ module lnk_top_tb;
     end
   endtask
 
+  // Four unused queues of four instances, A to D in queue order, fill from empty in strict turn,
+  // which starts their heads in four banks. The fabric's first grants (A, A, A, B, B, C) bring the
+  // heads into one bank, and its grants in turn from A keep them there while the partner refills.
+  // Each setting sets the partner's channel from the port, its clock offset and its refill order.
+  localparam int MEET_SETTINGS = 4;
+  localparam int MEET_WINDOW = 2048;
+  localparam bit [QUEUES-1:0] MEET_QUEUES [MEET_SETTINGS] = '{
+    (32'h1 << 0) | (32'h1 << 9) | (32'h1 << 18) | (32'h1 << 27),
+    (32'h1 << 5) | (32'h1 << 14) | (32'h1 << 23) | (32'h1 << 28),
+    (32'h1 << 2) | (32'h1 << 11) | (32'h1 << 16) | (32'h1 << 25),
+    (32'h1 << 7) | (32'h1 << 12) | (32'h1 << 21) | (32'h1 << 30)};
+  localparam int MEET_RECEIVE_EXTRA [MEET_SETTINGS] = '{6, 5, 7, 6};
+  localparam int MEET_PPM [MEET_SETTINGS] = '{-200, 120, -200, -150};
+  localparam bit MEET_MOST_CREDITS [MEET_SETTINGS] = '{1'b0, 1'b1, 1'b1, 1'b1};
+
+  function automatic string meet_name(input int receive_extra, input int ppm, input bit most_credits);
+    return $sformatf("%s_extra_%0d_%s", most_credits ? "most" : "turn", receive_extra,
+                     ppm < 0 ? $sformatf("slow_%0d", -ppm) : ppm > 0 ? $sformatf("fast_%0d", ppm) : "nominal");
+  endfunction
+
+  task automatic bank_meet_setting(input bit [QUEUES-1:0] queues, input int receive_extra, input int ppm,
+                                   input bit most_credits);
+    string name;
+    int order [$];
+    longint start;
+    longint resume;
+    longint counted;
+    longint first_idle;
+    int idle;
+    real rate;
+    real ppm_before;
+    name = meet_name(receive_extra, ppm, most_credits);
+
+    // Check that the queues are unused and that the port holds no fabric credit for them
+    for (int q = 0; q < queue_count; q++) begin
+      if (queues[q]) begin
+        order.push_back(q);
+        if (fabric_out_run_by_queue[q] != 0 || fabric_egress_held[q] != 0) begin
+          fail($sformatf("%s: queue %0d carried %0d flits and holds %0d fabric credits before the fill", name, q,
+                         fabric_out_run_by_queue[q], fabric_egress_held[q]));
+        end
+      end
+    end
+
+    // Fill the queues in strict turn from A while the fabric grants nothing
+    ppm_before = partner_ppm;
+    partner_ppm = real'(ppm);
+    partner_receive_extra = receive_extra;
+    partner_strict_turn = 1'b1;
+    partner_turn_restart = 1'b1;
+    partner_queues = queues;
+    $display("bench: setting %s, queues %0d, %0d, %0d and %0d filled in turn, cycle %0d", name, order[0], order[1],
+             order[2], order[3], core_cycle);
+    start = core_cycle;
+    while (!turn_queues_full(queues) && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    cycles(100);
+    if (!turn_queues_full(queues)) begin
+      fail($sformatf("%s: the queues never filled while the fabric paused", name));
+    end
+
+    // Resume with the grants that bring the heads into one bank, and refill in the setting's order
+    partner_strict_turn = !most_credits;
+    partner_most_credits = most_credits;
+    egress_grant_order = '{order[0], order[0], order[0], order[1], order[1], order[2]};
+    egress_turn_queues = queues;
+    egress_hold_grants = 1'b0;
+    resume = core_cycle;
+    counted = fabric_out_flits;
+    while (fabric_out_flits == counted && core_cycle - resume < 100) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    $display("bench: first flit out %0d cycles after the resume, cycle %0d", core_cycle - resume - 1, core_cycle);
+
+    // Count from the first flit out
+    counted = fabric_out_flits - 1;
+    idle = 0;
+    first_idle = -1;
+    repeat (MEET_WINDOW - 1) begin
+      @(posedge core_clk);
+      #0.1;
+      if (!fab_tx_valid) begin
+        idle++;
+        first_idle = first_idle < 0 ? core_cycle - resume - 1 : first_idle;
+      end
+    end
+    rate = real'(fabric_out_flits - counted) * 1000.0 / real'(MEET_WINDOW);
+    $display("bench: %s: %0d idle cycles on fab_tx, the first of them %0d cycles after the resume", name, idle,
+             first_idle);
+    $display("FIGURE bank_meet_%s_out_flits_per_kcycle %0.2f", name, rate);
+    $display("FIGURE bank_meet_%s_idle_cycles %0d", name, idle);
+    if (rate < 999.0) begin
+      fail($sformatf("%s: fabric out %0.2f flits per kcycle over the %0d cycles from the first flit, below 999", name,
+                     rate, MEET_WINDOW));
+    end
+
+    // Drain the queues with grants to them alone, so that the queues of later settings still hold
+    // no fabric credit
+    partner_queues = '0;
+    partner_strict_turn = 1'b0;
+    partner_most_credits = 1'b0;
+    start = core_cycle;
+    while (pending_entries(1'b0, 1'b1) != 0 && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    egress_hold_grants = 1'b1;
+    egress_turn_queues = '0;
+    partner_receive_extra = 0;
+    partner_ppm = ppm_before;
+    cycles(100);
+  endtask
+
+  task automatic run_bank_meet();
+    warm_up(0);
+    for (int setting = 0; setting < MEET_SETTINGS; setting++) begin
+      bank_meet_setting(MEET_QUEUES[setting], MEET_RECEIVE_EXTRA[setting], MEET_PPM[setting], MEET_MOST_CREDITS[setting]);
+    end
+  endtask
+
   // Writes of INSTANCE_BLOCK while requests run. The partner leaves open the outcome of the
   // requests that it builds from BLOCK_MARGIN cycles before a write until the write has
   // returned, because those can be decided on either side of its access edge.
@@ -2480,14 +2603,14 @@ module lnk_top_tb;
   // Scenarios whose stimulus or checks begin at the reset itself
   function automatic bit needs_reset(input string name);
     return name inside {"workload", "ppm_plus", "ppm_minus", "reset_partner", "window_edges", "init_loss",
-                        "bank_conflict"};
+                        "bank_conflict", "bank_meet"};
   endfunction
 
   function automatic bit known_scenario(input string name);
     return name inside {"workload", "ppm_plus", "ppm_minus", "reset_core", "reset_ring", "reset_lane",
                         "reset_partner", "stall_instance", "window_edges", "corrupt", "init_loss", "bank_conflict",
                         "block_traffic", "block_edge", "block_window", "block_reset_core", "block_reset_ring",
-                        "block_readback", "fabric_turnaround", "replay_exit", "bank_turn"};
+                        "block_readback", "fabric_turnaround", "replay_exit", "bank_turn", "bank_meet"};
   endfunction
 
   // Forget what the scenario before left in the bench: its scoreboard leftovers, which the drain
@@ -2567,7 +2690,7 @@ module lnk_top_tb;
     if (fresh) begin
       partner_corrupt_init = name == "init_loss" ? 1 : 0;
       partner_corrupt_port_init = name == "init_loss" ? 1 : 0;
-      egress_hold_grants = name == "window_edges" || name == "bank_conflict" || name == "bank_turn";
+      egress_hold_grants = name inside {"window_edges", "bank_conflict", "bank_turn", "bank_meet"};
     end
     if (name == "stall_instance") begin
       egress_stall = 32'hF << (4 * STALLED_INSTANCE);
@@ -2621,7 +2744,7 @@ module lnk_top_tb;
                     PARTNER_REQUESTS);
     end else if (name == "window_edges") begin
       start_traffic(INGRESS_SET, '0, '0);
-    end else if (name == "bank_turn") begin
+    end else if (name == "bank_turn" || name == "bank_meet") begin
       start_traffic(INGRESS_SET, '0, '0);
     end else begin
       start_traffic(INGRESS_SET, PARTNER_SET, PARTNER_REQUESTS);
@@ -2649,6 +2772,7 @@ module lnk_top_tb;
       "fabric_turnaround": run_fabric_turnaround();
       "replay_exit": run_replay_exit();
       "bank_turn": run_bank_turn();
+      "bank_meet": run_bank_meet();
       default: fail($sformatf("unknown scenario %s", name));
     endcase
 
