@@ -686,12 +686,21 @@ queues. Within a queue it is the order of arrival.
 A single read per cycle is not enough. With four queues full and their heads in one bank, the
 writes that refill them fall in the same bank for four cycles in every 100 or so, and output
 drops to about 960 per thousand. A second read helps only when the queues that hold credits have
-their heads in different banks. Queues that start together get consecutive bank offsets, so
-queues filled together and served in turn keep their heads in four banks. After a conflict the
-queue left with a credit is read beside the next one, and the egress FIFO gains the flit that
-covers later conflicts. The first conflict after the fabric resumes still costs one cycle.
-Queues whose heads come to share a bank through unequal service keep sharing it until one of
-them empties.
+their heads in different banks. A read is lost to a write only when every queue that holds a
+fabric credit has its head in the bank being written. Queues that start together get
+consecutive bank offsets, so queues filled together and served in turn keep their heads in four
+banks. After a conflict the queue left with a credit is read beside the next one, and the egress
+FIFO gains the flit that covers later conflicts, so only the first conflict after the fabric
+resumes costs a cycle.
+
+The rate is not guaranteed once the fabric's grants bring the heads into one bank. Queues whose
+heads come to share a bank through unequal service keep sharing it until one of them empties.
+When the partner refills them so that their tails share a bank as well, the refilling writes can
+fall in the bank that the heads occupy, one round after another, and each such write costs a
+cycle on ``fab_tx``. Neither side can give way: a write cannot wait, because the receive path
+uses all six cycles that the requirements allow, and a read cannot start before its credit,
+because the egress FIFO holds a flit only on its way out. The scenario ``bank_meet`` measures
+this case.
 
 When ``fab_link_up`` falls, the egress FIFO is emptied and its flits stay in their queues, so
 they reach the fabric after the link is up again.
