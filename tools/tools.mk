@@ -51,6 +51,9 @@ ECO_HOOK_lnk_top = $(TOOLS_DIR)/eco_hook.tcl
 # Repair settings of a level, sourced by every stage once its database is open
 REPAIR_HOOK_lnk_top = $(TOOLS_DIR)/repair_hook.tcl
 
+# Timing settings of a level's views, sourced before the timing model is written
+VIEWS_HOOK_lnk_top = $(TOOLS_DIR)/views_hook.tcl
+
 # Two netlists compared register by register, for the functional ECO; the exit status is the
 # checker's own: 0 equal, 1 a difference, anything else no answer
 # $(1) golden netlist, $(2) candidate netlist, $(3) folder, $(4) top module, $(5) Liberty files,
