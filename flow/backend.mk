@@ -61,7 +61,9 @@ $(eval $(call router_stage,$(1),views_ss,$(FLOW_DIR)/views.tcl,6_final,$(BUILD_D
 $(eval $(call router_stage,$(1),views_ff,$(FLOW_DIR)/views.tcl,6_final,$(BUILD_DIR)/$(1)/abstract/$(1)_ff.lib))
 $(eval $(call router_stage,$(1),views_tt,$(FLOW_DIR)/views.tcl,6_final,$(BUILD_DIR)/$(1)/abstract/$(1)_tt.lib))
 $(BUILD_DIR)/$(1)/views_ss.stamp $(BUILD_DIR)/$(1)/views_ff.stamp $(BUILD_DIR)/$(1)/views_tt.stamp: $(BACKEND_COMMON) \
-  $(SETTINGS_DIR)/$(1)_backend.tcl $(BUILD_DIR)/$(1)/6_final.spef
+  $(SETTINGS_DIR)/$(1)_backend.tcl $(BUILD_DIR)/$(1)/6_final.spef $$(VIEWS_HOOK_$(1))
+$(BUILD_DIR)/$(1)/abstract/$(1)_ss.lib $(BUILD_DIR)/$(1)/abstract/$(1).lef $(BUILD_DIR)/$(1)/abstract/$(1)_ff.lib \
+  $(BUILD_DIR)/$(1)/abstract/$(1)_tt.lib: private export FLOW_VIEWS_HOOK = $$(VIEWS_HOOK_$(1))
 $(BUILD_DIR)/$(1)/abstract/$(1)_ss.lib $(BUILD_DIR)/$(1)/abstract/$(1).lef: private export FLOW_CORNERS = slow
 $(BUILD_DIR)/$(1)/abstract/$(1)_ff.lib: private export FLOW_CORNERS = fast
 $(BUILD_DIR)/$(1)/abstract/$(1)_tt.lib: private export FLOW_CORNERS = typical

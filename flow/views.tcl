@@ -21,6 +21,11 @@ source [file join [file dirname [info script]] open_corners.tcl]
 read_spef [expr {[info exists ::env(FLOW_VIEW_SPEF)] ? $::env(FLOW_VIEW_SPEF) : "$results/6_final.spef"}]
 constrain_on_tree
 
+# Apply the level's timing settings for its views, where the tools give it some
+if {[info exists ::env(FLOW_VIEWS_HOOK)] && $::env(FLOW_VIEWS_HOOK) ne ""} {
+  source $::env(FLOW_VIEWS_HOOK)
+}
+
 # Write the timing model, and the outline with pins and blockages once
 set suffix [dict get {slow ss fast ff typical tt} $view_corner]
 write_timing_model -corner $view_corner -library_name ${top_module}_$suffix -cell_name $top_module \
