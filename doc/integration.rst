@@ -127,6 +127,10 @@ capacitance along the wire where the sign-off extraction puts most of it at the 
 ring's wires cross the die to the west edge, so in those views ``ring_out_valid`` read up to
 22.9 ps early and the ring inputs' setup 12.9 ps pessimistic. With release 1.3's views each of
 the 42 compared port figures lies within 3.2 ps of flat timing at both SS and FF (run compare-6).
+The top's views time the inputs of a gate that share one net one by one, as OpenSTA does. Timed
+as switching together, the ring node's gates behind ``ring_in_data`` made release 1.5's views ask
+up to 11.6 ps more hold of ``ring_in_data[0]`` than flat timing. The mended views lie within
+2.7 ps of flat timing at every compared figure (run compare-15).
 The lane's abstracts stay on the flow's extraction, as the top was built from them.
 
 Port budgets

@@ -1390,3 +1390,23 @@ landed them.
      -
      -
      - Release 1.4 run
+   * - compare-14
+     - bee39b6
+     - release 1.5's layouts rebuilt (both final DEFs and views equal ``runs/release_1_5.sha256``), top abstract against flat timing: 2 of 84 figures over 5 ps, ``ring_in_data[0]`` hold +11.6 ps (SS) and +9.1 ps (FF)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top abstract against flat timing
+   * - compare-15
+     - 1c610a9
+     - the same layouts, the top's views timed with the inputs of a gate on one net one by one: 0 of 84 figures over 5 ps, worst 2.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top abstract against flat timing

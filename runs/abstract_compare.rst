@@ -198,3 +198,94 @@ mode, and no typical view.
 
 The release run of release 1.2 repeated the comparison on its own build (run compare-5, the same
 layouts) with the same result: largest difference 4.0 ps, 0 of 84 figures over 5 ps.
+
+Release 1.5: inputs that switch together
+----------------------------------------
+
+Run compare-14 rebuilt release 1.5's layouts at commit bee39b6 in a build folder of its own:
+``make backend-lnk_lane FLOW_THREADS=8`` (99 s) and then ``make backend-lnk_top FLOW_THREADS=8``
+(634 s), one at a time. Both final DEFs, the lane's views and the top's LEF and Liberty views equal
+``runs/release_1_5.sha256``. The extractions came from ``signoff run signoff/lnk_lane.toml --only
+parasitics --out build/signoff/lnk_lane`` (39 s) and the same for the top (198 s), followed by
+``make views-lnk_top`` and ``make abstract-compare``. The two misses of the release run came back
+unchanged:
+
+.. code-block:: text
+
+   abstract compare: miss SS ring_in_data[0] hold: abstract 19.2 ps, flat 7.6 ps, difference +11.6 ps
+   abstract compare: miss FF ring_in_data[0] hold: abstract 60.9 ps, flat 51.8 ps, difference +9.1 ps
+   abstract compare: FAIL 2 differences over 5.0 ps
+
+Note that the view asks 11.6 ps more hold time of the input than flat timing does, so it is
+pessimistic, not better as the record "Release 1.5 run" reads. The SS figure of flat timing ends
+at ``u_ring_node.out_words[48]`` (7.58 ps) and, within 0.02 ps, at ``u_ring_node.in_words[0]``,
+which is also the FF endpoint. The path to ``in_words[0]`` was timed term by term in flat timing
+(OpenSTA, as the comparison) and in a session of the views stage on the same extraction, both with
+the comparison's 20 ps slew and no uncertainty, in ps:
+
+===========================  ==================  ====================  ============  ==================  ====================  ============
+Term                         Views SS, as built  Views SS, one by one  Flat SS       Views FF, as built  Views FF, one by one  Flat FF
+===========================  ==================  ====================  ============  ==================  ====================  ============
+Clock at the flop's CLK pin  308.24              308.24                309.16        205.37              205.37                205.63
+Data at the D pin            293.06              305.46                305.49        138.41              155.30                155.27
+Gate ``_066836_`` (OA222x2)  33.95 (C1 ^)        46.03 (C1 ^)          46.03 (C1 ^)  11.31 (A2 v)        20.97 (C1 ^)          20.97 (C1 ^)
+Library hold time            3.98                3.89                  3.89          -6.20               1.43                  1.43
+Hold figure                  19.17               6.67                  7.56          60.75               51.49                 51.80
+===========================  ==================  ====================  ============  ==================  ====================  ============
+
+The data path is ``ring_in_data[0]``, the hold buffer ``hold11805`` (HB2xp67, 54.52 ps at SS),
+``rebuffer4532``, the hold buffer ``hold19539`` (80.50 ps), the inverter ``_061616_``, the ring
+node's ``_066836_`` and an inverter. The clock path runs from ``ring_clk`` through the ring clock
+multiplexer (``u_ring_clock_mux/u_mux`` B1, selected by ``scan_mode`` at 0 in both constraint
+sets) and ten tree buffers. Every stage but ``_066836_`` reads the same in both models within
+0.4 ps, the hold buffers included, and the clock paths agree within 1 ps. There is no clock
+reconvergence credit on either side, as the input is launched from the port. The view's check
+arcs are tables of the data and clock slews, so the comparison's 20 ps slew is read from them and
+not from the views stage's own slew, and the pin's 13.48 fF is the extracted net's. The view SDC
+is the functional SDC without its driving cells. The timing model sets its port delays aside and
+writes no uncertainty, and the derates of both constraint sets are the same, so neither SDC
+accounts for the difference.
+
+The cause is the timer of the views stage. Pins A2 and C1 of ``_066836_`` both sit on net
+``_026925_`` (and B2 and C2 on ``_007501_``), and that timer times inputs of one gate on one net as
+switching together by default. The gate's fastest C1 rise then reads 33.95 ps at SS, 12.08 ps under
+the 46.03 ps that OpenSTA gives, and at FF the joint fall through A2 (11.31 ps) undercuts the rise
+through C1 that OpenSTA takes. The faster data path tightens the view's hold arc. OpenSTA, flat
+timing and the sign-off command time each input on its own, as a parent that reads the views
+will. None of the changes since release 1.3 is the cause alone: the ``core_clk`` delay chain sits
+on another clock, and the deeper tree and the hold buffers read the same in both models. The
+resynthesized ring node put a gate with two pins on one net on this input's fastest hold path.
+Whether release 1.3's netlist had one there was not checked. ``tools/README.rst`` (section
+"Views") names the setting, and ``tools/log_excerpts.rst`` holds the timer's line for this gate.
+
+The fix is in the views stage. The top's views now time inputs of a gate that share a net one by
+one (``tools/views_hook.tcl``, sourced by ``flow/views.tcl`` ahead of the timing model). Of the
+views' arcs, only the check arcs of ``ring_in_data`` and ``ring_in_valid`` moved: at the table
+points, the hold arcs of ``ring_in_data`` fell by 7.2 to 20.7 ps and the setup arcs by 5.0 to
+10.8 ps at SS, and by up to 10.9 and 5.1 ps at FF. The layout is unchanged. Run compare-15
+(commit 1c610a9, 215 s) then gave:
+
+.. code-block:: text
+
+   abstract compare: 42 port figures at 2 corners, largest difference 2.7 ps, 0 over 5.0 ps; table in build/checks/compare-15/abstract_derated.rst
+
+The figures that moved, abstract minus flat, in ps (flat timing is the same in both runs):
+
+=============================  ==============  ==============  ==============  ==============
+Figure                         SS compare-14   SS compare-15   FF compare-14   FF compare-15
+=============================  ==============  ==============  ==============  ==============
+``ring_in_data[0]`` hold       +11.6           -0.9            +9.1            -0.3
+``ring_in_valid`` hold         +3.8            -0.9            +2.4            -0.3
+``ring_in_valid`` setup        +1.1            -0.1            +0.5            0.0
+=============================  ==============  ==============  ==============  ==============
+
+The largest difference left is ``lane3_rx_data[40]`` hold at SS (-2.7 ps), as before. The lane's
+views carry the same effect: written one input at a time, the hold arcs of ``tx_crc[20]`` and
+``tx_crc[25]`` would ease by up to 18.7 ps at SS and 9.5 ps at FF, and their setup arcs by 4.4 ps.
+They were left as they are, because the top's layout was built and repaired against them and a
+change would lay the top out again from its clock tree stage. Those arcs are pessimistic, so the top
+keeps margin on those paths, and flat timing of all eight placements passed in the release run.
+The lane's views should take the same setting at the next layout of the top. The flow's own stages also time such inputs together. This was not
+changed, as it is a layout setting. After this change, ``make release-hashes`` finds the top's
+three Liberty views different from ``runs/release_1_5.sha256`` (the other seven files equal), as
+the list records release 1.5's views. The typical view and the ``shift`` mode were not compared.

@@ -275,10 +275,16 @@ Release 1.4 and earlier:
 
 Open items (`signoff/pending` is empty at every level; these are the project's own checks):
 
-- The top's abstract against flat timing (`make abstract-compare`, flat-15): `ring_in_data[0]`
-  hold reads 11.6 ps (SS) and 9.1 ps (FF) better in the top's Liberty view than in flat timing,
-  against the 5 ps tolerance; the other 82 port figures agree within 5 ps. The cause was not
-  traced; a parent should take the flat figure for that input.
+- The top's abstract against flat timing (`make abstract-compare`): in release 1.5's views
+  `ring_in_data[0]` hold reads 11.6 ps (SS) and 9.1 ps (FF) more than in flat timing, against
+  the 5 ps tolerance, because the views stage timed two inputs of a ring node gate that share a
+  net as switching together. Commit 1c610a9 writes the top's views with each input timed on its
+  own, as flat timing and a parent do, and every figure then agrees within 2.7 ps (run
+  compare-15, run record "Top abstract against flat timing"). Those views differ from
+  `runs/release_1_5.sha256`, so `make release-hashes` fails on the top's three Liberty views
+  until a recorded run writes the list again. The lane's views keep the old timing of such
+  inputs (hold of `tx_crc[20]` and `tx_crc[25]` up to 18.7 ps pessimistic at SS) until the top
+  is laid out again.
 
 Weaknesses found and not yet mended:
 
