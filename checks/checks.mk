@@ -186,7 +186,7 @@ ci-spare-check: $(BUILD_DIR)/lnk_lane/3_4_place_resize.odb
 # Both levels as make rebuilds them, against the final layouts and views of release 1.3
 # GDS streams carry the date on which they were written, so they are left out.
 .PHONY: release-hashes release-hashes-write release-hashes-selftest
-RELEASE_HASHES ?= runs/release_1_5.sha256
+RELEASE_HASHES ?= runs/release_1_6.sha256
 RELEASE_FILES := $(foreach level,$(LEVELS),$(level)/6_final.def $(level)/abstract/$(level).lef \
   $(foreach corner,ss tt ff,$(level)/abstract/$(level)_$(corner).lib))
 RELEASE_RUN ?= $(HANDOFF_RUN)

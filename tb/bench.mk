@@ -121,6 +121,10 @@ $(TOP_BENCH_BIN): $(TOP_RTL) $(TOP_BENCH_SOURCES) tb/bench.mk
 	  $(TOP_RTL) $(ASAP7_CELL_MODELS) $(TOP_BENCH_SOURCES) > $(TOP_BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(TOP_BENCH_DIR)/build.log; exit 1; }
 
+# A run that fails counts as open, not as a failure of the target, only while the sign-off
+# command's pending list holds it (key lnk_top:bench:run/test=RUN), as that command counts it.
+BENCH_PENDING ?= signoff/pending
+
 # Runs pass as the lane bench's do. Under each run come its scenarios' results, their receive
 # latency and the run's figures.
 bench-top: $(TOP_BENCH_BIN)
@@ -135,9 +139,13 @@ bench-top: $(TOP_BENCH_BIN)
 	     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
 	    printf '%-28s PASS  %5.1f s\n' "$$run" $$seconds; \
 	  else \
-	    printf '%-28s FAIL  %5.1f s  (%s)\n' "$$run" $$seconds $$log; \
+	    if grep -q "^lnk_top:bench:run/test=$$run " $(BENCH_PENDING); then \
+	      printf '%-28s FAIL  %5.1f s  (%s), open in %s\n' "$$run" $$seconds $$log $(BENCH_PENDING); \
+	    else \
+	      printf '%-28s FAIL  %5.1f s  (%s)\n' "$$run" $$seconds $$log; \
+	      failed=1; \
+	    fi; \
 	    grep -m 5 -e ERROR -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log | sed 's/^/    /'; \
-	    failed=1; \
 	  fi; \
 	  grep -E '^bench: scenario [a-z_]+ (PASS|FAIL)' $$log | sed 's/^bench: scenario /    /'; \
 	  grep -E '^bench: scenario [a-z_]+: [0-9]+ flits timed' $$log | \
