@@ -121,17 +121,15 @@ The delay arcs carry no OCV, while the check arcs hold the 5% derates of the lev
 own cell-delay derate to the instance, as the top does to its lanes.
 
 The top's abstracts are timed on the sign-off command's extraction of the routed top, the same
-parasitics as the hand-off SPEF and flat timing, as they have been since release 1.2. Release
-1.1's top abstracts were timed on the flow's own extraction, which spreads a long wire's
-capacitance along the wire where the sign-off extraction puts most of it at the far end. The
-ring's wires cross the die to the west edge, so in those views ``ring_out_valid`` read up to
-22.9 ps early and the ring inputs' setup 12.9 ps pessimistic. With release 1.3's views each of
-the 42 compared port figures lies within 3.2 ps of flat timing at both SS and FF (run compare-6).
-The top's views time the inputs of a gate that share one net one by one, as OpenSTA does. Timed
-as switching together, the ring node's gates behind ``ring_in_data`` made release 1.5's views ask
-up to 11.6 ps more hold of ``ring_in_data[0]`` than flat timing. The mended views lie within
-2.7 ps of flat timing at every compared figure (run compare-15).
-The lane's abstracts stay on the flow's extraction, as the top was built from them.
+parasitics as the hand-off SPEF and flat timing, with each input of a gate timed on its own, as
+flat timing and your timer time them. Each of the 42 compared port figures (setup and hold of
+inputs, clock to output of outputs, at SS and FF) lies within COMPARE_WORST ps of flat timing of
+the same paths (run COMPARE_RUN).
+The lane's abstracts stay on the flow's extraction, as the top was built from them, and time the
+inputs of a gate that share a net as switching together. Timed with each input on its own, their
+hold arcs of ``tx_crc[20]`` and ``tx_crc[25]`` read up to 18.7 ps (SS) and 9.5 ps (FF) lower and
+their setup arcs up to 4.4 ps lower, so those arcs are pessimistic by that much. The lane's
+abstracts are not compared with flat timing.
 
 Port budgets
 ------------
@@ -179,7 +177,12 @@ nothing; when it rises, the port grants staging credits on ``fab_rx_credit`` and
 partner's free queue slots on ``fab_rx_qcredit_*``; send a flit only while you hold a staging
 credit and a queue credit for its queue; and grant your egress credits on ``fab_tx_credit_*``,
 at most 32 per queue beyond the flits that you have taken. The port is at full rate at 999 flits
-per thousand core cycles or more in each direction, with four instances active.
+per thousand core cycles or more in each direction, with four instances active, with one
+exception in this release. If your egress grants serve some queues more than others until their
+next flits lie in one SRAM bank, and then serve those queues in turn, ``fab_tx`` can fall to
+between 989 and 999 per thousand in the settings measured while the refilling writes land in that
+bank, until one of the queues empties (the specification's section "Egress to the fabric"). Grants that serve the queues in
+turn from the start do not bring their heads together.
 
 PHY
 ---

@@ -1390,6 +1390,86 @@ landed them.
      -
      -
      - Release 1.4 run
+   * - signoff-lane-15
+     - 92fc08a
+     - lane sign-off with --record, release 1.3's layout: SIGNOFF PASS, 27 checks
+     - +29.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 
+     - Release 1.5 run
+   * - signoff-top-15
+     - 92fc08a
+     - top laid out from the RTL with the core_clk delay chain, sign-off with --record: SIGNOFF PASS, 30 checks
+     - +25.7
+     - 0
+     - +12.0
+     - 
+     - 0
+     - 
+     - Release 1.5 run
+   * - flat-15
+     - 92fc08a
+     - the project's checks of that build: all PASS but the abstract comparison
+     - +33.0 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Release 1.5 run
+   * - compare-12
+     - 92fc08a
+     - top abstract against flat timing: 2 of 84 figures over 5 ps, ``ring_in_data[0]`` hold
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.5 run
+   * - signoff-lane-16
+     - b757600
+     - release run from a clean checkout, lane with the release bars: SIGNOFF PASS, 28 checks
+     - +29.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 
+     - Release 1.5 run
+   * - signoff-top-16
+     - b757600
+     - release run, top with the release bars: SIGNOFF PASS, 31 checks, layouts equal ``runs/release_1_5.sha256``
+     - +25.7
+     - 0
+     - +12.0
+     - 
+     - 0
+     - 
+     - Release 1.5 run
+   * - flat-16
+     - b757600
+     - the project's checks of the release build: all PASS but the abstract comparison
+     - +33.0 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Release 1.5 run
+   * - compare-13
+     - b757600
+     - top abstract against flat timing: the same 2 of 84 figures over 5 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.5 run
    * - compare-14
      - bee39b6
      - release 1.5's layouts rebuilt (both final DEFs and views equal ``runs/release_1_5.sha256``), top abstract against flat timing: 2 of 84 figures over 5 ps, ``ring_in_data[0]`` hold +11.6 ps (SS) and +9.1 ps (FF)
