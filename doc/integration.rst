@@ -123,8 +123,8 @@ own cell-delay derate to the instance, as the top does to its lanes.
 The top's abstracts are timed on the sign-off command's extraction of the routed top, the same
 parasitics as the hand-off SPEF and flat timing, with each input of a gate timed on its own, as
 flat timing and your timer time them. Each of the 42 compared port figures (setup and hold of
-inputs, clock to output of outputs, at SS and FF) lies within COMPARE_WORST ps of flat timing of
-the same paths (run COMPARE_RUN).
+inputs, clock to output of outputs, at SS and FF) lies within 2.7 ps of flat timing of
+the same paths (run compare-16).
 The lane's abstracts stay on the flow's extraction, as the top was built from them, and time the
 inputs of a gate that share a net as switching together. Timed with each input on its own, their
 hold arcs of ``tx_crc[20]`` and ``tx_crc[25]`` read up to 18.7 ps (SS) and 9.5 ps (FF) lower and
