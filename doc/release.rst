@@ -1,8 +1,8 @@
 Kuldiga-LNK releases
 ====================
 
-Each release is named by its commit; the repository holds no tags. Release 1.5 is commit
-b757600, release 1.4 is commit 56216ac, release 1.3.1 is commit ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
+Each release is named by its commit; the repository holds no tags. Release 1.6 is commit
+07b941f, release 1.5 is commit b757600, release 1.4 is commit 56216ac, release 1.3.1 is commit ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
 release 1.0 commit 29e4464. Releases 1.0 to 1.2 and release 1.3.1 were each built and signed off
 by one ``make signoff`` from a clean checkout of their commit with an empty build folder, gave
 SIGNOFF PASS at every level under the sign-off command's release bars, passed the project's own
@@ -29,6 +29,12 @@ builds what its release holds:
    * - Release
      - Commit
      - What ``make signoff`` builds and signs off
+   * - 1.6
+     - 07b941f
+     - Release 1.5's layouts, byte for byte, with the top's views timed one input of a gate at a
+       time (``runs/release_1_6.sha256`` lists both levels); the sign-off of the lane and the top,
+       whose top bench run ``bank_meet`` fails and stands with its checks in ``signoff/pending``,
+       and the project's checks.
    * - 1.5
      - b757600
      - Both levels from the RTL, which holds ``INSTANCE_BLOCK`` and ``ADDR_DROP_INSTANCES``, with
@@ -70,6 +76,23 @@ The main line rebuilds no earlier release. Its RTL holds ``INSTANCE_BLOCK`` and
 Release 1.4's patches, terms, ECO stage, checks, bench make file and configuration stay in the
 tree but are outside the build and CI, and they run only at commit 56216ac. Every release is
 therefore rebuilt from its own commit.
+
+Release 1.6
+-----------
+
+What changed from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's timing views time each input of a gate on its own, as flat timing does, so the top's
+  abstract lies within 2.7 ps of flat timing at every compared port figure.
+* The top bench has an eighth run, ``bank_meet``, in which the fabric's grants bring four queue
+  heads into one bank. It fails on this design, and the sign-off command's bench, gate-level,
+  coverage and mutant checks of the top stand in ``signoff/pending`` with it. Release 1.6 is
+  therefore not signed off at the top (run records "Queue heads brought into one bank" and
+  "Release 1.6 run").
+* ``make bench-top`` counts a run that fails as open while ``signoff/pending`` holds it.
+
+The RTL and both levels' layouts are release 1.5's.
 
 Release 1.5
 -----------

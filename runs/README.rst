@@ -1490,3 +1490,43 @@ landed them.
      -
      -
      - Top abstract against flat timing
+   * - signoff-lane-17
+     - e8f52fe
+     - recorded run of release 1.6 from an empty build, the lane with --record: SIGNOFF PASS, 27 checks, final DEF equal to release 1.5's
+     - +29.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 2,902.1
+     - Release 1.6 run
+   * - signoff-top-17
+     - e8f52fe
+     - the top with --record: SIGNOFF OPEN, 26 checks passed, open bench, gatesim, coverage and mutants on run ``bank_meet`` (992.68 to 998.54 in three of four settings), final DEF equal to release 1.5's
+     - +25.7
+     - 0
+     - +12.0
+     - 
+     - 0
+     - 11,420.1
+     - Release 1.6 run
+   * - flat-17
+     - e8f52fe
+     - the project's checks of that build: all PASS but the release hashes, which had no list until ``make release-hashes-write`` wrote ``runs/release_1_6.sha256``
+     - +33.0 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Release 1.6 run
+   * - compare-16
+     - e8f52fe
+     - top abstract against flat timing, views timed one input at a time: 0 of 84 figures over 5 ps, worst 2.7 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.6 run
