@@ -4,13 +4,13 @@ Kuldiga-LNK integration notes
 Kuldiga-LNK is one instance-isolating link port. The accelerator places twelve of them, each
 between one eight-lane PHY on its south edge and the fabric on its north edge. You receive it as
 two hardened levels, the lane ``lnk_lane``, which the top places eight times, and the top
-``lnk_top``, with the views listed at the end of these notes. Release 1.5, the release that
-these notes go with, lays the top out again from the RTL, which holds the ``INSTANCE_BLOCK`` and
-``ADDR_DROP_INSTANCES`` registers, and keeps release 1.3's lane layout byte for byte. Both levels
+``lnk_top``, with the views listed at the end of these notes. Release 1.6, the release that
+these notes go with, has release 1.5's layouts byte for byte: the top laid out from the RTL, which
+holds the ``INSTANCE_BLOCK`` and ``ADDR_DROP_INSTANCES`` registers, and release 1.3's lane. Both levels
 carry spare cells, all unused, for changes made in metal alone, as the section "Changes in metal
-alone" describes. Figures come from the recorded run of release 1.5: the lane's sign-off is run
-signoff-lane-15, the top's signoff-top-15, and flat timing and the project's checks on both are
-run flat-15. The outline, the pins and the pin order are those of release 1.2, and the lane's LEF
+alone" describes. Figures come from the recorded run of release 1.6: the lane's sign-off is run
+signoff-lane-17, the top's signoff-top-17, and flat timing and the project's checks on both are
+run flat-17. The outline, the pins and the pin order are those of release 1.2, and the lane's LEF
 view is byte for byte release 1.2's. Figures that rest on the kit's typical-only SRAM model are
 marked as estimates.
 
@@ -52,7 +52,7 @@ stays in reset and reports no lock until the clock runs. An ``rx_fclk`` that sto
 reset starts none. The lane keeps reporting lock, the top's lockstep read waits, and the link
 realigns once the clock runs. Insertion is the latest arrival at a clock pin from the top's clock
 port, and skew is the spread of the arrivals, each pin taken midway between its early and late
-arrival, over every register and SRAM that the clock reaches (run flat-15, OCV included, by
+arrival, over every register and SRAM that the clock reaches (run flat-17, OCV included, by
 ``make clock-summary``). The spare registers are left out, since their clocks are tied low. A lane's own clocks are taken lane by lane, and the worst lane is given.
 
 .. list-table::
@@ -116,7 +116,8 @@ and the clock-to-output arc of an output are counted from the clock at the level
 add the tree tables as latency, or the tree counts twice. The lane's tree from its pins is
 about 120 to 170 ps for ``core_clk``, 145 to 210 ps for ``rx_fclk``, 70 to 135 ps for
 ``tx_clk`` and 90 to 120 ps for ``ring_clk`` at SS, earliest to latest over both edges (lane
-abstract of release 1.3, from the layout of run signoff-lane-11, at a 20 ps slew at the pin).
+abstract written from the lane's layout, which is release 1.3's, in run signoff-lane-17's build,
+at a 20 ps slew at the pin).
 The delay arcs carry no OCV, while the check arcs hold the 5% derates of the level: apply your
 own cell-delay derate to the instance, as the top does to its lanes.
 
@@ -139,7 +140,7 @@ budgets count from the mean arrival of the clock at the port's registers, so a n
 own insertion matches the 590 ps target needs no correction. The mean arrival of ``core_clk`` at
 the top's flops and SRAM clock pins, each taken midway between its early and late arrival, is
 485.7 ps at SS and 293.1 ps at FF, and that of ``ring_clk`` at the top's ring registers 286.7 ps
-and 191.2 ps (run flat-15). PHY budgets count from the clock at
+and 191.2 ps (run flat-17). PHY budgets count from the clock at
 the pin.
 
 .. list-table::
@@ -161,8 +162,8 @@ the pin.
      - the PHY's data eye, with the lanes' capture flops at their pins
    * - ``lane<k>_tx_data``, ``lane<k>_tx_fclk`` (out)
      - 350 ps setup and 60 ps hold at rising ``tx_fclk``; data and ``tx_fclk`` within 50 ps
-     - the PHY's capture; the window measured is 29.6 ps at SS and 17.0 ps
-       at FF (run flat-11)
+     - the PHY's capture; the window measured is 29.6 ps at SS and 17.1 ps
+       at FF (run flat-17)
    * - ``ring_in_*`` (in), ``ring_out_*`` (out)
      - at most 2.5 ns, at least 0 ps, on ``ring_clk``
      - the ring master's register and wire
@@ -297,13 +298,13 @@ The design has full scan with clock gating. In shift mode set ``scan_mode`` and 
 and clock ``scan_clk`` at up to 100 MHz. Every flop is then on ``scan_clk``, including those of
 the lanes' receive, transmit and ring domains, and the reset synchronizers are held inactive.
 ``scan_in`` and ``scan_out`` carry 24 chains. Lane k uses bits 2k+1 and 2k, two chains of
-2,679 flops with 4 lockup latches each, and the top uses bits 23 to 16, seven chains of 1,876
-flops and chain 19 of 1,877, with 2 lockup latches each. A load therefore takes 2,679 shift
+2,679 flops with 4 lockup latches each, and the top uses bits 23 to 16, seven chains of 2,050
+flops and chain 19 of 2,052, with 2 lockup latches each. A load therefore takes 2,679 shift
 cycles. The spare registers, 16 in each lane and 160 in the top, are in no chain. The chains are
 stitched by placement, with a lockup latch where a chain changes clock tree. The scan flops of
 the kit have only an inverted output, so the data inverts along a chain: read chain order and
 polarity from the delivered netlist. In the RTL ``scan_out`` is 0, and in the netlist every
-``scan_out`` pin is held at 0 while ``scan_mode`` is 0. The scan shift simulation of run flat-11
+``scan_out`` pin is held at 0 while ``scan_mode`` is 0. The scan shift simulation of run flat-17
 flushes every chain of the final netlists.
 
 Only the ``func`` and ``shift`` modes are signed off. Capture at speed is not.
@@ -317,21 +318,21 @@ at a 5.4 um pitch and M7 straps at a 10.8 um pitch (0.288 um wide), and its own 
 SRAMs' M4 supply strips with M5 straps. The M7 straps are the top's supply pins, which the chip
 grid must feed. Static IR drop is shared out as 1% of 0.63 V inside a lane and 2% in the top,
 3% per rail in all, with 3 mW assumed for each of the 20 SRAMs. Sign-off measured 0.37% (2.61 mV)
-in the lane (run signoff-lane-11) and 1.29% (9.05 mV, run signoff-top-10) in the top, on their workloads' power (estimates, since the SRAM power is
+in the lane (run signoff-lane-17) and 1.29% (9.05 mV, run signoff-top-17) in the top, on their workloads' power (estimates, since the SRAM power is
 assumed). The chip grid adds its own drop to these.
 
 At the workload activity of each level's sign-off power check (TT), one lane draws 7.98 mW (run
-signoff-lane-11) and the whole port 219.25 mW (run signoff-top-9, each lane counted with that
-run's 7.983 mW), against 219.17 mW in release 1.2. Of this, 32.03 mW are in the top's standard
-cells, 63.87 mW in the eight lanes and 123.35 mW in the SRAMs, of which 60 mW are the 3 mW each
-that the specification assumes (the SRAM share is an estimate). The spare cells draw only
+signoff-lane-17) and the whole port 219.67 mW (run signoff-top-17, each lane counted with that
+run's 7.983 mW), against 219.17 mW in release 1.2. Of this, 187.27 mW are in the SRAMs and the
+eight lanes together and 32.40 mW in the top's standard cells; the SRAM share rests on the 3 mW
+each that the specification assumes, so it is an estimate. The spare cells draw only
 leakage, since every input is tied.
 
 Per-lane sheet
 --------------
 
-Flat timing of the top with all eight lane placements (run flat-11, on the netlists and the
-sign-off command's extraction of runs signoff-lane-11 and signoff-top-9) gives each lane against the specification's targets at SS and FF. The
+Flat timing of the top with all eight lane placements (run flat-17, on the netlists and the
+sign-off command's extraction of runs signoff-lane-17 and signoff-top-17) gives each lane against the specification's targets at SS and FF. The
 worst lane of each figure:
 
 .. list-table::
@@ -393,8 +394,8 @@ every base layer and change only metal and vias. The spares stand in clusters of
 scan registers, four inverters, two NAND2, two NOR2, one each of NAND3, NOR3, AND2, OR2, AO21,
 AO22, AOI21, OAI21 and XOR2, a BUFx4 and a tie-low cell. Each lane holds 8 clusters and the top
 80. Every placed design cell lies within the specification's reach of a complete cluster, 30 um,
-or 15 um in the control band above lanes 0 and 1. In release 1.3 the worst cell is 28.43 um from
-a cluster in the lane, 29.27 um at the top and 13.85 um in the band (run flat-11). The interface
+or 15 um in the control band above lanes 0 and 1. The worst cell is 28.4 um from
+a cluster in the lane, 29.24 um at the top and 13.85 um in the band (run flat-17). The interface
 document lists the names, masters and tie nets, and the specification's section "Spare cells"
 gives the grid and the budgets.
 
@@ -457,11 +458,10 @@ Timing of the address check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The address check decides in exactly one core cycle, at edge E3, where it ends at the queue write
-(``u_rx_check.enq_valid``) and the drop (``u_rx_check.rx_addr_drop``). In release 1.3 its worst
-setup slack at SS is +78.7 ps, from ``u_rx_check.check_granule[30]`` to the queue write, and the
-drop reads +107.4 ps (run signoff-top-9). Release 1.2's change entered both paths, and the queue
-write read +62.9 ps in release 1.1 (run signoff-top-7) and +57.0 ps in release 1.2 (run
-signoff-eco-4). The smallest spare gate that adds a term takes about 26 ps at SS, and a 30 um
+(``u_rx_check.enq_valid``) and the drop (``u_rx_check.rx_addr_drop``). On release 1.3's layout
+its worst setup slack at SS was +78.7 ps, from ``u_rx_check.check_granule[30]`` to the queue
+write, and the drop read +107.4 ps (run signoff-top-9); these two paths were not read out again
+on the layout of releases 1.5 and 1.6, whose worst setup path anywhere in the top is +25.7 ps. The smallest spare gate that adds a term takes about 26 ps at SS, and a 30 um
 detour more than doubles that to about 66 ps (the specification's section "Spare cells", after
 DR-16 of the design review record), which would take nearly all of the path's slack. A change on
 this path must therefore:

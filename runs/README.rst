@@ -15,6 +15,7 @@ power from that run, and signoff-eco-6 had none). Release 1.3 had the top's rows
 the recorded checks of signoff-top-9, with its endpoint and exception counts from release 1.1's
 signoff-top-6. Release 1.3.1's recorded runs of the top ran in a scratch copy of release 1.3's
 release build, whose layout stages the flow found up to date.
+``manifest_release_1_6.csv`` is release 1.6's hand-off manifest, marked against release 1.4's, since release 1.5 had no hand-off, and ``release_1_6.sha256`` lists release 1.6's final DEFs and views, written from the build of signoff-lane-17 and signoff-top-17; for release 1.6 the record check wrote the same figures into ``signoff.csv`` as release 1.5's.
 ``manifest_release_1_4.csv`` is release 1.4's hand-off manifest, marked against release 1.3.1's,
 and ``manifest_release_1_3_1.csv`` release 1.3.1's, marked against release 1.3's.
 ``release_1_3.sha256`` lists the SHA-256 of release 1.3's final DEFs and views, written by
@@ -1523,6 +1524,56 @@ landed them.
    * - compare-16
      - e8f52fe
      - top abstract against flat timing, views timed one input at a time: 0 of 84 figures over 5 ps, worst 2.7 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.6 run
+   * - signoff-lane-18
+     - 07b941f
+     - release run from a clean checkout, the lane with the release bars: SIGNOFF PASS, 28 checks
+     - +29.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 2,902.1
+     - Release 1.6 run
+   * - signoff-top-18
+     - 07b941f
+     - release run, the top with the release bars: SIGNOFF FAIL on bench, gatesim, coverage and mutants (``bank_meet``), 27 checks passed, record 30 of 30
+     - +25.7
+     - 0
+     - +12.0
+     - 
+     - 0
+     - 11,420.1
+     - Release 1.6 run
+   * - flat-18
+     - 07b941f
+     - the project's checks of the release build: all PASS, release hashes 10 files equal to ``runs/release_1_6.sha256``
+     - +33.0 (top core_clk); +29.3 (lanes)
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Release 1.6 run
+   * - compare-17
+     - 07b941f
+     - top abstract against flat timing: 0 of 84 figures over 5 ps, worst 2.7 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.6 run
+   * - release-1.6
+     - 07b941f
+     - hand-off views with the manifest against release 1.4: 11 the same, 9 changed
      - 
      - 
      - 

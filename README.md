@@ -9,6 +9,26 @@ lanes. The port is built in ASAP7 for a 1.125 GHz core clock (888.8 ps at SS, 0.
 two levels: the lane partition `lnk_lane`, hardened once and placed eight times, and the top
 level `lnk_top` with the flit logic and 20 `fakeram_256x128` SRAMs.
 
+**Release 1.6** is commit 07b941f. It keeps release 1.5's design and both levels' layouts
+byte for byte, and writes the top's timing views with each input of a gate timed on its own, as
+flat timing and a parent's timer time them: the top's abstract now agrees with flat timing within
+2.7 ps at every compared port figure (run record "Top abstract against flat timing"). It adds
+the top bench run `bank_meet`, in which the fabric's grants bring the heads of four queues into one
+SRAM bank and the partner refills them. That run fails on this design in three of its four
+settings, at 992.68 to 998.54 flits per 1000 cycles against 999: the egress scheduler is release
+1.5's, because neither a write that waits for its bank (the receive path uses all six cycles that
+the requirements allow) nor a read ahead of its credit (about eight more 512-bit entries, beyond
+the size limit) fits this release (run record "Queue heads brought into one bank"). The miss
+stands in `signoff/pending` with the gate-level, coverage and mutant checks, which need every run
+to pass, so **release 1.6 is not signed off at the top**. The recorded run (signoff-lane-17,
+signoff-top-17, flat-17, compare-16) gave SIGNOFF PASS at the lane and SIGNOFF OPEN at the top,
+with every other check of the top passing. One `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit 07b941f gave SIGNOFF PASS at the lane (signoff-lane-18) and SIGNOFF FAIL
+at the top on those four checks alone (signoff-top-18), rebuilt both levels to
+`runs/release_1_6.sha256` byte for byte, and passed every project check (flat-18, compare-17);
+the hand-off `runs/manifest_release_1_6.csv` and CI on that commit followed (run record "Release
+1.6 run").
+
 **Release 1.5** is commit b757600. It mends four faults that a check of release 1.4 at its
 ports found, puts the top's `core_clk` sinks at the planned insertion, and lays the top out again
 from the RTL, which now holds `ADDR_DROP_INSTANCES` itself. The staging FIFO has 11 entries, so
@@ -58,7 +78,7 @@ flat-eco-2), **release 1.1** commit f19258e and **release 1.0** commit 29e4464. 
 holds no tags: each release is named by its commit, and `doc/release.rst` says how to rebuild
 each one from its own commit.
 
-![Top level, routed, release 1.5](doc/images/lnk_top.png)
+![Top level, routed, release 1.5 and 1.6](doc/images/lnk_top.png)
 
 ![Spare clusters of the top, highlighted in green](doc/images/lnk_top_spares.png)
 
@@ -66,7 +86,7 @@ each one from its own commit.
 
 The pictures in `doc/images` are written by `make images` (`flow/picture.tcl`,
 `flow/spare_picture.tcl`) from the routed layouts of release 1.5's recorded run (the build of
-signoff-lane-15 and signoff-top-15). The second shows the top's 80 spare clusters in green over
+signoff-lane-15 and signoff-top-15), which release 1.6 rebuilt byte for byte. The second shows the top's 80 spare clusters in green over
 the lanes, the SRAMs and the logic bands, with the wires hidden. The third, written by `make
 eco-picture` at commit 56216ac from release 1.4's ECO'd top (run eco-19), shows the 95 spares that
 release 1.4's ECO used, each ringed: the flags in red, gates in yellow, BUFx4 repeaters in blue
@@ -74,53 +94,56 @@ and hold inverters in orange.
 
 ## Targets and results
 
-Release 1.5's figures come from its recorded run, started at commit 92fc08a, whose sources and
-layout equal those of the release commit b757600: the lane's from
-signoff-lane-15, the top's from signoff-top-15 and the flat and project figures from flat-15
-(`make signoff SIGNOFF_FLAGS=--record`, which wrote `runs/signoff.csv` and `make
-release-hashes-write` `runs/release_1_5.sha256`). Release 1.4's are those of its release run
-(signoff-lane-14, signoff-eco-8, flat-eco-4); "fault" marks a figure that its design read in the
-new tests. Earlier releases' figures are in their commits' README. `runs/README.rst` lists every
-run with its commit.
+Release 1.6's figures come from its recorded run, started at commit e8f52fe with sources and
+layouts equal to those of the release commit 07b941f: the lane's from signoff-lane-17, the top's
+from signoff-top-17 and the flat and project figures from flat-17 and compare-16 (`make signoff
+SIGNOFF_FLAGS=--record`, which left `runs/signoff.csv` unchanged, and `make release-hashes-write`,
+which wrote `runs/release_1_6.sha256`). Release 1.6's layouts are release 1.5's byte for byte, so
+most figures are the same. Release 1.5's are those of its recorded run (signoff-lane-15,
+signoff-top-15, flat-15); "fault" marks a figure that its design read in the new tests, and "open"
+a figure that stands in `signoff/pending`. Earlier releases' figures are in their commits' README.
+`runs/README.rst` lists every run with its commit.
 
-| Target (specification) | Limit | Release 1.4 | Release 1.5 | Run (1.5) |
+| Target (specification) | Limit | Release 1.5 | Release 1.6 | Run (1.6) |
 |---|---|---|---|---|
-| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps uncertainty | >= 0, no lower than release 1.1's +27.1 ps | the same lane layout (+29.3 ps) | +29.3 ps, release 1.3's lane layout | signoff-lane-15 |
-| Hold at SS and FF, lane, both modes, 8 ps uncertainty | >= 0, no lower than +7.3 ps | the same (+8.2 ps, FF) | +8.2 ps (FF), the same layout | signoff-lane-15 |
-| Setup at SS, top, both modes | >= 0, no lower than +20.7 ps | +26.6 ps | +25.7 ps | signoff-top-15 |
-| Hold, top, both modes, all corners | >= 0, no lower than +10.2 ps | +12.2 ps (FF) | +12.0 ps (FF) | signoff-top-15 |
-| Setup and hold over all eight lane placements, both modes | >= 0, no lower than +8.1 / +7.3 ps | setup +29.3 ps (lanes), +26.6 ps (top); hold +8.6 ps | setup +29.3 ps (lanes), +33.0 ps (top's `core_clk` flops); hold +8.6 ps at FF | flat-15 |
-| `core_clk` insertion to every flop and SRAM | <= 590 ps | 400.4 ps SS, 262.6 ps FF | 562.2 ps SS, 342.9 ps FF | flat-15 |
-| `core_clk` insertion, the top's own flops and SRAM clock pins | 450 to 590 ps at SS | 336 to 400 ps (not checked then) | 503.4 to 562.2 ps | flat-15 (lane sheet) |
-| `core_clk` skew over both levels | <= 100 ps | 64.1 ps SS, 44.0 ps FF | 76.9 ps SS, 52.0 ps FF | flat-15 |
-| `rx_fclk` insertion | <= 250 ps | 229.9 ps SS, 137.4 ps FF | 229.9 ps SS, 137.4 ps FF | flat-15 |
-| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.7 ps SS, 2.8 ps FF | 2.7 ps SS, 2.8 ps FF | flat-15 |
-| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 29.6 ps SS, 17.0 ps FF | 29.6 ps SS, 17.1 ps FF | flat-15 |
-| Gray pointer delay from launch | <= 400 ps | 327.3 ps SS, 150.8 ps FF | 327.3 ps SS, 150.7 ps FF | flat-15 |
-| Gray pointer bit skew | <= 80 ps | 32.7 ps SS, 13.1 ps FF | 32.6 ps SS, 13.1 ps FF | flat-15 |
-| SLVT share of cells | <= 32% | 1.7% (2,867 of 170,819) | 1.7% (2,975 of 175,401), spares not counted | flat-15 (cell mix) |
-| Lane utilization at the floorplan | 58% | 57.6% | 57.6% (62.7% as built) | flat-15 (cell mix) |
-| Channels between lanes | <= 12 um | 8.1 um | 8.1 um | flat-15 (cell mix) |
-| Static IR drop, lane | <= 1% | 0.37% (2.6 mV) | 0.37% (2.6 mV), the same layout | signoff-lane-15 |
-| Static IR drop, top | <= 2% | 1.29% (9.05 mV) | 1.29% (9.05 mV) | signoff-top-15 |
-| Lane outline | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | the same | signoff-lane-15 |
-| Top outline | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | the same | signoff-top-15 |
-| PHY-side pin order | as the PHY | equal to release 1.3.1's CSV | equal to release 1.2's CSV (`doc/pin_order.rst`) | flat-15 (pin order) |
-| Fabric out, four instances active | >= 999 flits per 1000 cycles | 999.5 (999.3 at -200 ppm) | 999.5 (999.3 at -200 ppm) | signoff-top-15 |
-| Fabric out, four refilled queues with their heads in one bank (`bank_turn`) | >= 999 flits per 1000 cycles | 998.0 and 991.7 (fault) | 999.5 and 999.5 | signoff-top-15 |
-| Fabric in, four instances active | >= 999 flits per 1000 cycles | 1000 | 1000 | signoff-top-15 |
-| Fabric in, staging credit loop of 6 and 8 cycles (`fabric_turnaround`) | >= 999 flits per 1000 cycles | 888.7 and 727.5 (fault) | 1000.0 and 999.5 | signoff-top-15 |
-| Sequenced flits sent outside RUN, six link exits during replays (`replay_exit`) | none | 6 (fault) | 0 | signoff-top-15 |
-| Lane assertions on a power-up with `rx_fclk` stopped (`lane_late_rx_clock`) | none fire | five fire (fault) | none | signoff-lane-15 |
-| Address check | one core cycle | the same, from the RTL | the same | synthesis |
-| Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all 18 scenarios | 6 in all 21 scenarios | `make bench-top` |
-| Recovery after a lane soft reset | <= 5,120 cycles | 4,057 | 4,057 | signoff-top-15 |
-| Mutants caught, lane / top | 85% of 30 and 70% of 20 | 30 of 30, 20 of 20 / 30 of 30, 20 of 20 | lane 30 of 30, 20 of 20 / top 29 of 30 (one survivor, see the weaknesses), 20 of 20 | signoff-lane-15 / signoff-top-15 |
-| Coverage, top | stated | 98.75% of lines, 97.48% of branches | 98.87% of lines, 97.68% of branches | signoff-top-15 |
-| Benches, runs and their time together | at most 12 runs, under 40 s | lane 11 runs / top 7 runs, 29.3 s | lane 12 runs / top 7 runs of 21 scenarios | signoff-lane-15 / signoff-top-15 |
-| Scan shift through every chain | every chain flushed | 24 top chains pass | 2 lane chains and 24 top chains pass (top chains 2,050 to 2,679 flops) | flat-15 (scan shift) |
-| Whole-port power at the workload's activity (TT) | within 1% of release 1.2 (219.17 mW) | 218.87 mW (-0.14%) | 219.67 mW (+0.23%) | signoff-top-15 |
-| Cells, spares not counted | about 177,000 placed and 20 SRAMs | 170,819 (8 x 13,488 + 62,915) | 175,401 (8 x 13,488 + 67,497) | flat-15 (cell mix) |
+| Setup at SS, lane, 888.8 ps, 5% OCV, 25 ps uncertainty | >= 0, no lower than release 1.1's +27.1 ps | +29.3 ps, release 1.3's lane layout | +29.3 ps, release 1.3's lane layout | signoff-lane-17 |
+| Hold at SS and FF, lane, both modes, 8 ps uncertainty | >= 0, no lower than +7.3 ps | +8.2 ps (FF), the same layout | +8.2 ps (FF), the same layout | signoff-lane-17 |
+| Setup at SS, top, both modes | >= 0, no lower than +20.7 ps | +25.7 ps | +25.7 ps | signoff-top-17 |
+| Hold, top, both modes, all corners | >= 0, no lower than +10.2 ps | +12.0 ps (FF) | +12.0 ps (FF) | signoff-top-17 |
+| Setup and hold over all eight lane placements, both modes | >= 0, no lower than +8.1 / +7.3 ps | setup +29.3 ps (lanes), +33.0 ps (top's `core_clk` flops); hold +8.6 ps at FF | setup +29.3 ps (lanes), +33.0 ps (top's `core_clk` flops); hold +8.6 ps at FF | flat-17 |
+| `core_clk` insertion to every flop and SRAM | <= 590 ps | 562.2 ps SS, 342.9 ps FF | 562.2 ps SS, 342.9 ps FF | flat-17 |
+| `core_clk` insertion, the top's own flops and SRAM clock pins | 450 to 590 ps at SS | 503.4 to 562.2 ps | 503.4 to 562.2 ps | flat-17 (lane sheet) |
+| `core_clk` skew over both levels | <= 100 ps | 76.9 ps SS, 52.0 ps FF | 76.9 ps SS, 52.0 ps FF | flat-17 |
+| `rx_fclk` insertion | <= 250 ps | 229.9 ps SS, 137.4 ps FF | 229.9 ps SS, 137.4 ps FF | flat-17 |
+| `rx_fclk` spread over each lane's capture flops | <= 50 ps | 2.7 ps SS, 2.8 ps FF | 2.7 ps SS, 2.8 ps FF | flat-17 |
+| Each lane's `tx_data` and `tx_fclk` at the pins | within 50 ps | 29.6 ps SS, 17.1 ps FF | 29.6 ps SS, 17.1 ps FF | flat-17 |
+| Gray pointer delay from launch | <= 400 ps | 327.3 ps SS, 150.7 ps FF | 327.3 ps SS, 150.7 ps FF | flat-17 |
+| Gray pointer bit skew | <= 80 ps | 32.6 ps SS, 13.1 ps FF | 32.6 ps SS, 13.1 ps FF | flat-17 |
+| SLVT share of cells | <= 32% | 1.7% (2,975 of 175,401), spares not counted | 1.7% (2,975 of 175,401), spares not counted | flat-17 (cell mix) |
+| Lane utilization at the floorplan | 58% | 57.6% (62.7% as built) | 57.6% (62.7% as built) | flat-17 (cell mix) |
+| Channels between lanes | <= 12 um | 8.1 um | 8.1 um | flat-17 (cell mix) |
+| Static IR drop, lane | <= 1% | 0.37% (2.6 mV), the same layout | 0.37% (2.6 mV), the same layout | signoff-lane-17 |
+| Static IR drop, top | <= 2% | 1.29% (9.05 mV) | 1.29% (9.05 mV) | signoff-top-17 |
+| Lane outline | <= 4,990 um2 | 4,960.4 um2 (49.788 x 99.63 um) | the same | signoff-lane-17 |
+| Top outline | <= 158,100 um2 | 158,035.5 um2 (688.608 x 229.5 um) | the same | signoff-top-17 |
+| PHY-side pin order | as the PHY | equal to release 1.2's CSV (`doc/pin_order.rst`) | equal to release 1.2's CSV (`doc/pin_order.rst`) | flat-17 (pin order) |
+| Fabric out, four instances active | >= 999 flits per 1000 cycles | 999.5 (999.3 at -200 ppm) | 999.5 (999.3 at -200 ppm) | signoff-top-17 |
+| Fabric out, four refilled queues with their heads in one bank (`bank_turn`) | >= 999 flits per 1000 cycles | 999.5 and 999.5 | 999.5 and 999.5 | signoff-top-17 |
+| Fabric out, four queues whose heads the fabric's grants bring into one bank (`bank_meet`) | >= 999 flits per 1000 cycles | not tested | 999.51, 992.68, 998.54 and 997.07 in its four settings, FAIL, open | signoff-top-17 |
+| Fabric in, four instances active | >= 999 flits per 1000 cycles | 1000 | 1000 | signoff-top-17 |
+| Fabric in, staging credit loop of 6 and 8 cycles (`fabric_turnaround`) | >= 999 flits per 1000 cycles | 1000.0 and 999.5 | 1000.0 and 999.5 | signoff-top-17 |
+| Sequenced flits sent outside RUN, six link exits during replays (`replay_exit`) | none | 0 | 0 | signoff-top-17 |
+| Lane assertions on a power-up with `rx_fclk` stopped (`lane_late_rx_clock`) | none fire | none | none | signoff-lane-17 |
+| Address check | one core cycle | the same | the same | synthesis |
+| Receive path, lanes' core-side ports to the SRAM write | <= 6 cycles | 6 in all 21 scenarios | 6 in all 22 scenarios | `make bench-top` |
+| Recovery after a lane soft reset | <= 5,120 cycles | 4,057 | 4,057 | signoff-top-17 |
+| Mutants caught, lane / top | 85% of 30 and 70% of 20 | lane 30 of 30, 20 of 20 / top 29 of 30 (one survivor, see the weaknesses), 20 of 20 | lane 30 of 30, 20 of 20 / top not measured, open: the check needs every run to pass | signoff-lane-17 / signoff-top-17 |
+| Coverage, top | stated | 98.87% of lines, 97.68% of branches | not measured, open: the check needs every run to pass | signoff-top-17 |
+| Benches, runs and their time together | at most 12 runs, under 40 s | lane 12 runs / top 7 runs of 21 scenarios | lane 12 runs / top 8 runs of 22 scenarios; the top's read 46 s in signoff-top-17's bench check beside the layout, 33.5 s in a bench check alone at commit 91f549e | signoff-lane-17 / signoff-top-17 |
+| Scan shift through every chain | every chain flushed | 2 lane chains and 24 top chains pass (top chains 2,050 to 2,679 flops) | 2 lane chains and 24 top chains pass (top chains 2,050 to 2,679 flops) | flat-17 (scan shift) |
+| Whole-port power at the workload's activity (TT) | within 1% of release 1.2 (219.17 mW) | 219.67 mW (+0.23%) | 219.67 mW (+0.23%) | signoff-top-17 |
+| Cells, spares not counted | about 177,000 placed and 20 SRAMs | 175,401 (8 x 13,488 + 67,497) | 175,401 (8 x 13,488 + 67,497) | flat-17 (cell mix) |
+| The top's abstract against flat timing, every compared port figure | within 5 ps | 11.6 ps (2 of 84 over) | 2.7 ps (0 of 84 over) | compare-16 |
 
 ### Spare cells
 
@@ -173,6 +196,19 @@ estimate.
 
 ## Status
 
+Release 1.6 is not signed off at the top. Its recorded run gave SIGNOFF PASS at the lane (27
+checks, signoff-lane-17) and SIGNOFF OPEN at the top (26 checks passed, signoff-top-17), open on
+the bench, gate-level, coverage and mutant checks alone, all of them `bank_meet` (see Open items),
+and every project check passed (flat-17, compare-16). The release run of commit 07b941f from a
+clean checkout gave SIGNOFF PASS at the lane (28 checks, signoff-lane-18) and SIGNOFF FAIL at the
+top under the release bars, where nothing may stay open (27 checks passed, failed bench,
+gate-level, coverage and mutants, signoff-top-18). It rebuilt both levels to
+`runs/release_1_6.sha256` byte for byte, and every project check passed (flat-18, compare-17).
+`make handoff` wrote 20 views, 11 the same as release 1.4's hand-off and 9 changed
+(`runs/manifest_release_1_6.csv`; release 1.5 had no hand-off). CI passed from a fresh clone of
+commit 07b941f with an empty HOME in 626 s, beside the release run, with `bank_meet` reported
+open.
+
 Release 1.5's recorded run gave SIGNOFF PASS at the lane (27 checks, signoff-lane-15, with the
 record check left out as it wrote the figures) and at the top (30 checks, signoff-top-15), and
 every project check passed but the comparison of the top's abstract with flat timing (see Open
@@ -191,7 +227,22 @@ every project check passed (flat-13, compare-8). The run records "Top bench in s
 verdict lines and the hand-off manifest; "Spare cells at both levels" and "Release 1.3 run" give
 release 1.3's layouts. `runs/excerpts/` holds the verdict lines of every whole sign-off run.
 
-Closed:
+Closed in release 1.6:
+
+- The top's abstract against flat timing: the views stage timed two inputs of a ring node gate
+  that share a net as switching together, which made release 1.5's views ask 11.6 ps (SS) and
+  9.1 ps (FF) more hold of `ring_in_data[0]` than flat timing. The top's views now time each input
+  on its own, as flat timing and a parent do, and every one of the 84 compared figures lies within
+  2.7 ps of flat timing (compare-16; run record "Top abstract against flat timing"). The
+  integration notes give the agreement of the views that they go with, and what the lane's views
+  do not time the same way.
+- The egress stall with the queue heads in one bank has a test in the project's own bench
+  (`bank_meet`), which fails on this design; the cause is recorded and the mend is not done (see
+  Open items).
+- Release 1.5's records completed: its recorded and release runs in the run table, and its
+  hand-off left out.
+
+Closed in release 1.5:
 
 - Release 1.5's faults, each with a test that failed on release 1.4 and passes now (run record
   "Release 1.5 faults"): the staging FIFO's 11 entries cover a fabric loop of 8 cycles
@@ -273,18 +324,21 @@ Release 1.4 and earlier:
   clone of commit 0ceeba4 with an empty HOME in 12.3 minutes (739 s) on an otherwise idle
   machine; the commits after it change documents alone.
 
-Open items (`signoff/pending` is empty at every level; these are the project's own checks):
+Open items:
 
-- The top's abstract against flat timing (`make abstract-compare`): in release 1.5's views
-  `ring_in_data[0]` hold reads 11.6 ps (SS) and 9.1 ps (FF) more than in flat timing, against
-  the 5 ps tolerance, because the views stage timed two inputs of a ring node gate that share a
-  net as switching together. Commit 1c610a9 writes the top's views with each input timed on its
-  own, as flat timing and a parent do, and every figure then agrees within 2.7 ps (run
-  compare-15, run record "Top abstract against flat timing"). Those views differ from
-  `runs/release_1_5.sha256`, so `make release-hashes` fails on the top's three Liberty views
-  until a recorded run writes the list again. The lane's views keep the old timing of such
-  inputs (hold of `tx_crc[20]` and `tx_crc[25]` up to 18.7 ps pessimistic at SS) until the top
-  is laid out again.
+- The egress stall with the queue heads in one bank, `bank_meet`, with its four rows in
+  `signoff/pending`: four queues of four instances
+  whose heads the fabric's grants bring into one SRAM bank, refilled by the partner, give 999.51,
+  992.68, 998.54 and 997.07 flits per 1000 cycles in its four settings against 999 (signoff-top-17).
+  A write cannot wait for its bank, since the receive path uses all six cycles that the
+  requirements allow, and a read cannot start before its fabric credit, so the mend needs reads
+  ahead of the credit with a fixed latency, about eight more 512-bit entries, which exceed the size
+  check's room (run record "Queue heads brought into one bank"). The sign-off command's
+  gate-level, coverage and mutant checks need every run to pass and stand open with it.
+- The lane's views time the inputs of a gate that share a net as switching together, so their
+  hold arcs of `tx_crc[20]` and `tx_crc[25]` are up to 18.7 ps (SS) pessimistic; they change only
+  with the top laid out again. No check measures the lane's views against flat timing, so this
+  item stands here and not in `signoff/pending`.
 
 Weaknesses found and not yet mended:
 
@@ -292,9 +346,16 @@ Weaknesses found and not yet mended:
   starting queue's bank by two. Queues filled together still get distinct banks, so the outputs
   are the same up to a permutation of banks and no bench run at the ports can see it; it was not
   proved equivalent, and no better test was written.
-- The bank offsets separate queues that start together from empty. Queues whose heads come to
-  share a bank through unequal service keep sharing it until one empties; a harness outside the
-  repository read 998.5 in 1 of 30 such settings.
+- Top mutant 28's survival and the coverage figures are release 1.5's: the mutant and coverage
+  checks could not run on release 1.6 while `bank_meet` fails (see Open items).
+- The synthesized netlists keep most inverters beside the flops; trials on a scratch branch that
+  stored five wide registers' complements cut the top from 49,635 to 46,846 logic cells, and the
+  egress entries' multiplexer was seen to map to one or two cells a bit as unrelated code
+  changed, a swing of about 2,000 cells against the size check's limit of 51,000 (run record
+  "Queue heads brought into one bank"). None of it is in the RTL.
+- The top bench's eight runs took 46 s together in signoff-top-17's bench check, which ran beside
+  the top's layout, against the bench rule's 40 s; a bench check alone at commit 91f549e took
+  33.5 s.
 - The top's assertions now wait until each unit has seen reset on two edges, and no committed run
   starts the top from random values with its assertions on.
 - The delay chain is sized by the placement estimate, which read 19 ps above the routed figure on
@@ -322,8 +383,6 @@ Weaknesses found and not yet mended:
   but the top alone is 62,915 against the plan's 17,000 (the specification's section on sizes
   gives the reasons); 14,091 of its cells are repeaters off the clock trees, 5,777 of them hold
   repair cells.
-- The synthesized netlists keep their inverters beside the flops (the kit's scan flops have only
-  an inverted output). Folding them into the flops was not tried.
 - The bench cannot tell a block boundary that is one edge late on both set and clear from a
   ring request whose synchronizer resolved late, since the interface allows the access edge one
   edge of play and gives no latency from the PHY pins to E3.
@@ -347,15 +406,15 @@ Weaknesses found and not yet mended:
 
 | Command | What it does |
 |---|---|
-| `make sim` | both benches in the simulator (lane: 12 runs, top: 7 runs of 21 scenarios with the receive latency monitors) |
-| `make bench-top` | the top bench alone, all 7 runs, with each scenario's result and receive latency |
+| `make sim` | both benches in the simulator (lane: 12 runs, top: 8 runs of 22 scenarios with the receive latency monitors) |
+| `make bench-top` | the top bench alone, all 8 runs, with each scenario's result and receive latency; a failing run that `signoff/pending` lists is reported open |
 | `make model` | the protocol models (Murphi, outside CI, about 2.5 minutes) |
 | `make backend-lnk_lane`, `make backend-lnk_top` | one level from the RTL to GDS under `build/`, the lane with its views |
 | `make views-lnk_top` | the top's LEF and Liberty views, from its sign-off extraction |
 | `make signoff` | both levels from the sources to GDS, the sign-off command at both levels, the top's views, and the project's checks: flat timing with the per-lane sheet (the top's 450 to 590 ps band among its figures) and the cell mix, the scan shift and four-state simulations, the pin order, the repeater count, the spare check, the release hashes and the top abstract against flat timing |
 | `make signoff-release` | the sign-off command's release bars at both levels, against `runs/signoff.csv` |
 | `make spare-check` | the spare cells of both final DEFs against their placed DEFs |
-| `make release-hashes` | both levels' final DEFs and views against `runs/release_1_5.sha256` |
+| `make release-hashes` | both levels' final DEFs and views against `runs/release_1_6.sha256` |
 | `make buffer-count` | the repeaters of both levels' final netlists by net class, operation and stage |
 | `make handoff` | copies the views of the last `make signoff` into `build/handoff` with a manifest |
 | `make images` | the pictures in `doc/images` |
