@@ -6,7 +6,8 @@ it, and a second review later worked further cases through it. The spare cells a
 ``INSTANCE_BLOCK`` register of release 1.3 were reviewed the same way (DR-15 to DR-17), and so was
 ``ADDR_DROP_INSTANCES`` across its operation, limits, mode changes, resets and budgets (DR-18 to
 DR-22). Release 1.4 made that register in metal alone on release 1.3.1's routed top, and it is
-now part of the RTL. Each row below is a finding, with the case that shows it, the fix now in the
+now part of the RTL. The egress read-ahead entries were reviewed the same way, by cases worked
+through the plan and through a cycle model of the scheduler (DR-23 and DR-24). Each row below is a finding, with the case that shows it, the fix now in the
 specification or the reason for none, the test or run that covers it, and where that test
 stands. No requirement was eased.
 
@@ -174,14 +175,15 @@ outside the build and runs at that release's commit, 56216ac.
        and with one read per cycle the output stays at 960 per thousand.
      - high
      - The scheduler may start two reads per cycle in two banks that are not being written,
-       into a four-entry egress FIFO that feeds the fabric through conflict cycles. Each queue
-       takes a bank offset when it starts from empty, so that queues filled together keep their
-       heads in different banks and the second read can be used.
-     - ``bank_conflict``, ``bank_turn``, ``stall_instance``
-     - Passes. ``bank_conflict`` carries 999.5 flits per thousand cycles after the restart, and
+       into an egress FIFO that feeds the fabric through conflict cycles. Each queue takes a
+       bank offset when it starts from empty, so that queues filled together keep their heads in
+       different banks and the second read can be used. Two read-ahead entries take flits out of
+       the heads' bank before their credits, for heads that unequal service brought together.
+     - ``bank_conflict``, ``bank_turn``, ``bank_meet``, ``stall_instance``
+     - Passes. ``bank_conflict`` carries 999.5 flits per thousand cycles after the restart,
        ``bank_turn``, whose longer channels put the refilling writes in the heads' bank, at least
-       999 in both settings. Queues whose heads come to share a bank through unequal service
-       are not covered (see the specification's section "Egress to the fabric").
+       999 in both settings, and ``bank_meet``, whose grants bring the heads into one bank, at
+       least 999.02 in its four settings.
    * - R2-2
      - The reset synchronizer's output fell asynchronously into synchronous-reset flops. A ring
        node's request flop could miss the reset while its address and data flops were cleared,
@@ -337,3 +339,28 @@ outside the build and runs at that release's commit, 56216ac.
      - The interface text, with no test in hardware
      - Written in the interface. The reference model's self-test shows a repeated write clearing
        the later drop, and a read again keeping it in view.
+   * - DR-23
+     - Queues 0 and 1 of instance 0 hold flits and get no fabric credit. Their heads are read
+       ahead into both read-ahead entries in the cycles after they are queued, and an entry is
+       freed only by its send or a flush, so no flit is read ahead for any other queue while
+       they wait. Four other instances whose heads the fabric's grants bring into one bank are
+       then back to the scheduler without read-ahead.
+     - medium
+     - None in this release. The mend, which frees an entry whose queue has waited long for a
+       credit and keeps that queue from being read ahead again until a credit comes, needs about
+       150 more cells, and the top's synthesized logic stands 19 cells under the size limit.
+       The specification states the case.
+     - No test; found by working the case through a cycle model of the scheduler
+     - Open, listed in the README's weaknesses.
+   * - DR-24
+     - The read-ahead's plan claimed a flit on ``fab_tx`` five cycles after its start in every
+       case, a read-ahead in every cycle in which port B carries no read on credit, and a queue
+       served from an entry while its next flit is read ahead. Behind a full egress FIFO a flit
+       takes up to seven cycles, the scheduler reads ahead only when port B cannot carry a read
+       on credit, and a queue whose head waits in an entry offers no flit until its send.
+     - low
+     - The specification gives five cycles with the egress FIFO empty, the rule by which port B
+       is known to be free, and the case that moves a head two banks: a read on credit in the
+       cycle in which the flit behind the head is read ahead.
+     - ``bank_meet``, ``bank_conflict``, ``bank_turn``, and the order checks of every top run
+     - Closed in the specification's section "Egress to the fabric".

@@ -178,12 +178,10 @@ nothing; when it rises, the port grants staging credits on ``fab_rx_credit`` and
 partner's free queue slots on ``fab_rx_qcredit_*``; send a flit only while you hold a staging
 credit and a queue credit for its queue; and grant your egress credits on ``fab_tx_credit_*``,
 at most 32 per queue beyond the flits that you have taken. The port is at full rate at 999 flits
-per thousand core cycles or more in each direction, with four instances active, with one
-exception in this release. If your egress grants serve some queues more than others until their
-next flits lie in one SRAM bank, and then serve those queues in turn, ``fab_tx`` can fall to
-between 989 and 999 per thousand in the settings measured while the refilling writes land in that
-bank, until one of the queues empties (the specification's section "Egress to the fabric"). Grants that serve the queues in
-turn from the start do not bring their heads together.
+per thousand core cycles or more in each direction, with four instances active, in any order in
+which you grant your egress credits. Grants that serve some queues more than others can bring
+their next flits into one SRAM bank; the port then reads flits ahead of your credits from the
+other banks (the specification's section "Egress to the fabric").
 
 PHY
 ---

@@ -91,8 +91,11 @@ Every number that verification needs is given here once. The text below refers t
      - 11 entries
      - Flits from the fabric, one staging credit each.
    * - Egress FIFO
-     - 4 entries
+     - 3 entries
      - Flits read for the fabric and waiting for the output register.
+   * - Read-ahead entries
+     - 2 entries
+     - Flits read before their fabric credit, one per queue at most.
    * - Credit return
      - 1 to 7
      - Count carried in one header or one relay pulse.
@@ -673,34 +676,50 @@ next flit lies in it, and the scheduler serves the banks in turn, from the bank 
 read last. In each cycle it may start up to two reads, from two different banks, neither of
 which is written at the SRAM edge that the read uses, for queues that have a flit and a fabric
 credit. A read takes the fabric credit. The read command is registered once before the SRAM
-input registers, and the read data passes the column's bank multiplexer into a four-entry
+input registers, and the read data passes the column's bank multiplexer into a three-entry
 egress FIFO, which feeds the output register at the north edge at one flit per cycle. That FIFO
 never waits, so its level three cycles ahead follows from the reads already started, and a read
 is started only when an entry will be free as its data arrives. A slot can be read from the
 cycle after its E4 edge, and its read reaches the SRAM one edge after its write. A slot is
 freed, and its credit becomes owed to the partner, when its flit leaves on ``fab_tx``.
 
+Two read-ahead entries beside the egress FIFO hold flits read before their credits. A queue
+with no fabric credit offers its head, and a queue with a credit offers the flit behind its
+head. The scheduler reads one offered flit into a free entry, on port B, from the first bank
+after the one read last that is neither written nor holds a credited head, lowest queue first.
+It does so only in a cycle in which port B cannot carry a read on credit: when no bank with a
+credited head is open, or one is and no entry is ready to be sent. Each queue has at most one
+flit in these entries. When the queue's head waits in an entry and a fabric credit is held for
+it, the entry is sent instead of a read: it takes port A and the first egress FIFO entry of the
+cycle, and its flit joins the FIFO at the edge at which a read started in that cycle would. A
+credit that arrives in a cycle serves from the next cycle on, for a send as for a read. A send
+and a read therefore take the same time, five cycles to ``fab_tx`` with the egress FIFO empty,
+so a queue's flits keep their order.
+
 The order between queues on ``fab_tx`` is therefore fair but not one round robin over all
 queues. Within a queue it is the order of arrival.
 
 A single read per cycle is not enough. With four queues full and their heads in one bank, the
 writes that refill them fall in the same bank for four cycles in every 100 or so, and output
-drops to about 960 per thousand. A second read helps only when the queues that hold credits have
-their heads in different banks. A read is lost to a write only when every queue that holds a
-fabric credit has its head in the bank being written. Queues that start together get
-consecutive bank offsets, so queues filled together and served in turn keep their heads in four
-banks. After a conflict the queue left with a credit is read beside the next one, and the egress
-FIFO gains the flit that covers later conflicts, so only the first conflict after the fabric
-resumes costs a cycle.
+drops to about 960 per thousand. Queues that start together get consecutive bank offsets, so
+queues filled together and served in turn keep their heads in four banks, and a second read in
+another bank makes up for the read lost to a write. Unequal service by the fabric can bring the
+heads into one bank, where they stay, because each credit moves its queue's head by one bank.
+The read-ahead entries take reads out of that bank before their credits. A queue read on credit
+in the same cycle as the flit behind its head is read ahead has its next read two banks further
+on, which parts heads that unequal service brought together.
 
-The rate is not guaranteed once the fabric's grants bring the heads into one bank. Queues whose
-heads come to share a bank through unequal service keep sharing it until one of them empties.
-When the partner refills them so that their tails share a bank as well, the refilling writes can
-fall in the bank that the heads occupy, one round after another, and each such write costs a
-cycle on ``fab_tx``. Neither side can give way: a write cannot wait, because the receive path
-uses all six cycles that the requirements allow, and a read cannot start before its credit,
-because the egress FIFO holds a flit only on its way out. The scenario ``bank_meet`` measures
-this case.
+The scheduler guarantees that a queue whose head waits in a read-ahead entry is served on its
+credit without a bank, and that no cycle passes without a read or a send on credit while the
+egress FIFO has room and a credited head outside the entries lies in a bank that no write holds.
+The first read lost to a write after the fabric resumes costs a cycle on ``fab_tx``, and the
+egress FIFO keeps the flit that it gains, so a later loss costs a cycle only when the reads fall
+two behind the credits. The scenarios ``bank_conflict``, ``bank_turn`` and ``bank_meet`` measure
+the rate with four instances active, the last with grants that bring the heads into one bank.
+
+An entry is freed only by its send or by a flush. Queues that hold data but get no fabric credit
+can therefore keep both entries, and while they do, no flit is read ahead for the other queues,
+whose rate then rests on the second read alone, as it did without the entries.
 
 When ``fab_link_up`` falls, the egress FIFO is emptied and its flits stay in their queues, so
 they reach the fabric after the link is up again.
@@ -1233,11 +1252,14 @@ replace the estimates. Every other number in this section follows from them.
 
 The lane is about 12,100 placed cells at the largest allowed FIFO depth, some 60% of its
 estimate. The top is nearly three times its estimate, for two reasons that the estimate left
-out. About 11,300 of its 15,021 flops hold what the plan fixes, namely the 512-bit flit at E1
-to E5, in the four egress entries and in the fabric output register (about 5,100), the eight
-staging entries (3,528), the transmit word and the returned CRC slices (768), and the 32 window
-bounds (1,856). The kit's scan flops have only an inverted output, so synthesis places an inverter
-beside nearly every flop to keep its polarity, which adds about one cell per flop. Placement then
+out. About 13,100 of its 17,037 flops hold what the plan fixes, namely the 512-bit flit at E1
+to E5, in the three egress entries, the two read-ahead entries and the fabric output register
+(about 5,600), the eleven staging entries (4,851), the transmit word and the returned CRC slices
+(768), and the 32 window bounds (1,856). The kit's scan flops have only an inverted output, so
+synthesis places an inverter beside most flops to keep its polarity, which adds about one cell
+per flop. The wide registers of the flit path (the receive check's flit register, the SRAM input
+registers, the egress and read-ahead entries, the fabric output register and the transmit word)
+store the complement instead, so that each flop's inverted output drives its loads. Placement then
 adds about 19,000 cells, mostly repair buffers on the long wires of a die 689 um wide. The whole
 port is therefore about 8 x 12,100 + 64,000, or 160,800 placed standard cells and 20 SRAMs,
 against the 177,000 estimated. No logic is added to reach a size.

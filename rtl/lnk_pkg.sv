@@ -340,7 +340,8 @@ package lnk_pkg;
   localparam int QUEUE_COUNT = 32;
   localparam int QUEUE_SLOTS = 32;
   localparam int QUEUE_BANKS = 4;
-  localparam int EGRESS_ENTRIES = 4;
+  localparam int EGRESS_ENTRIES = 3;
+  localparam int AHEAD_ENTRIES = 2;
   localparam int FABRIC_CREDIT_WIDTH = 6;
 
   // Controls from the queue controller to the queue memory. The egress selects come once
@@ -352,10 +353,12 @@ package lnk_pkg;
     logic [3:0]      read_enable;
     logic [3:0][7:0] read_row;
     logic [3:0][3:0] port_a_bank;
+    logic [3:0][1:0] port_a_ahead;
     logic [3:0][3:0] port_b_bank;
-    logic [3:0]      entry_load;
-    logic [3:0][3:0] entry_from_b;
-    logic [3:0][3:0] out_entry;
+    logic [1:0]      ahead_load;
+    logic [EGRESS_ENTRIES-1:0]      entry_load;
+    logic [3:0][EGRESS_ENTRIES-1:0] entry_from_b;
+    logic [3:0][EGRESS_ENTRIES-1:0] out_entry;
   } queue_mem_ctrl_t;
 
 endpackage

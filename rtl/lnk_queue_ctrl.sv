@@ -47,6 +47,13 @@ module lnk_queue_ctrl
     return index;
   endfunction
 
+  // Step an egress entry index on by a count of entries, round the buffer
+  function automatic logic [1:0] entry_after(input logic [1:0] entry, input logic [1:0] count);
+    logic [2:0] sum;
+    sum = 3'(entry) + 3'(count);
+    return (sum >= 3'(EGRESS_ENTRIES)) ? 2'(sum - 3'(EGRESS_ENTRIES)) : 2'(sum);
+  endfunction
+
   // Choose the first two open banks from the start bank on, as {second, first}
   function automatic logic [7:0] choose_banks(input logic [3:0] open, input logic [1:0] start);
     logic [3:0] first;
@@ -88,6 +95,39 @@ module lnk_queue_ctrl
   logic                                  flush;
   logic                                  credit_in_valid;
   logic [4:0]                            credit_in_queue;
+  logic [31:0]                           credit_nonzero;
+
+  // Read-ahead entries
+  logic [1:0]                            ahead_valid;
+  logic [1:0][4:0]                       ahead_queue;
+  logic [1:0]                            ahead_behind;
+  logic [1:0][31:0]                      ahead_match;
+  logic [31:0]                           held;
+  logic [31:0]                           held_behind;
+  logic [31:0]                           held_head;
+  logic [1:0]                            ahead_ready;
+  logic                                  send_ready;
+  logic                                  send_entry;
+  logic                                  send_go;
+  logic [31:0]                           sent_ahead;
+  logic [31:0]                           ahead_offered;
+  logic [31:0][1:0]                      ahead_bank;
+  logic [31:0][2:0]                      ahead_slot_row;
+  logic [3:0]                            open_normal;
+  logic                                  port_b_free;
+  logic [3:0]                            ahead_open;
+  logic [3:0][31:0]                      ahead_candidate;
+  logic [3:0][31:0]                      ahead_one_hot;
+  logic [3:0]                            ahead_found;
+  logic [3:0]                            ahead_first;
+  logic [3:0]                            ahead_second;
+  logic [3:0][4:0]                       ahead_index;
+  logic [3:0][2:0]                       ahead_row;
+  logic                                  ahead_go;
+  logic [3:0]                            ahead_bank_enable;
+  logic [31:0]                           ahead_pick;
+  logic                                  fill_entry;
+  logic                                  fill_behind;
 
   // Slot allocation (E4) and the bank of the next one
   logic                                  write_next_valid;
@@ -122,6 +162,11 @@ module lnk_queue_ctrl
   logic [3:0]                            select_a;
   logic [3:0]                            select_b;
   logic [3:0]                            read_enable;
+  logic                                  first_go;
+  logic                                  second_go;
+  logic [3:0]                            port_a_banks;
+  logic [1:0]                            port_a_entry;
+  logic [3:0]                            port_b_banks;
   logic [LEVEL_WIDTH-1:0]                projected;
   logic [LEVEL_WIDTH-1:0]                projected_none;
   logic [LEVEL_WIDTH-1:0]                projected_one;
@@ -139,20 +184,28 @@ module lnk_queue_ctrl
   logic [3:0]                            command_enable;
   logic [3:0][7:0]                       command_row;
   logic [3:0]                            read1_select_a;
+  logic [1:0]                            read1_ahead_a;
   logic [3:0]                            read1_select_b;
+  logic                                  read1_egress_b;
+  logic [1:0]                            read1_fill;
+  logic [4:0]                            read1_queue_ahead;
   logic [1:0]                            read1_entry;
   logic                                  read2_valid_a;
   logic                                  read2_valid_b;
   logic [1:0]                            read2_bank_a;
   logic [1:0]                            read2_bank_b;
   logic [1:0]                            read2_entry;
+  logic [1:0]                            read2_ahead_a;
+  logic [1:0]                            read2_fill;
   logic [4:0]                            read2_queue_a;
   logic [4:0]                            read2_queue_b;
-  logic [3:0]                            load;
-  logic [3:0]                            load_from_b;
-  logic [3:0][3:0]                       load_column_from_b;
+  logic [EGRESS_ENTRIES-1:0]             load;
+  logic [EGRESS_ENTRIES-1:0]             load_from_b;
+  logic [3:0][EGRESS_ENTRIES-1:0]        load_column_from_b;
   logic [3:0][3:0]                       load_column_bank_a;
   logic [3:0][3:0]                       load_column_bank_b;
+  logic [3:0][1:0]                       load_column_ahead_a;
+  logic [1:0]                            ahead_load;
   logic [4:0]                            load_queue_a;
   logic [4:0]                            load_queue_b;
 
@@ -160,14 +213,14 @@ module lnk_queue_ctrl
   logic [1:0]                            entry_write;
   logic [1:0]                            entry_read;
   logic [1:0]                            entry_read_next;
-  logic [3:0]                            entry_present;
-  logic [3:0][4:0]                       entry_queue;
+  logic [EGRESS_ENTRIES-1:0]             entry_present;
+  logic [EGRESS_ENTRIES-1:0][4:0]        entry_queue;
   logic                                  head_moving;
   logic [4:0]                            out_queue;
   logic                                  delivered_valid;
   logic [4:0]                            delivered_queue;
   logic [4:0]                            head_queue;
-  logic [3:0][3:0]                       out_column_entry;
+  logic [3:0][EGRESS_ENTRIES-1:0]        out_column_entry;
 
   // Follow fab_link_up, so that fabric credits count only while the port shows the link up
   always_ff @(posedge clk) begin
@@ -277,6 +330,21 @@ module lnk_queue_ctrl
     logic                           eligible_left;
     logic [1:0]                     head_bank;
     logic [1:0]                     step_bank;
+    logic                           step;
+    logic                           data_one;
+    logic                           data_two;
+    logic                           held_kept;
+    logic                           held_left;
+    logic                           data_three;
+    logic                           two_kept;
+    logic                           two_left;
+    logic                           held_next;
+    logic                           offer_now;
+    logic                           offer_kept;
+    logic                           offer_left;
+    logic [1:0]                     bank_now;
+    logic [1:0]                     bank_kept;
+    logic [1:0]                     bank_left;
 
     assign enq_select[queue] = enq_queue == 5'(queue);
     assign queue_empty[queue] = queue_used[queue] == 6'd0;
@@ -299,6 +367,34 @@ module lnk_queue_ctrl
     assign eligible_left = data_left && credit_left;
     assign head_bank = read_pointer[queue][1:0] + bank_offset[queue];
     assign step_bank = head_bank + 1'b1;
+    assign credit_nonzero[queue] = fabric_credit[queue] != '0;
+
+    // Offer the queue's next flit for a read ahead of its credit. A queue without a credit
+    // offers its head. A queue with one offers the flit behind its head, which its credit is
+    // about to read, so that a queue served twice in a row leaves the bank of the others. The
+    // offer and its bank are registered from both outcomes of the pick, as the candidates are.
+    assign data_one = write_pointer[queue] != read_pointer[queue];
+    assign data_two = data_one && (write_pointer[queue] != read_step);
+    assign data_three = data_two && (write_pointer[queue] != (read_pointer[queue] + 6'd2));
+    assign two_kept = data_two || (allocated[queue] && data_one);
+    assign two_left = data_three || (allocated[queue] && data_two);
+    assign held_next = (held[queue] && !sent_ahead[queue]) || ahead_pick[queue];
+    assign offer_now = !held[queue] && (credit_nonzero[queue] ? data_two : data_one);
+    assign offer_kept = !held_next && (credit_kept ? two_kept : data_kept);
+    assign offer_left = !held_next && (credit_left ? two_left : data_left);
+    assign bank_now = credit_nonzero[queue] ? step_bank : head_bank;
+    assign bank_kept = credit_kept ? step_bank : head_bank;
+    assign bank_left = credit_left ? step_bank + 1'b1 : step_bank;
+    assign ahead_slot_row[queue] = credit_nonzero[queue] ? read_step[4:2] : read_pointer[queue][4:2];
+    for (genvar bank = 0; bank < 4; bank++) begin : g_ahead_candidate
+      assign ahead_candidate[bank][queue] = ahead_offered[queue] && (ahead_bank[queue] == 2'(bank));
+    end
+
+    // Keep a queue whose head waits in a read-ahead entry out of the read candidates, since
+    // its next credit sends that entry. Both outcomes of the pick are prepared here as well.
+    assign step = picked[queue] || sent_ahead[queue];
+    assign held_kept = held_head[queue] || (ahead_pick[queue] && !credit_nonzero[queue]);
+    assign held_left = held_behind[queue] || (ahead_pick[queue] && credit_nonzero[queue]);
 
     // Move the queue's slots to new banks as it starts from empty
     always_ff @(posedge clk) begin
@@ -332,25 +428,32 @@ module lnk_queue_ctrl
       if (!rst_n) begin
         read_pointer[queue] <= 6'd0;
         fabric_credit[queue] <= '0;
+        ahead_offered[queue] <= 1'b0;
+        ahead_bank[queue] <= 2'd0;
         for (int bank = 0; bank < 4; bank++) begin
           candidate[bank][queue] <= 1'b0;
         end
       end else if (flush) begin
         read_pointer[queue] <= sent_next;
         fabric_credit[queue] <= '0;
+        ahead_offered[queue] <= 1'b0;
         for (int bank = 0; bank < 4; bank++) begin
           candidate[bank][queue] <= 1'b0;
         end
-      end else if (picked[queue]) begin
+      end else if (step) begin
         read_pointer[queue] <= read_step;
         fabric_credit[queue] <= credit_sum - 1'b1;
+        ahead_offered[queue] <= offer_left;
+        ahead_bank[queue] <= bank_left;
         for (int bank = 0; bank < 4; bank++) begin
-          candidate[bank][queue] <= eligible_left && (step_bank == 2'(bank));
+          candidate[bank][queue] <= eligible_left && !held_left && (step_bank == 2'(bank));
         end
       end else begin
         fabric_credit[queue] <= credit_sum;
+        ahead_offered[queue] <= offer_kept;
+        ahead_bank[queue] <= bank_kept;
         for (int bank = 0; bank < 4; bank++) begin
-          candidate[bank][queue] <= eligible_kept && (head_bank == 2'(bank));
+          candidate[bank][queue] <= eligible_kept && !held_kept && (head_bank == 2'(bank));
         end
       end
     end
@@ -428,6 +531,92 @@ module lnk_queue_ctrl
     end
   end
 
+  // Find the queues of the read-ahead entries
+  for (genvar entry = 0; entry < 2; entry++) begin : g_ahead_match
+    assign ahead_match[entry] = ahead_valid[entry] ? (32'(1) << ahead_queue[entry]) : 32'h0;
+    assign ahead_ready[entry] = ahead_valid[entry] && !ahead_behind[entry]
+                                && |(ahead_match[entry] & credit_nonzero);
+  end
+
+  assign held = ahead_match[0] | ahead_match[1];
+  assign held_behind = (ahead_match[0] & {32{ahead_behind[0]}}) | (ahead_match[1] & {32{ahead_behind[1]}});
+  assign held_head = held & ~held_behind;
+
+  // Send a read-ahead entry whose queue holds a credit. It takes port A and the first egress
+  // entry of the cycle, and joins the egress entries at the edge at which a read started now
+  // would. A credit that arrives in this cycle waits for the next, as it does for a read, so
+  // that flits read ahead and flits read on credit keep one latency from the credit.
+  assign send_ready = |ahead_ready;
+  assign send_entry = !ahead_ready[0];
+  assign send_go = send_ready && allow_one;
+  assign sent_ahead = send_go ? ahead_match[send_entry] : 32'h0;
+
+  // Pick the flit to read ahead in each bank, lowest queue first, from the registered offers
+  for (genvar bank = 0; bank < 4; bank++) begin : g_ahead_pick
+    logic [63:0] above;
+
+    assign above = above_lowest({32'h0, ahead_candidate[bank]});
+    assign ahead_one_hot[bank] = ahead_candidate[bank] & ~above[31:0];
+    assign ahead_found[bank] = |ahead_candidate[bank];
+    assign ahead_index[bank] = one_hot_index(ahead_one_hot[bank]);
+
+    always_comb begin
+      ahead_row[bank] = 3'd0;
+      for (int queue = 0; queue < 32; queue++) begin
+        if (ahead_one_hot[bank][queue]) begin
+          ahead_row[bank] = ahead_row[bank] | ahead_slot_row[queue];
+        end
+      end
+    end
+  end
+
+  // Read ahead on port B into a free entry, from the first bank after the last one read that
+  // is neither written nor holds a queue with a credit. Port B is taken by a read on credit
+  // only when two such banks are open, or one is open and an entry is sent, so the read-ahead
+  // does not wait for the pick.
+  assign open_normal = pick_found & ~write_hit;
+  assign port_b_free = (open_normal == 4'h0) || (((open_normal & (open_normal - 1'b1)) == 4'h0) && !send_ready);
+  assign ahead_open = ahead_found & ~write_hit & ~pick_found;
+  assign {ahead_second, ahead_first} = choose_banks(ahead_open, bank_start);
+  assign fill_entry = ahead_valid[0];
+  assign ahead_go = port_b_free && (ahead_open != 4'h0) && !(&ahead_valid) && !flush;
+  assign ahead_bank_enable = ahead_go ? ahead_first : 4'h0;
+
+  always_comb begin
+    ahead_pick = 32'h0;
+    for (int bank = 0; bank < 4; bank++) begin
+      ahead_pick = ahead_pick | ({32{ahead_bank_enable[bank]}} & ahead_one_hot[bank]);
+    end
+  end
+
+  // Mark the entry as behind the queue's head when the head still waits for its read
+  assign fill_behind = |(ahead_pick & credit_nonzero & ~picked);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      ahead_valid <= 2'b00;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (send_go && (send_entry == 1'(entry))) begin
+          ahead_valid[entry] <= 1'b0;
+        end else if (ahead_go && (fill_entry == 1'(entry))) begin
+          ahead_valid[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (ahead_go && (fill_entry == 1'(entry))) begin
+        ahead_queue[entry] <= one_hot_index(ahead_pick);
+        ahead_behind[entry] <= fill_behind;
+      end else if (|(ahead_match[entry] & picked)) begin
+        ahead_behind[entry] <= 1'b0;
+      end
+    end
+  end
+
   // Admit a read when an egress entry will be free as its data arrives. The buffer drains one
   // entry in every cycle in which it holds one, so its level three cycles ahead follows from
   // the reads already issued, and reads in flight need no entry of their own.
@@ -438,9 +627,16 @@ module lnk_queue_ctrl
   assign projected_none = projected - LEVEL_WIDTH'(draining);
   assign projected_one = projected_none + 1'b1;
   assign projected_two = projected_none + 2'd2;
-  assign read_enable = (select_a & {4{allow_one}}) | (select_b & {4{allow_two}});
-  assign issue_a = allow_one && (|select_a);
-  assign issue_b = allow_two && (|select_b);
+  assign first_go = (|select_a) && (send_go ? allow_two : allow_one);
+  assign second_go = (|select_b) && !send_go && allow_two;
+  assign read_enable = (select_a & {4{first_go}}) | (select_b & {4{second_go}});
+  assign issue_a = send_go || first_go;
+  assign issue_b = send_go ? first_go : second_go;
+
+  // Route the reads to the two ports. A sent entry takes port A and moves the first read to B.
+  assign port_a_banks = send_go ? 4'h0 : (select_a & {4{first_go}});
+  assign port_a_entry = send_go ? (2'b01 << send_entry) : 2'b00;
+  assign port_b_banks = (send_go ? (select_a & {4{first_go}}) : (select_b & {4{second_go}})) | ahead_bank_enable;
 
   always_comb begin
     bank_a = 2'd0;
@@ -475,9 +671,9 @@ module lnk_queue_ctrl
           rotation_mask[bank] <= mask_after[bank];
         end
       end
-      if (issue_b) begin
+      if (second_go) begin
         bank_start <= bank_b + 1'b1;
-      end else if (issue_a) begin
+      end else if (first_go) begin
         bank_start <= bank_a + 1'b1;
       end
     end
@@ -488,13 +684,19 @@ module lnk_queue_ctrl
     if (!rst_n || flush) begin
       command_enable <= 4'h0;
     end else begin
-      command_enable <= read_enable;
+      command_enable <= read_enable | ahead_bank_enable;
     end
   end
 
+  // Take the read-ahead row in a bank without a candidate. A read ahead goes only to such a
+  // bank, so the early candidate flag selects the row and the late read-ahead choice does not.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      command_row[bank] <= {pick_index[bank], pick_slot_row[bank]};
+      if (pick_found[bank]) begin
+        command_row[bank] <= {pick_index[bank], pick_slot_row[bank]};
+      end else begin
+        command_row[bank] <= {ahead_index[bank], ahead_row[bank]};
+      end
     end
   end
 
@@ -503,27 +705,41 @@ module lnk_queue_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       read1_select_a <= 4'h0;
+      read1_ahead_a <= 2'b00;
       read1_select_b <= 4'h0;
+      read1_egress_b <= 1'b0;
+      read1_fill <= 2'b00;
       read2_valid_a <= 1'b0;
       read2_valid_b <= 1'b0;
-      load <= 4'h0;
+      read2_ahead_a <= 2'b00;
+      read2_fill <= 2'b00;
+      load <= '0;
+      ahead_load <= 2'b00;
       entry_write <= 2'd0;
     end else begin
-      read1_select_a <= select_a & {4{allow_one}};
-      read1_select_b <= select_b & {4{allow_two}};
-      read2_valid_a <= |read1_select_a;
-      read2_valid_b <= |read1_select_b;
-      load <= (4'(read2_valid_a) << read2_entry) | (4'(read2_valid_b) << (read2_entry + 1'b1));
-      entry_write <= entry_write + 2'(issue_a) + 2'(issue_b);
+      read1_select_a <= port_a_banks;
+      read1_ahead_a <= port_a_entry;
+      read1_select_b <= port_b_banks;
+      read1_egress_b <= issue_b;
+      read1_fill <= ahead_go ? (2'b01 << fill_entry) : 2'b00;
+      read2_valid_a <= (|read1_select_a) || (|read1_ahead_a);
+      read2_valid_b <= read1_egress_b;
+      read2_ahead_a <= read1_ahead_a;
+      read2_fill <= read1_fill;
+      load <= (EGRESS_ENTRIES'(read2_valid_a) << read2_entry)
+              | (EGRESS_ENTRIES'(read2_valid_b) << entry_after(read2_entry, 2'd1));
+      ahead_load <= read2_fill;
+      entry_write <= entry_after(entry_write, 2'(issue_a) + 2'(issue_b));
     end
   end
 
   always_ff @(posedge clk) begin
     read1_entry <= entry_write;
+    read1_queue_ahead <= ahead_queue[send_entry];
     read2_entry <= read1_entry;
     read2_bank_a <= 2'd0;
     read2_bank_b <= 2'd0;
-    read2_queue_a <= 5'd0;
+    read2_queue_a <= read1_queue_ahead;
     read2_queue_b <= 5'd0;
     for (int bank = 0; bank < 4; bank++) begin
       if (read1_select_a[bank]) begin
@@ -535,10 +751,11 @@ module lnk_queue_ctrl
         read2_queue_b <= command_row[bank][7:3];
       end
     end
-    load_from_b <= 4'(read2_valid_b) << (read2_entry + 1'b1);
+    load_from_b <= EGRESS_ENTRIES'(read2_valid_b) << entry_after(read2_entry, 2'd1);
     for (int column = 0; column < 4; column++) begin
-      load_column_from_b[column] <= 4'(read2_valid_b) << (read2_entry + 1'b1);
-      load_column_bank_a[column] <= 4'b0001 << read2_bank_a;
+      load_column_from_b[column] <= EGRESS_ENTRIES'(read2_valid_b) << entry_after(read2_entry, 2'd1);
+      load_column_bank_a[column] <= (read2_ahead_a != 2'b00) ? 4'h0 : (4'b0001 << read2_bank_a);
+      load_column_ahead_a[column] <= read2_ahead_a;
       load_column_bank_b[column] <= 4'b0001 << read2_bank_b;
     end
     load_queue_a <= read2_queue_a;
@@ -550,13 +767,13 @@ module lnk_queue_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      entry_present <= 4'h0;
+      entry_present <= '0;
       entry_read <= 2'd0;
       projected <= '0;
       fab_tx_valid <= 1'b0;
       delivered_valid <= 1'b0;
     end else begin
-      for (int entry = 0; entry < 4; entry++) begin
+      for (int entry = 0; entry < EGRESS_ENTRIES; entry++) begin
         if (load[entry]) begin
           entry_present[entry] <= 1'b1;
         end else if (head_moving && (entry_read == 2'(entry))) begin
@@ -575,7 +792,7 @@ module lnk_queue_ctrl
   assign head_queue = entry_queue[entry_read];
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
+    for (int entry = 0; entry < EGRESS_ENTRIES; entry++) begin
       if (load[entry]) begin
         entry_queue[entry] <= load_from_b[entry] ? load_queue_b : load_queue_a;
       end
@@ -593,11 +810,11 @@ module lnk_queue_ctrl
   end
 
   // Select the next head for the output register of every column
-  assign entry_read_next = (!rst_n || flush) ? 2'd0 : entry_read + 2'(head_moving);
+  assign entry_read_next = (!rst_n || flush) ? 2'd0 : entry_after(entry_read, 2'(head_moving));
 
   always_ff @(posedge clk) begin
     for (int column = 0; column < 4; column++) begin
-      out_column_entry[column] <= 4'b0001 << entry_read_next;
+      out_column_entry[column] <= EGRESS_ENTRIES'(1) << entry_read_next;
     end
   end
 
@@ -613,7 +830,9 @@ module lnk_queue_ctrl
     mem_ctrl.read_enable = command_enable;
     mem_ctrl.read_row = command_row;
     mem_ctrl.port_a_bank = load_column_bank_a;
+    mem_ctrl.port_a_ahead = load_column_ahead_a;
     mem_ctrl.port_b_bank = load_column_bank_b;
+    mem_ctrl.ahead_load = ahead_load;
     mem_ctrl.entry_load = load;
     mem_ctrl.entry_from_b = load_column_from_b;
     mem_ctrl.out_entry = out_column_entry;
@@ -658,6 +877,19 @@ module lnk_queue_ctrl
     read_data_check: assert property (@(posedge clk) disable iff (!rst_n)
       checks_on && picked[queue] |-> (write_pointer[queue] != read_pointer[queue])
                         && ((fabric_credit[queue] != '0) || credited[queue]));
+
+    // Check that a read ahead finds a written slot, and that a queue whose head waits in a
+    // read-ahead entry is never read on credit
+    ahead_data_check: assert property (@(posedge clk) disable iff (!rst_n)
+      checks_on && ahead_pick[queue] |-> (credit_nonzero[queue] ? g_queue[queue].data_two : g_queue[queue].data_one));
+
+    // Check the registered offer against the queue's state, from the second cycle after a flush
+    ahead_offer_check: assert property (@(posedge clk) disable iff (!rst_n)
+      checks_on && !$past(flush) |-> (ahead_offered[queue] == g_queue[queue].offer_now)
+                                     && (!ahead_offered[queue] || (ahead_bank[queue] == g_queue[queue].bank_now)));
+
+    held_head_check: assert property (@(posedge clk) disable iff (!rst_n)
+      checks_on && picked[queue] |-> !held_head[queue] && !sent_ahead[queue]);
   end
 
   // Check that a slot is only allocated while it is free. A flit for a full queue breaks the
@@ -690,12 +922,28 @@ module lnk_queue_ctrl
 
   // Check that the two reads use two banks and the buffer never overfills
   read_pair_check: assert property (@(posedge clk) disable iff (!rst_n)
-    checks_on && issue_b |-> issue_a && (bank_a != bank_b));
+    checks_on |-> (!issue_b || issue_a) && (!second_go || (first_go && (bank_a != bank_b))));
+
+  // Check that port B carries one read at most, and a read ahead uses a bank of its own
+  port_b_check: assert property (@(posedge clk) disable iff (!rst_n)
+    checks_on && ahead_go |-> !issue_b && ((ahead_bank_enable & (read_enable | write_hit)) == 4'h0));
+
+  // Check that the read-ahead entries hold at most one flit of a queue, and that an entry is
+  // sent only while its flit heads the queue and a credit waits for it
+  ahead_single_check: assert property (@(posedge clk) disable iff (!rst_n)
+    checks_on |-> !(&ahead_valid && (ahead_queue[0] == ahead_queue[1])));
+
+  ahead_send_check: assert property (@(posedge clk) disable iff (!rst_n)
+    checks_on && send_go |-> ahead_valid[send_entry] && !ahead_behind[send_entry]
+                             && |(ahead_match[send_entry] & credit_nonzero));
+
+  ahead_fill_check: assert property (@(posedge clk) disable iff (!rst_n)
+    checks_on && ahead_go |-> !ahead_valid[fill_entry] && $onehot(ahead_pick) && ((ahead_pick & held) == 32'h0));
 
   projected_check: assert property (@(posedge clk) disable iff (!rst_n)
     checks_on |-> projected <= LEVEL_WIDTH'(EGRESS_ENTRIES));
 
   entry_free_check: assert property (@(posedge clk) disable iff (!rst_n)
-    checks_on |-> (load & entry_present & ~(4'(head_moving) << entry_read)) == 4'h0);
+    checks_on |-> (load & entry_present & ~(EGRESS_ENTRIES'(head_moving) << entry_read)) == '0);
 
 endmodule

@@ -13,21 +13,25 @@ module lnk_queue_mem
 
   logic [511:0]                 stage4_flit;
   logic [3:0][127:0]            stage5_data;
+  logic [3:0][127:0]            stage5_data_n;
   logic [3:0][3:0]              stage5_enable;
   logic [3:0][3:0]              stage5_write;
   logic [3:0][3:0][7:0]         stage5_address;
   logic [3:0][3:0][127:0]       read_data;
-  logic [3:0][3:0]              entry_clk;
+  logic [EGRESS_ENTRIES-1:0][3:0] entry_clk;
+  logic [1:0][3:0]              ahead_clk;
+  logic [511:0]                 fab_tx_flit_n;
 
   // Delay the flit to its slot allocation (E4)
   always_ff @(posedge clk) begin
     stage4_flit <= enq_flit;
   end
 
-  // Load the SRAM input registers beside each column (E5)
+  // Load the SRAM input registers beside each column (E5). The wide registers of this path
+  // store the complement, so that the flops' inverted outputs drive their loads directly.
   for (genvar column = 0; column < 4; column++) begin : g_column_input
     always_ff @(posedge clk) begin
-      stage5_data[column] <= stage4_flit[128*column +: 128];
+      stage5_data_n[column] <= ~stage4_flit[128*column +: 128];
     end
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank_input
@@ -50,6 +54,8 @@ module lnk_queue_mem
       end
     end
   end
+
+  assign stage5_data = ~stage5_data_n;
 
   // Queue SRAMs: a bank holds every fourth slot of a queue, slice j flit bits 128j+127 to 128j (E6)
   lnk_sram_256x128 u_bank0_slice0 (
@@ -196,11 +202,14 @@ module lnk_queue_mem
     .rdata (read_data[3][3])
   );
 
-  // Select the two banks read, fill the egress entries and load the fabric output register
+  // Select the two banks read, fill the egress and read-ahead entries and load the fabric output
+  // register. A flit read ahead of its credit joins the egress entries through port A. The
+  // entries and the output register store the complement, as the SRAM input registers do.
   for (genvar column = 0; column < 4; column++) begin : g_column_output
     logic [127:0]      port_a;
     logic [127:0]      port_b;
-    logic [3:0][127:0] entry_data;
+    logic [EGRESS_ENTRIES-1:0][127:0] entry_data;
+    logic [1:0][127:0] ahead_data;
     logic [127:0]      head;
 
     always_comb begin
@@ -210,9 +219,29 @@ module lnk_queue_mem
         port_a = port_a | ({128{mem_ctrl.port_a_bank[column][bank]}} & read_data[bank][column]);
         port_b = port_b | ({128{mem_ctrl.port_b_bank[column][bank]}} & read_data[bank][column]);
       end
+      for (int entry = 0; entry < 2; entry++) begin
+        port_a = port_a | ({128{mem_ctrl.port_a_ahead[column][entry]}} & ahead_data[entry]);
+      end
     end
 
-    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    for (genvar entry = 0; entry < 2; entry++) begin : g_ahead
+      lnk_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (mem_ctrl.ahead_load[entry]),
+        .scan_en (scan_en),
+        .gclk    (ahead_clk[entry][column])
+      );
+
+      logic [127:0] stored_n;
+
+      always_ff @(posedge ahead_clk[entry][column]) begin
+        stored_n <= ~port_b;
+      end
+
+      assign ahead_data[entry] = ~stored_n;
+    end
+
+    for (genvar entry = 0; entry < EGRESS_ENTRIES; entry++) begin : g_entry
       lnk_clock_gate u_gate (
         .clk     (clk),
         .enable  (mem_ctrl.entry_load[entry]),
@@ -220,26 +249,28 @@ module lnk_queue_mem
         .gclk    (entry_clk[entry][column])
       );
 
-      logic [127:0] stored;
+      logic [127:0] stored_n;
 
       always_ff @(posedge entry_clk[entry][column]) begin
-        stored <= mem_ctrl.entry_from_b[column][entry] ? port_b : port_a;
+        stored_n <= ~(mem_ctrl.entry_from_b[column][entry] ? port_b : port_a);
       end
 
-      assign entry_data[entry] = stored;
+      assign entry_data[entry] = ~stored_n;
     end
 
     always_comb begin
       head = 128'h0;
-      for (int entry = 0; entry < 4; entry++) begin
+      for (int entry = 0; entry < EGRESS_ENTRIES; entry++) begin
         head = head | ({128{mem_ctrl.out_entry[column][entry]}} & entry_data[entry]);
       end
     end
 
     always_ff @(posedge clk) begin
-      fab_tx_flit[128*column +: 128] <= head;
+      fab_tx_flit_n[128*column +: 128] <= ~head;
     end
   end
+
+  assign fab_tx_flit = ~fab_tx_flit_n;
 
   // Hold the checks off until reset has been seen at two edges in a row and one edge has
   // followed. Each unit's reset copy powers up at any value for one edge, so a single

@@ -47,6 +47,7 @@ module lnk_rx_check
 
   logic                check_valid;
   logic [511:0]        check_flit;
+  logic [511:0]        check_flit_n;
   logic [31:0]         check_crc;
   logic                check_type_ok;
   logic                check_sequenced;
@@ -94,7 +95,7 @@ module lnk_rx_check
   // Keep a copy of the granule for each window compare, so the compares do not wait for the
   // buffers of the flit register's other loads
   always_ff @(posedge clk) begin
-    check_flit <= flit;
+    check_flit_n <= ~flit;
     check_granule <= {2{flit[GRANULE_LSB +: 58]}};
     check_crc <= combined_crc;
     check_type_ok <= flit[HDR_TYPE_LSB +: HDR_TYPE_WIDTH] <= FLIT_CREDIT;
@@ -118,6 +119,9 @@ module lnk_rx_check
   always_ff @(posedge clk) begin
     enq_hint_queue <= {flit_instance, flit[HDR_VC_LSB +: HDR_VC_WIDTH]};
   end
+
+  // Read the flit register, which stores the complement for the kit's inverted-output flops
+  assign check_flit = ~check_flit_n;
 
   // Compare the residue, both windows and the sequence number (E3)
   assign check_queue = {check_flit[HDR_INSTANCE_LSB +: HDR_INSTANCE_WIDTH], check_flit[HDR_VC_LSB +: HDR_VC_WIDTH]};

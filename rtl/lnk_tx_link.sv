@@ -87,6 +87,7 @@ module lnk_tx_link
   logic [63:0] link_fields;
   logic [63:0] header;
   logic [511:0] flit;
+  logic [511:0] tx_word_n;
 
   // CRC
   logic [7:0][31:0] slice;
@@ -261,9 +262,12 @@ module lnk_tx_link
     end
   end
 
+  // Store the transmit word inverted, so that the kit's inverted-output flops drive the lanes
   always_ff @(posedge clk) begin
-    tx_word <= flit;
+    tx_word_n <= ~flit;
   end
+
+  assign tx_word = ~tx_word_n;
 
   // Advance the window, and discard it when the link restarts
   always_ff @(posedge clk) begin

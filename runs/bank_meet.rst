@@ -3,10 +3,10 @@ Queue heads brought into one bank
 
 The specification's "Throughput" asks for 999 flits per 1000 core cycles on each fabric link with
 four instances active, over the 2,048 cycles after the fabric resumes, for any order of the
-fabric's grants. Release 1.5 keeps the heads of queues that start together in different banks. A
-grant order that serves them unequally brings the heads into one bank, and round-robin service
-then keeps them there until a queue empties. This record gives the test that shows it, what was
-tried against it in release 1.6, and why the scheduler is still release 1.5's.
+fabric's grants. Release 1.5 kept the heads of queues that start together in different banks. A
+grant order that serves them unequally brought the heads into one bank, and round-robin service
+kept them there until a queue emptied. This record gives the test that shows it, the cause, and
+the read-ahead entries that mend it.
 
 Test
 ----
@@ -19,30 +19,6 @@ setting measures ``fab_tx`` over the 2,048 cycles from the first flit out.
 ``./build/bench_top/obj_dir/lnk_top_tb +test=bank_meet +period_ns=0.8888`` after ``make
 bench-top-build`` runs it alone in about 5 s.
 
-.. list-table:: Release 1.5's design (commit 91f549e)
-   :header-rows: 1
-
-   * - Setting (refill order, extra channel cycles from the port, partner ppm)
-     - Flits per 1000 cycles
-     - Idle cycles
-   * - ``turn_extra_6_slow_200``
-     - 999.51
-     - 1
-   * - ``most_extra_5_fast_120``
-     - 992.68, FAIL
-     - 15
-   * - ``most_extra_7_slow_200``
-     - 998.54, FAIL
-     - 3
-   * - ``most_extra_6_slow_150``
-     - 997.07, FAIL
-     - 6
-
-In a sweep of 128 random settings outside the committed bench (extra channel cycles 0 to 10,
--200 to +200 ppm, either refill order) 29 settings fell below 999, at 988.77 to 998.54, all of them
-with the partner refilling the queue that holds the most credits. Every lost read cycle had a
-credited head blocked by the write to its bank.
-
 Cause
 -----
 
@@ -50,74 +26,75 @@ With the four heads in bank X and one grant per cycle in turn, bank X must serve
 cycle of a four-cycle round. When the partner refills to the queue with the most credits, the four
 queues hold equal counts, so their tails lie in one bank too. A refilling write lands in the bank
 of the slot that was read one credit loop earlier, and for some loop lengths that is again bank X
-in the same round. Bank X then has up to four reads and four writes to serve in four cycles.
+in the same round. Bank X then has up to four reads and four writes to serve in four cycles, and
+a read lost to a write idles ``fab_tx`` because no credited head lies in another bank.
 
-Neither side can give way in this design:
+A write cannot wait, because the requirements allow 6 core cycles from the lanes' core-side ports
+to the SRAM write and the receive path uses all six. The reads therefore have to leave bank X
+before their credits come.
 
-- A write cannot wait. The requirements allow 6 core cycles from the lanes' core-side ports to the
-  SRAM write, and the receive path uses all six, so the specification's rule "Writes always win a
-  bank" follows from the requirement and not from a choice of the scheduler.
-- A read cannot start before its fabric credit, because the egress FIFO never waits and holds a
-  flit only on its way out. Each read lost to a write is an idle cycle on ``fab_tx`` unless a
-  second read in another bank catches up, and with every credited head in one bank there is none.
+Mend
+----
 
-Release 1.5's bank offsets act only when a queue starts from empty, so they cannot separate heads
+Two read-ahead entries of 512 bits stand beside the egress FIFO (specification, "Egress to the
+fabric"). A queue with no fabric credit offers its head, a queue with a credit offers the flit
+behind its head, and in a cycle in which port B carries no read on credit the scheduler reads one
+offered flit into a free entry, from the first bank after the one read last that is neither
+written nor holds a credited head. A queue whose head waits in an entry is served on its credit
+without a bank: the entry's flit goes through port A into the egress FIFO. A queue read on
+credit while the flit behind its head is read ahead moves two banks at once, which parts heads
 that unequal service brought together.
 
-What was tried
---------------
+Two details decided the rate. A send first took the credit in the cycle that it arrived, one
+cycle before a read on credit can; the mix of the two latencies left gaps, and 3 of 128 random
+settings read 998.54. Sends now wait for the registered credit, as reads do, and every flit
+reaches ``fab_tx`` five cycles after the cycle that starts it. The egress FIFO went from four
+entries to three, which the bench showed to give the same rates, so that the top's logic stays
+within the size limit.
 
-A cycle model of the scheduler (outside the repository) reproduced the 1.5 figures: no idle cycle
-beyond the first with the heads apart, and up to four with them brought together. In that model
-the misses went away only with storage: either writes that wait for a bank (four flits deep for
-four queues, ruled out by the 6-cycle receive latency) or reads made before their credits.
-Placements that rotate each queue's banks differently from group to group made the model worse,
-because they bring heads together as often as they part them.
+Results
+-------
 
-Reads ahead of the credit were then built into the RTL on a scratch copy (not committed): four
-look-ahead entries beside the egress FIFO, filled through port B from banks that no credited head
-and no write needed, released by the queue's next credit and sent when the FIFO had no flit. The
-bench ordered every flit correctly once a released flit waited for the FIFO, but the rate fell:
-
-.. list-table:: Look-ahead trials, ``bank_meet`` flits per 1000 cycles
+.. list-table:: ``bank_meet``, flits per 1000 cycles
    :header-rows: 1
 
-   * - Trial
-     - ``turn_extra_6``
-     - ``most_extra_5``
-     - ``most_extra_7``
-     - ``most_extra_6``
-   * - one look-ahead flit per queue
-     - 993.65
-     - 992.68
-     - 990.72
-     - 992.68
-   * - two per queue, one of them released
-     - 994.14
-     - 992.19
-     - 993.16
-     - 991.21
+   * - Setting (refill order, extra channel cycles from the port, partner ppm)
+     - Release 1.5's scheduler (commit 91f549e)
+     - Read-ahead entries (commit of this record)
+   * - ``turn_extra_6_slow_200``
+     - 999.51
+     - 999.51
+   * - ``most_extra_5_fast_120``
+     - 992.68, FAIL
+     - 999.02
+   * - ``most_extra_7_slow_200``
+     - 998.54, FAIL
+     - 999.02
+   * - ``most_extra_6_slow_150``
+     - 997.07, FAIL
+     - 999.02
 
-A trace of the first trial showed the cause: a released look-ahead flit reaches ``fab_tx`` two
-cycles after its credit, a credited read six cycles after, so every change from one path to the
-other leaves a gap of up to four cycles. Giving both paths the same latency holds each look-ahead
-flit four cycles longer, and with the queues of four instances in turn that needs about two
-entries per queue, eight in all, each of 512 bits, with a second fill port. The top's synthesized
-netlist holds 49,635 logic cells against the sign-off size limit of 51,000 (1.5 times the planned
-34,000), and eight such entries with their multiplexers come to about 6,000 cells. Synthesis
-trials on a scratch branch (not merged) stored the complement of wide registers, so that the kit's
-QN-only flops need no output inverters: the queue memory's SRAM input register, the receive
-check's queue flit register, the egress entries, the fabric output register and the transmit
-words together cut the top from 49,635 to 46,846 logic cells. That leaves about 4,000 cells, short
-of the eight entries, and the trials also showed the egress entries' multiplexer mapping to one or
-two cells a bit as unrelated code changes, a swing of about 2,000 cells. The redesign was
-therefore not started in this release.
+A sweep outside the committed bench (the same run with its four settings taken from plusargs:
+extra channel cycles 0 to 10, -200 to +200 ppm, either refill order, 32 runs of four settings
+for each of five seeds) read at least 999.02 in all 640 settings on the final RTL. On release
+1.5's scheduler the same kind of sweep had read 988.77 to 998.54 in 29 of 128 settings. The
+sweep is not part of the bench, because the sign-off command holds the top's runs under 40 s.
 
-Status
+Layout
 ------
 
-The scheduler and the top's netlist are release 1.5's. ``bank_meet`` stays in the bench and fails
-in three of its four settings; the miss stands in ``signoff/pending``. Because the sign-off
-command's gate-level, coverage and mutant checks need every run to pass, they stand there too, and
-their last measured figures are release 1.5's. The specification's section
-"Egress to the fabric" states what the scheduler guarantees and what it does not.
+The read-ahead entries' selection first ran from the read pointers through the bank choice to
+the read command, 94 ps short of the period after placement. The offers and their banks are now
+registered from both outcomes of the pick, as the read candidates are, each bank picks its own
+read-ahead flit, and the early candidate flag selects a bank's command row, so that the late
+read-ahead choice drives only the enables. Placement then closed at +4.1 ps, as release 1.6's
+did. Global routing left one M6 cell over the SRAM row of column 1 one track over its capacity,
+where the read data of banks 0 and 1 crosses to the read multiplexers of banks 2 and 3, which
+now also take the read-ahead entries. M6 keeps a reserve of 5% instead of 10% in the top's
+routing settings. The figures of the final layout are in the release record.
+
+What was not done
+-----------------
+
+The rate is measured by the bench and the sweep, not proved: no model check covers the
+scheduler with the read-ahead entries.
