@@ -81,7 +81,10 @@ set scan_trunk_buffer_cell BUFx8_ASAP7_75t_R
 set signal_wire_layer M4
 set port_register_ports {}
 set port_register_rows 0
-set place_density 0.60
+# The channels between each column's SRAM pairs hold the read multiplexers, the SRAM input
+# registers and the egress and read-ahead entries. At 0.60 the read data of a column's first two
+# banks met them at the edge of the third bank one M6 track over its capacity.
+set place_density 0.55
 # Signal nets longer than this run on M6 and M7, which have a third of the resistance of M2 and M3
 set long_net_span 80.0
 set long_net_layers M6-M7
