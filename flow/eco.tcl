@@ -60,31 +60,52 @@ hold_scan_enable_tree 1
 if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
   source $::env(FLOW_ECO_HOOK)
 
-  # Size up the scan enable buffers whose loads see over 110 ps of slew at SS, two sizes over 150 ps
+  # Size up the buffers of the scan enable tree and of the reset trees by the slew at their loads
   # Both modes hold scan_en constant, so the routed repair leaves its tree alone, yet its rounds
-  # reroute the tree's leaf wires, which sign-off's extraction then reads about twice as slow as
-  # the flow's (up to 420 ps against the limits of 263 ps at the lanes' pins and 320 ps elsewhere).
-  set larger [dict create BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+  # reroute the tree's leaf wires, and the reset trees' long leaf wires fare the same. Sign-off's
+  # extraction read those slews 2.7 to 4.1 times the flow's at gate and register pins (up to
+  # 420 ps against the limit of 320 ps), and 6.4 times at a lane's scan_en pin (limit 263 ps), so
+  # a buffer is sized one step up over 70 ps at SS and two over 100 ps, or over 35 and 50 ps
+  # where it drives a lane.
+  set larger [dict create BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+    BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
     BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName]]
   }
   set queue [list [[$block findBTerm scan_en] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match u_*_reset_sync/* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
   set sized 0
   set worst 0
   while {[llength $queue]} {
     set queue [lassign $queue net]
     set slowest 0
+    set drives_lane 0
     set sta_net [get_nets -quiet [string map {[ \[ ] \]} [$net getName]]]
     foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
       set slowest [expr {max($slowest, [get_property $pin slew_max])}]
     }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set drives_lane 1
+      }
+    }
     set worst [expr {max($worst, $slowest)}]
+    set one_step [expr {$drives_lane ? 35 : 70}]
+    set two_steps [expr {$drives_lane ? 50 : 100}]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && $slowest > 110} {
-        foreach step [expr {$slowest > 150 ? {1 2} : {1}}] {
+      if {[$iterm isOutputSignal] && $slowest > $one_step} {
+        foreach step [expr {$slowest > $two_steps ? {1 2} : {1}}] {
           if {[dict exists $larger [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 0
             $inst swapMaster [[ord::get_db] findMaster [dict get $larger [[$inst getMaster] getName]]]
@@ -105,7 +126,7 @@ if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
       }
     }
   }
-  puts "eco: worst scan enable slew [format %.1f $worst] ps, $sized buffers sized up"
+  puts "eco: worst scan enable and reset slew [format %.1f $worst] ps, $sized buffers sized up"
   if {$sized} {
     global_route -start_incremental
     detailed_placement
