@@ -17,6 +17,14 @@ lnk_lane,setup_slack_ns,0.02925
 lnk_lane,synth_cells,11289
 lnk_lane,timed_endpoints,22080
 lnk_lane,wire_length_um,121693
+lnk_top,bench_bank_meet_most_extra_5_fast_120_idle_cycles,2
+lnk_top,bench_bank_meet_most_extra_5_fast_120_out_flits_per_kcycle,999.02
+lnk_top,bench_bank_meet_most_extra_6_slow_150_idle_cycles,2
+lnk_top,bench_bank_meet_most_extra_6_slow_150_out_flits_per_kcycle,999.02
+lnk_top,bench_bank_meet_most_extra_7_slow_200_idle_cycles,2
+lnk_top,bench_bank_meet_most_extra_7_slow_200_out_flits_per_kcycle,999.02
+lnk_top,bench_bank_meet_turn_extra_6_slow_200_idle_cycles,1
+lnk_top,bench_bank_meet_turn_extra_6_slow_200_out_flits_per_kcycle,999.51
 lnk_top,bench_bank_turn_extra_5_out_flits_per_kcycle,999.5
 lnk_top,bench_bank_turn_extra_6_out_flits_per_kcycle,999.5
 lnk_top,bench_blocked_fabric_in_flits_per_kcycle,1000
@@ -32,19 +40,19 @@ lnk_top,bench_turnaround_8_fabric_in_flits_per_kcycle,999.5
 lnk_top,bench_unblocked_out_flits_per_kcycle,749.5
 lnk_top,bench_window_end_ns,6625.1
 lnk_top,bench_window_start_ns,2984.6
-lnk_top,cell_area_um2,11420.1
+lnk_top,cell_area_um2,11942.1
 lnk_top,core_area_um2,132474
 lnk_top,die_area_um2,158036
 lnk_top,excepted_endpoints,296
 lnk_top,exceptions,14
-lnk_top,hold_slack_ns,0.011989
+lnk_top,hold_slack_ns,0.012836
 lnk_top,max_delays_ns,0.4
 lnk_top,period_ns,0.8888
-lnk_top,power_mw,219.67
-lnk_top,setup_slack_ns,0.02568
-lnk_top,synth_cells,49720
-lnk_top,timed_endpoints,76134
-lnk_top,wire_length_um,1.02543e+06
+lnk_top,power_mw,220.155
+lnk_top,setup_slack_ns,0.008428
+lnk_top,synth_cells,51056
+lnk_top,timed_endpoints,78686
+lnk_top,wire_length_um,1.07321e+06
 lnk_top_eco,bench_blocked_fabric_in_flits_per_kcycle,1000
 lnk_top_eco,bench_cycles,10691
 lnk_top_eco,bench_fabric_in_flits_per_kcycle,1000
