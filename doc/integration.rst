@@ -5,14 +5,14 @@ Kuldiga-LNK is one instance-isolating link port. The accelerator places twelve o
 between one eight-lane PHY on its south edge and the fabric on its north edge. You receive it as
 two hardened levels, the lane ``lnk_lane``, which the top places eight times, and the top
 ``lnk_top``, with the views listed at the end of these notes. Release 1.6, the release that
-these notes go with, has release 1.5's layouts byte for byte: the top laid out from the RTL, which
-holds the ``INSTANCE_BLOCK`` and ``ADDR_DROP_INSTANCES`` registers, and release 1.3's lane. Both levels
-carry spare cells, all unused, for changes made in metal alone, as the section "Changes in metal
-alone" describes. Figures come from the recorded run of release 1.6: the lane's sign-off is run
-signoff-lane-17, the top's signoff-top-17, and flat timing and the project's checks on both are
-run flat-17. The outline, the pins and the pin order are those of release 1.2, and the lane's LEF
-view is byte for byte release 1.2's. Figures that rest on the kit's typical-only SRAM model are
-marked as estimates.
+these notes go with, has the top laid out again from the RTL, which holds the ``INSTANCE_BLOCK``
+and ``ADDR_DROP_INSTANCES`` registers and the egress read-ahead entries, and release 1.3's lane
+layout byte for byte. Both levels carry spare cells, all unused, for changes made in metal alone,
+as the section "Changes in metal alone" describes. Figures come from the recorded run of release
+1.6: the lane's sign-off is run signoff-lane-20, the top's signoff-top-20, and flat timing and the project's
+checks on both are run flat-19. The outline, the pins and the pin order are those of release 1.2,
+and the lane's LEF view is byte for byte release 1.2's. Figures that rest on the kit's
+typical-only SRAM model are marked as estimates.
 
 Outline and pins
 ----------------
@@ -52,7 +52,7 @@ stays in reset and reports no lock until the clock runs. An ``rx_fclk`` that sto
 reset starts none. The lane keeps reporting lock, the top's lockstep read waits, and the link
 realigns once the clock runs. Insertion is the latest arrival at a clock pin from the top's clock
 port, and skew is the spread of the arrivals, each pin taken midway between its early and late
-arrival, over every register and SRAM that the clock reaches (run flat-17, OCV included, by
+arrival, over every register and SRAM that the clock reaches (run flat-19, OCV included, by
 ``make clock-summary``). The spare registers are left out, since their clocks are tied low. A lane's own clocks are taken lane by lane, and the worst lane is given.
 
 .. list-table::
@@ -69,16 +69,16 @@ arrival, over every register and SRAM that the clock reaches (run flat-17, OCV i
    * - ``core_clk``
      - chip PLL, north edge
      - 888.8 ps
-     - 562.2 ps
-     - 342.9 ps
-     - 76.9 ps
+     - 548.0 ps
+     - 333.8 ps
+     - 60.0 ps
      - 52.0 ps
    * - ``lane<k>_rx_fclk``
      - PHY, forwarded with the receive data
      - 888.7 ps
      - 229.9 ps
      - 137.4 ps
-     - 36.7 ps
+     - 36.6 ps
      - 16.8 ps
    * - ``lane<k>_tx_clk``
      - PHY transmit PLL, same reference as ``core_clk``
@@ -90,21 +90,21 @@ arrival, over every register and SRAM that the clock reaches (run flat-17, OCV i
    * - ``ring_clk``
      - west edge, asynchronous
      - 5 ns
-     - 348.1 ps
-     - 232.2 ps
-     - 45.2 ps
-     - 39.4 ps
+     - 365.0 ps
+     - 248.7 ps
+     - 40.8 ps
+     - 33.6 ps
    * - ``scan_clk``
      - west edge, shift only
      - 10 ns
-     - 872.2 ps
-     - 503.5 ps
-     - 142.6 ps
-     - 95.8 ps
+     - 857.9 ps
+     - 484.1 ps
+     - 131.2 ps
+     - 89.4 ps
 
 The ``core_clk`` figures include the top's tree, the lanes' own trees and the SRAM clock pins,
 which are estimates. The 590 ps insertion of the specification matches the fabric's neighbors.
-The top's own flops and SRAM clock pins lie at 503.4 to 562.2 ps at SS, inside the specification's
+The top's own flops and SRAM clock pins lie at 483.1 to 548.0 ps at SS, inside the specification's
 450 to 590 ps.
 The forwarded clock figures are per lane, the worst of the eight. At the capture flops of each
 lane ``rx_fclk`` spreads by at most 2.8 ps. ``scan_clk`` reaches every flop through the
@@ -116,7 +116,7 @@ and the clock-to-output arc of an output are counted from the clock at the level
 add the tree tables as latency, or the tree counts twice. The lane's tree from its pins is
 about 120 to 170 ps for ``core_clk``, 145 to 210 ps for ``rx_fclk``, 70 to 135 ps for
 ``tx_clk`` and 90 to 120 ps for ``ring_clk`` at SS, earliest to latest over both edges (lane
-abstract written from the lane's layout, which is release 1.3's, in run signoff-lane-17's build,
+abstract written from the lane's layout, which is release 1.3's, in run signoff-lane-20's build,
 at a 20 ps slew at the pin).
 The delay arcs carry no OCV, while the check arcs hold the 5% derates of the level: apply your
 own cell-delay derate to the instance, as the top does to its lanes.
@@ -124,8 +124,8 @@ own cell-delay derate to the instance, as the top does to its lanes.
 The top's abstracts are timed on the sign-off command's extraction of the routed top, the same
 parasitics as the hand-off SPEF and flat timing, with each input of a gate timed on its own, as
 flat timing and your timer time them. Each of the 42 compared port figures (setup and hold of
-inputs, clock to output of outputs, at SS and FF) lies within 2.7 ps of flat timing of
-the same paths (run compare-16).
+inputs, clock to output of outputs, at SS and FF) lies within 2.6 ps of flat timing of
+the same paths (run compare-18).
 The lane's abstracts stay on the flow's extraction, as the top was built from them, and time the
 inputs of a gate that share a net as switching together. Timed with each input on its own, their
 hold arcs of ``tx_crc[20]`` and ``tx_crc[25]`` read up to 18.7 ps (SS) and 9.5 ps (FF) lower and
@@ -139,8 +139,8 @@ Budgets are external delays, the time that the logic outside the port takes. Fab
 budgets count from the mean arrival of the clock at the port's registers, so a neighbor whose
 own insertion matches the 590 ps target needs no correction. The mean arrival of ``core_clk`` at
 the top's flops and SRAM clock pins, each taken midway between its early and late arrival, is
-485.7 ps at SS and 293.1 ps at FF, and that of ``ring_clk`` at the top's ring registers 286.7 ps
-and 191.2 ps (run flat-17). PHY budgets count from the clock at
+471.7 ps at SS and 282.3 ps at FF, and that of ``ring_clk`` at the top's ring registers 331.0 ps
+and 229.1 ps (run flat-19). PHY budgets count from the clock at
 the pin.
 
 .. list-table::
@@ -162,8 +162,8 @@ the pin.
      - the PHY's data eye, with the lanes' capture flops at their pins
    * - ``lane<k>_tx_data``, ``lane<k>_tx_fclk`` (out)
      - 350 ps setup and 60 ps hold at rising ``tx_fclk``; data and ``tx_fclk`` within 50 ps
-     - the PHY's capture; the window measured is 29.6 ps at SS and 17.1 ps
-       at FF (run flat-17)
+     - the PHY's capture; the window measured is 29.6 ps at SS and 17.0 ps
+       at FF (run flat-19)
    * - ``ring_in_*`` (in), ``ring_out_*`` (out)
      - at most 2.5 ns, at least 0 ps, on ``ring_clk``
      - the ring master's register and wire
@@ -302,7 +302,7 @@ cycles. The spare registers, 16 in each lane and 160 in the top, are in no chain
 stitched by placement, with a lockup latch where a chain changes clock tree. The scan flops of
 the kit have only an inverted output, so the data inverts along a chain: read chain order and
 polarity from the delivered netlist. In the RTL ``scan_out`` is 0, and in the netlist every
-``scan_out`` pin is held at 0 while ``scan_mode`` is 0. The scan shift simulation of run flat-17
+``scan_out`` pin is held at 0 while ``scan_mode`` is 0. The scan shift simulation of run flat-19
 flushes every chain of the final netlists.
 
 Only the ``func`` and ``shift`` modes are signed off. Capture at speed is not.
@@ -316,21 +316,21 @@ at a 5.4 um pitch and M7 straps at a 10.8 um pitch (0.288 um wide), and its own 
 SRAMs' M4 supply strips with M5 straps. The M7 straps are the top's supply pins, which the chip
 grid must feed. Static IR drop is shared out as 1% of 0.63 V inside a lane and 2% in the top,
 3% per rail in all, with 3 mW assumed for each of the 20 SRAMs. Sign-off measured 0.37% (2.61 mV)
-in the lane (run signoff-lane-17) and 1.29% (9.05 mV, run signoff-top-17) in the top, on their workloads' power (estimates, since the SRAM power is
+in the lane (run signoff-lane-20) and 1.52% (10.67 mV, run signoff-top-20) in the top, on their workloads' power (estimates, since the SRAM power is
 assumed). The chip grid adds its own drop to these.
 
 At the workload activity of each level's sign-off power check (TT), one lane draws 7.98 mW (run
-signoff-lane-17) and the whole port 219.67 mW (run signoff-top-17, each lane counted with that
-run's 7.983 mW), against 219.17 mW in release 1.2. Of this, 187.27 mW are in the SRAMs and the
-eight lanes together and 32.40 mW in the top's standard cells; the SRAM share rests on the 3 mW
+signoff-lane-20) and the whole port 220.16 mW (run signoff-top-20, each lane counted with that
+run's 7.983 mW), against 219.17 mW in release 1.2. Of this, 187.32 mW are in the SRAMs and the
+eight lanes together and 32.84 mW in the top's standard cells; the SRAM share rests on the 3 mW
 each that the specification assumes, so it is an estimate. The spare cells draw only
 leakage, since every input is tied.
 
 Per-lane sheet
 --------------
 
-Flat timing of the top with all eight lane placements (run flat-17, on the netlists and the
-sign-off command's extraction of runs signoff-lane-17 and signoff-top-17) gives each lane against the specification's targets at SS and FF. The
+Flat timing of the top with all eight lane placements (run flat-19, on the netlists and the
+sign-off command's extraction of runs signoff-lane-20 and signoff-top-20) gives each lane against the specification's targets at SS and FF. The
 worst lane of each figure:
 
 .. list-table::
@@ -351,8 +351,8 @@ worst lane of each figure:
      - 8.6 ps
    * - ``core_clk`` insertion to the lane's flops
      - <= 590 ps
-     - 394.9 ps
-     - 255.3 ps
+     - 538.5 ps
+     - 321.5 ps
    * - ``rx_fclk`` insertion
      - <= 250 ps
      - 229.9 ps
@@ -379,8 +379,8 @@ worst lane of each figure:
      - 8.6 ps
    * - Hold in shift between a lane's trees
      - >= 0 ps
-     - 40.6 ps
-     - 12.7 ps
+     - 41.1 ps
+     - 13.2 ps
 
 The whole sheet, lane by lane, is delivered as ``lane_sheet.csv`` with the views.
 
@@ -393,7 +393,7 @@ scan registers, four inverters, two NAND2, two NOR2, one each of NAND3, NOR3, AN
 AO22, AOI21, OAI21 and XOR2, a BUFx4 and a tie-low cell. Each lane holds 8 clusters and the top
 80. Every placed design cell lies within the specification's reach of a complete cluster, 30 um,
 or 15 um in the control band above lanes 0 and 1. The worst cell is 28.4 um from
-a cluster in the lane, 29.24 um at the top and 13.85 um in the band (run flat-17). The interface
+a cluster in the lane, 29.21 um at the top and 13.80 um in the band (run flat-19). The interface
 document lists the names, masters and tie nets, and the specification's section "Spare cells"
 gives the grid and the budgets.
 
@@ -459,7 +459,8 @@ The address check decides in exactly one core cycle, at edge E3, where it ends a
 (``u_rx_check.enq_valid``) and the drop (``u_rx_check.rx_addr_drop``). On release 1.3's layout
 its worst setup slack at SS was +78.7 ps, from ``u_rx_check.check_granule[30]`` to the queue
 write, and the drop read +107.4 ps (run signoff-top-9); these two paths were not read out again
-on the layout of releases 1.5 and 1.6, whose worst setup path anywhere in the top is +25.7 ps. The smallest spare gate that adds a term takes about 26 ps at SS, and a 30 um
+on the layout of release 1.6, whose worst setup path at a flop input anywhere in the top is
++21.1 ps. The smallest spare gate that adds a term takes about 26 ps at SS, and a 30 um
 detour more than doubles that to about 66 ps (the specification's section "Spare cells", after
 DR-16 of the design review record), which would take nearly all of the path's slack. A change on
 this path must therefore:

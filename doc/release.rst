@@ -2,7 +2,7 @@ Kuldiga-LNK releases
 ====================
 
 Each release is named by its commit; the repository holds no tags. Release 1.6 is commit
-07b941f, release 1.5 is commit b757600, release 1.4 is commit 56216ac, release 1.3.1 is commit ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
+306bd98 (its first release build, commit 07b941f, was not signed off at the top), release 1.5 is commit b757600, release 1.4 is commit 56216ac, release 1.3.1 is commit ff9a75f, release 1.3 commit 4747350, release 1.2 commit 80c2fc4, release 1.1 commit f19258e and
 release 1.0 commit 29e4464. Releases 1.0 to 1.2 and release 1.3.1 were each built and signed off
 by one ``make signoff`` from a clean checkout of their commit with an empty build folder, gave
 SIGNOFF PASS at every level under the sign-off command's release bars, passed the project's own
@@ -30,11 +30,15 @@ builds what its release holds:
      - Commit
      - What ``make signoff`` builds and signs off
    * - 1.6
+     - 306bd98
+     - Both levels, the top laid out again from the RTL with the egress read-ahead entries and
+       the lane as release 1.3's layout (``runs/release_1_6.sha256`` lists both levels); the
+       sign-off of the lane and the top, and the project's checks.
+   * - 1.6, first build
      - 07b941f
      - Release 1.5's layouts, byte for byte, with the top's views timed one input of a gate at a
-       time (``runs/release_1_6.sha256`` lists both levels); the sign-off of the lane and the top,
-       whose top bench run ``bank_meet`` fails and stands with its checks in ``signoff/pending``,
-       and the project's checks.
+       time; the sign-off of the lane and the top, whose top bench run ``bank_meet`` fails and
+       stands with its checks in ``signoff/pending``, and the project's checks.
    * - 1.5
      - b757600
      - Both levels from the RTL, which holds ``INSTANCE_BLOCK`` and ``ADDR_DROP_INSTANCES``, with
@@ -83,16 +87,20 @@ Release 1.6
 What changed from release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* Two read-ahead entries beside the egress FIFO read flits before their fabric credits, so that
+  queue heads that the fabric's grants bring into one SRAM bank no longer idle ``fab_tx``. The
+  egress FIFO has three entries, and the wide registers of the flit path store their complement.
+  The top bench's eighth run, ``bank_meet``, fails on release 1.5's scheduler and passes now
+  (run record "Queue heads brought into one bank").
+* The top is laid out again from the RTL at a placement density of 0.55, and its routed repair
+  sizes the reset trees' buffers with the scan enable tree's. The lane is release 1.3's layout.
 * The top's timing views time each input of a gate on its own, as flat timing does, so the top's
-  abstract lies within 2.7 ps of flat timing at every compared port figure.
-* The top bench has an eighth run, ``bank_meet``, in which the fabric's grants bring four queue
-  heads into one bank. It fails on this design, and the sign-off command's bench, gate-level,
-  coverage and mutant checks of the top stand in ``signoff/pending`` with it. Release 1.6 is
-  therefore not signed off at the top (run records "Queue heads brought into one bank" and
-  "Release 1.6 run").
+  abstract lies within 5 ps of flat timing at every compared port figure.
 * ``make bench-top`` counts a run that fails as open while ``signoff/pending`` holds it.
 
-The RTL and both levels' layouts are release 1.5's.
+The first release build, commit 07b941f, had the views and the bench run but release 1.5's
+scheduler and layouts; its top failed ``bank_meet`` and was not signed off (run record "Release
+1.6 run").
 
 Release 1.5
 -----------

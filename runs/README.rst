@@ -15,7 +15,7 @@ power from that run, and signoff-eco-6 had none). Release 1.3 had the top's rows
 the recorded checks of signoff-top-9, with its endpoint and exception counts from release 1.1's
 signoff-top-6. Release 1.3.1's recorded runs of the top ran in a scratch copy of release 1.3's
 release build, whose layout stages the flow found up to date.
-``manifest_release_1_6.csv`` is release 1.6's hand-off manifest, marked against release 1.4's, since release 1.5 had no hand-off, and ``release_1_6.sha256`` lists release 1.6's final DEFs and views, written from the build of signoff-lane-17 and signoff-top-17; for release 1.6 the record check wrote the same figures into ``signoff.csv`` as release 1.5's.
+``manifest_release_1_6.csv`` is release 1.6's hand-off manifest (run release-1.6 at commit 306bd98), marked against the hand-off of its first release build at commit 07b941f, and ``release_1_6.sha256`` lists release 1.6's final DEFs and views, written from the build of signoff-lane-20 and signoff-top-20, whose record check also wrote the top's figures into ``signoff.csv``. The files of the first release build are in commit 07b941f.
 ``manifest_release_1_4.csv`` is release 1.4's hand-off manifest, marked against release 1.3.1's,
 and ``manifest_release_1_3_1.csv`` release 1.3.1's, marked against release 1.3's.
 ``release_1_3.sha256`` lists the SHA-256 of release 1.3's final DEFs and views, written by
@@ -1574,6 +1574,186 @@ landed them.
    * - release-1.6
      - 07b941f
      - hand-off views with the manifest against release 1.4: 11 the same, 9 changed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.6 run
+   * - top-route-10
+     - before 8da8ad4
+     - top with the first read-ahead entries (four egress entries, offers from the read pointers in the cycle of the pick): stopped in detailed routing; clock trees -130.3 ps, global routing -151.6 ps (TNS -16.9 ns), every worst path from a read pointer to the read command
+     - -151.6
+     - -16.9
+     - +8.7
+     - 0
+     - 
+     - 50,372 cells
+     - Queue heads brought into one bank
+   * - top-route-11
+     - before 8da8ad4
+     - top with the read-ahead flits ranked by bank distance in one search: placement -44.6 ps (read pointer to read command); global routing overflow 1, stopped
+     - -114.2
+     - -8.8
+     - +8.6
+     - 1
+     - 
+     - 50,920 cells
+     - Queue heads brought into one bank
+   * - top-route-12
+     - before 8da8ad4
+     - top with three egress entries and registered offers: placement -18.8 ps, clock trees +0.3 ps, global routing -37.0 ps, routed repair -17.0 ps (TNS -0.29 ns) on the read command alone
+     - -17.0
+     - -0.29
+     - +14.1
+     - 0
+     - 0
+     - 50,053 cells
+     - Queue heads brought into one bank
+   * - top-route-13
+     - 8da8ad4
+     - top with a read-ahead pick per bank and the row chosen by the early candidate flag: placement +4.1 ps, clock trees 0.0 ps; global routing overflow 1 (M6 at column 1's third bank), stopped
+     - -0.0
+     - 0
+     - +8.8
+     - 1
+     - 
+     - 51,056 cells
+     - Queue heads brought into one bank
+   * - top-route-14
+     - 8da8ad4
+     - the same with M6's routing reserve at 5%: global routing overflow 1 in the same cell, stopped; a scratch build with no M6 reserve also left overflow 1
+     - -0.0
+     - 0
+     - +8.8
+     - 1
+     - 
+     - 51,056 cells
+     - Queue heads brought into one bank
+   * - top-route-15
+     - dec03a4
+     - top at placement density 0.55: placement +4.1 ps, clock trees +5.3 ps, global routing -20.1 ps (TNS -0.08 ns) and no overflow, routed repair met at every flop (+22.6 ps; a lockup latch borrows 11.9 ps), hold +14.1 ps at FF
+     - -0.0 (latch)
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 
+     - Queue heads brought into one bank
+   * - signoff-lane-19
+     - dec03a4
+     - the lane with --record, in a whole run that was stopped after the top's electrical check failed: SIGNOFF PASS, 27 checks
+     - +29.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 2,902.1
+     - Queue heads brought into one bank
+   * - signoff-top-19
+     - dec03a4
+     - the top with --record, stopped after 17 checks: electrical failed on six pins over their slew limit (ring reset tree 419 and 372 ps, scan enable loads 320 to 332 ps against 320 ps, lane 3's scan_en 312 ps against 263 ps); every other check that ran passed, slack included
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Queue heads brought into one bank
+   * - top-route-16
+     - 36042f1
+     - the routed repair of top-route-15 again, with the reset trees' buffers sized beside the scan enable tree's (58 buffers sized up, 69 nets rerouted): sign-off's electrical check passes, where it had read six pins over their slew limit (sign-off run stopped at commit dec03a4)
+     - -0.0 (latch)
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 
+     - Queue heads brought into one bank
+   * - signoff-lane-20
+     - 36042f1
+     - the lane with --record: SIGNOFF PASS, 27 checks; final DEF and views equal release 1.5's
+     - +29.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 2,902.1
+     - Release 1.6 run
+   * - signoff-top-20
+     - 36042f1
+     - the top with --record: SIGNOFF PASS, 30 checks, ``bank_meet`` 999.51, 999.02, 999.02 and 999.02; worst setup +8.4 ps at scan_lockup_14's input (11.9 ps borrowed), flop inputs +21.1 ps and up; record check wrote the top's figures into ``signoff.csv``
+     - +8.4 (latch)
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 11,942.1
+     - Release 1.6 run
+   * - flat-19
+     - 36042f1
+     - the project's checks of that build: all PASS, release hashes included once ``make release-hashes-write`` had written ``runs/release_1_6.sha256`` beside them; lane sheet 548.0 ps core_clk insertion at SS, top band 483.1 to 548.0 ps, skew 60.0 ps; cells 177,928, SLVT 1.6%; repeaters top 17,691, lane 2,072
+     - +8.4 (latch)
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Release 1.6 run
+   * - compare-18
+     - 36042f1
+     - top abstract against flat timing: 0 of 84 figures over 5 ps, worst 2.6 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.6 run
+   * - signoff-lane-21
+     - 306bd98
+     - release run from a clean checkout, the lane with the release bars: SIGNOFF PASS, 28 checks
+     - +29.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 2,902.1
+     - Release 1.6 run
+   * - signoff-top-21
+     - 306bd98
+     - release run, the top with the release bars: SIGNOFF PASS, 31 checks, record 38 of 38, faults 6 of 6
+     - +8.4 (latch)
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 11,942.1
+     - Release 1.6 run
+   * - flat-20
+     - 306bd98
+     - the project's checks of the release build: all PASS, release hashes 10 files equal
+     - +8.4 (latch)
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Release 1.6 run
+   * - compare-19
+     - 306bd98
+     - top abstract against flat timing: 0 of 84 figures over 5 ps, worst 2.6 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.6 run
+   * - release-1.6 (306bd98)
+     - 306bd98
+     - hand-off views with the manifest against the first release build's: 11 the same, 9 changed
      - 
      - 
      - 

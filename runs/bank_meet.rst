@@ -90,8 +90,38 @@ read-ahead flit, and the early candidate flag selects a bank's command row, so t
 read-ahead choice drives only the enables. Placement then closed at +4.1 ps, as release 1.6's
 did. Global routing left one M6 cell over the SRAM row of column 1 one track over its capacity,
 where the read data of banks 0 and 1 crosses to the read multiplexers of banks 2 and 3, which
-now also take the read-ahead entries. M6 keeps a reserve of 5% instead of 10% in the top's
-routing settings. The figures of the final layout are in the release record.
+now also take the read-ahead entries. A smaller M6 reserve left that cell at 8 tracks, and a
+placement density of 0.55 instead of 0.60 spreads the channels' cells so that global routing has
+no overflow (top-route-15). The routed repair then met every flop path, but sign-off's extraction
+read six pins over their slew limit that the flow read at 49 to 154 ps: two BUFx2 of the ring
+reset tree, three scan enable loads and lane 3's ``scan_en`` pin. The ECO stage now sizes the
+reset trees' buffers with the scan enable tree's, at thresholds taken from those ratios
+(top-route-16). The figures of the final layout are in the release record.
+
+.. list-table:: Top layout trials
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - top-route-10
+     - first read-ahead entries
+     - -151.6 ps after global routing, read pointer to read command
+   * - top-route-11
+     - one ranked search for the read-ahead flit
+     - -44.6 ps after placement, overflow 1
+   * - top-route-12
+     - registered offers, three egress entries
+     - -17.0 ps after the routed repair, read command
+   * - top-route-13, 14
+     - a read-ahead pick per bank, early row select; then M6 reserve 5%
+     - +4.1 ps after placement, overflow 1 in both
+   * - top-route-15
+     - placement density 0.55
+     - no overflow, every flop path met, six slew misses in sign-off
+   * - top-route-16
+     - reset trees sized in the routed repair
+     - sign-off's electrical and slack checks pass
 
 What was not done
 -----------------

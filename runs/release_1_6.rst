@@ -1,10 +1,14 @@
 Release 1.6 run
 ===============
 
-Release 1.6 keeps release 1.5's RTL and layouts, writes the top's views with each input of a gate
-timed on its own, and adds the top bench run ``bank_meet``. It was recorded in the main build and
-then built by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release
-commit 07b941f in a folder of its own, with ``build/`` linked to an empty folder.
+Release 1.6 was built twice. The first build, commit 07b941f, kept release 1.5's RTL and layouts,
+wrote the top's views with each input of a gate timed on its own, and added the top bench run
+``bank_meet``, which failed, so its top was not signed off. The second, commit 306bd98, adds the
+egress read-ahead entries that mend ``bank_meet`` (run record "Queue heads brought into one
+bank") and lays the top out again. Each was recorded in the main build and then built by one
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of its commit in a folder of its
+own, with ``build/`` linked to an empty folder. The sections below on the first build keep its
+figures; the last sections give the second.
 
 Recorded run
 ------------
@@ -106,3 +110,108 @@ Not done
 
 The egress stall of ``bank_meet`` is not mended, so release 1.6 is not signed off at the top. The
 gate-level, coverage and mutant figures of the top were not measured on release 1.6.
+
+Recorded run of the mend
+------------------------
+
+A first recorded run at commit dec03a4 (23:56 UTC on 23 Dec 2026) was stopped after the top's
+electrical check failed: sign-off's extraction read six pins over their slew limit that the flow
+had read at 49 to 154 ps, two BUFx2 of the ring reset tree (419 and 372 ps against 320 ps),
+three scan enable loads (320 to 332 ps) and lane 3's ``scan_en`` pin (312 ps against 263 ps)
+(excerpts ``signoff-lane-19.txt`` and ``signoff-top-19.txt``). Commit 36042f1 sizes the reset
+trees' buffers with the scan enable tree's in the routed repair; the stage sized 58 buffers, and
+the electrical and slack checks of sign-off passed on the result before the whole run.
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 36042f1 in the main build, whose layout stages
+were up to date (00:22 to 01:53 UTC on 24 Dec 2026). Verdicts (excerpts
+``runs/excerpts/signoff-lane-20.txt`` and ``signoff-top-20.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS lnk_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lnk_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The record check wrote the top's figures into ``runs/signoff.csv``. ``make
+release-hashes-write`` wrote ``runs/release_1_6.sha256`` from that build once the top's views
+were written, and the project's checks (flat-19, compare-18) then all passed, the release hashes
+among them: lane sheet, cell mix, scan shift through the lane's 2 chains and the top's 24,
+four-state, pin order, repeaters (top 17,691, lane 2,072), spare check at both levels, and the
+abstract comparison, 42 port figures at 2 corners within 2.6 ps. The lane's final DEF and views
+equal release 1.5's.
+
+.. list-table:: Figures of the recorded run against release 1.5's
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (signoff-top-15, flat-15)
+     - Release 1.6 (signoff-top-20, flat-19)
+   * - Top setup at SS
+     - +25.7 ps
+     - +8.4 ps at ``scan_lockup_14``'s input, +21.1 ps at flop inputs
+   * - Top hold at FF
+     - +12.0 ps
+     - +12.8 ps
+   * - Lane setup at SS, hold at FF
+     - +29.3 ps, +8.2 ps
+     - +29.3 ps, +8.2 ps
+   * - Top synthesized logic cells (size check, limit 51,000)
+     - 49,635
+     - 50,981
+   * - ``core_clk`` insertion SS, the top's own band, skew
+     - 562.2 ps, 503.4 to 562.2 ps, 76.9 ps
+     - 548.0 ps, 483.1 to 548.0 ps, 60.0 ps
+   * - Whole-port power (TT)
+     - 219.67 mW
+     - 220.16 mW
+   * - Static IR drop, top
+     - 1.29%
+     - 1.52%
+   * - Cells, spares not counted
+     - 175,401
+     - 177,928
+   * - Top coverage, mutants
+     - 98.87% and 97.68%, 29 of 30 and 20 of 20
+     - 98.93% and 97.84%, 29 of 30 and 20 of 20
+   * - ``bank_meet``
+     - not in the bench
+     - 999.51, 999.02, 999.02, 999.02
+
+The top's setup moved. Its worst path now runs from ``u_tx_stage.g_entry[6].stored[229]``
+through a long wire with two repeaters to the input of the scan lockup latch ``scan_lockup_14``,
+which borrows 11.9 ps of its open phase, and reads +8.4 ps; the wider placement at density 0.55
+lengthened that wire. The flow's routed repair reads a latch input with time borrowed as met, so
+it did not repair the path. The worst flop input reads +21.1 ps
+(``u_tx_stage.g_entry[2].stored[226]``). The README's target for the top's setup, no lower than
++20.7 ps, is therefore missed at that latch input and listed open. The top's logic grew by the
+read-ahead entries and their selection, which the complement storage of the flit path's wide
+registers and the three-entry egress FIFO pay for within 19 cells of the size limit.
+
+Release run of the mend
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 306bd98 in its own
+folder, with ``build/`` linked to an empty folder (01:39 to 03:29 UTC on 24 Dec 2026, eight
+threads for the layout stages; CI ran beside it from 01:57). Verdicts (excerpts
+``runs/excerpts/signoff-lane-21.txt`` and ``signoff-top-21.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS lnk_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lnk_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The record check found the top's 38 figures as the recorded run wrote them, and the six planted
+faults were caught. The project's checks of the release build (flat-20, compare-19) all passed:
+lane sheet, cell mix (2,902 SLVT of 177,928 cells), scan shift, four-state, pin order, repeaters,
+spare check at both levels, release hashes (10 files equal to ``runs/release_1_6.sha256``) and
+the abstract comparison (42 port figures at 2 corners, largest difference 2.6 ps). ``make`` ended
+with status 0.
+
+``make handoff HANDOFF_RUN=release-1.6 HANDOFF_PREVIOUS=runs/manifest_release_1_6.csv`` in the
+clean release folder wrote 20 views, marked against the first release build's hand-off: 11 the
+same (the lane's LEF and Liberty views, the top's LEF, the netlist of the lane, the constraints
+and the pin order among them) and 9 changed (both GDS streams and SPEF files, which carry their
+date, the top's three Liberty views and netlist, and the per-lane sheet). The manifest is
+``runs/manifest_release_1_6.csv``.
+
+CI (``.ci/run``) passed from a fresh clone of commit 306bd98 with an empty HOME in 1,055 s,
+beside the release run.
